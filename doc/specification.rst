@@ -1,0 +1,282 @@
+haboob-srg specification
+========================
+
+haboob-srg records which RLC AM sequence numbers have arrived on 512 uplink bearers and builds the STATUS PDUs of TS 38.322 (sections 5.2.3, 5.3.4 and 6.2.2.5, 18-bit SN) for the downlink. It runs at 1.41 GHz (709 ps) at the ASAP7 SS corner (0.63 V, 100 C). Four identical slices hold the receive bitmaps and find the runs of missing SNs. The top holds the window state, turns runs into NACK entries, packs them within the MAC's grant and sends the PDU. The SoC carries two instances, one per carrier group.
+
+The ports, registers and transfer rules are in the interface document (doc/interface.rst). This document covers how the block works inside, its floorplan, clocks, test and power, and the sizes behind them.
+
+Function
+--------
+
+Bearers and slices
+~~~~~~~~~~~~~~~~~~
+
+Bearer ``b`` (0 to 511) belongs to slice ``b[8:7]``, which keeps for it a 1,024-SN receive bitmap in two 512-bit words, ``{b[6:0], 0}`` and ``{b[6:0], 1}``, and one segment entry. The top keeps one 64-bit window word per bearer.
+
+.. list-table:: Window word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 17:0
+     - RX_Next
+   * - 28:18
+     - RX_Next_Highest - RX_Next
+   * - 39:29
+     - RX_Highest_Status - RX_Next
+   * - 50:40
+     - RX_Next_Status_Trigger - RX_Next
+   * - 51
+     - t-Reassembly running
+   * - 59:52
+     - t-Reassembly start tick
+   * - 60
+     - delayed poll pending
+
+.. list-table:: Segment entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - valid (the entry holds a partial SDU)
+   * - 62
+     - end known (the last segment has arrived)
+   * - 61:44
+     - SN
+   * - 43:28
+     - lo, first received byte
+   * - 27:12
+     - hi, one past the last received byte
+
+The offsets are 11 bits because each variable can lie from 0 to 1,024 SNs above RX_Next. An entry is busy exactly while valid is set. Valid is cleared whenever its SN completes, whole or by segments, and by initialization. RX_Next never passes an SN that is not complete, so a valid entry always lies in the window and the busy test needs no bitmap read.
+
+Lap parity
+~~~~~~~~~~
+
+Each bitmap bit stores ``SN[10]`` of the last SN written to it. With window base ``B`` (RX_Next), the bit at 10-bit position ``p`` stands for ``z = B + ((p - B[9:0]) mod 1024)`` and reads received when it equals ``z[10]``. A bit written for ``z - 1024`` holds the other parity and reads missing, so RX_Next can advance with no write to the bitmap. In AM every SN below RX_Next is complete, so no bit can be older than ``z - 1024`` and a stale bit never reads received. Initialization writes the complement of the new window's parities, so the whole window reads missing.
+
+Arrivals
+~~~~~~~~
+
+The top accepts at most one descriptor every four cycles. In the cycle after acceptance it forwards the descriptor to its slice and reads the bearer's window word in the same cycle, so the slice reads the bitmap while the verdict is still being formed.
+
+.. list-table:: Arrival pipeline (edges after acceptance)
+   :header-rows: 1
+
+   * - Edge
+     - Top
+     - Slice
+   * - 0
+     - Descriptor registered, window SRAM address
+     - ``arr_*`` on the slice ports
+   * - 1
+     - Window SRAM reads
+     - Bitmap and segment addresses registered
+   * - 2
+     - Window word registered, verdict formed
+     - Bitmap and segment SRAMs read
+   * - 3
+     - Verdict registered, on ``arr_keep*``
+     - SRAM outputs registered, merge in the following cycle
+   * - 4
+     -
+     - Merged word and entry registered
+   * - 5
+     -
+     - Bitmap and segment entry written
+   * - 6 to 8
+     - Arrival result merged into the window word
+     - Run around the SN found, ``arr_done`` sent
+
+An arrival uses the bitmap port in cycles 1 (read) and 4 (write). The next arrival reads in cycle 5 at the earliest, after the write, so two arrivals never overlap and the arrival itself never needs forwarding. Descriptor acceptance to bitmap write is five cycles, inside the limit of six.
+
+The verdict allows the write when the SN lies in ``[RX_Next, RX_Next + 1024)``. The window word used is the one read at edge 1, merged with the updates still in flight in the top, so an advance that an arrival of the same bearer caused two descriptors earlier may be missing. The only effect is that an SN just below the new RX_Next is written again, which is harmless because that bit already holds its parity, and that an SN exactly 1,024 above a lagging RX_Next is counted out of window. A sender cannot send such an SN before it has received a STATUS PDU built after the advance.
+
+The arrival result carries the run of received SNs around the arrival's SN in the merged word, cut at the ends of its piece. The top moves RX_Next to the run's end when the run contains RX_Next, and RX_Highest_Status the same way. This works in any arrival order because each arrival's merge sees every earlier arrival's bit (review finding R2). When the run reaches the end of its piece, the top sends the slice a find from the run's end. The top writes the arrival's own changes and the advance in one read-modify-write, so an arrival costs one read and one write of its window bank.
+
+Window-state bank slots
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each window bank is single-ported. Arrivals take at most two cycles in four of one bank, one for the read and one for the write. Grants (build start), find results, the t-Reassembly sweep and initialization share the other two in round robin, so each gets at least one slot in 16 cycles under any arrival pattern.
+
+t-Reassembly
+~~~~~~~~~~~~
+
+A tick is ``TICK_DIV + 1`` core cycles and the time base is an 8-bit tick count. Each bearer stores its running flag and start tick. A sweep reads every bearer's word in idle slots. A bank has 256 words and gets at least one slot in four, so a sweep takes at most 1,024 cycles. With ``TICK_DIV`` at least 2,047 a timer is seen expired within one tick of its expiry. Expiry runs TS 38.322 section 5.2.3.2.4: a find gives the new RX_Highest_Status, the timer restarts if RX_Next_Highest is still above it (plus one), and a grant request is raised.
+
+Starting and stopping follow section 5.2.3.2.3, with the segment entry standing for the missing byte segments of RX_Next. A timer that has been running for 256 ticks or more cannot be told from a fresh one, which is why ``T_REASSEMBLY`` is limited to 255 ticks.
+
+Poll
+~~~~
+
+A poll for an SN below RX_Highest_Status, or outside the window, raises a grant request at once. Otherwise the pending flag in the window word is set. The request is raised when RX_Highest_Status reaches RX_Next_Highest, or at the next expiry. This is later than section 5.3.4 asks when RX_Highest_Status passes the polled SN but stops short of RX_Next_Highest. The exact rule needs the polled SN, and the window word has no room for it. This difference is listed as an open item.
+
+Scans
+~~~~~
+
+A build scans ``[RX_Next, RX_Highest_Status)``. With ``s = RX_Next[9:0]`` the window covers up to three pieces, read in SN order: the start word from bit ``s[8:0]`` up, the other word, and the start word below bit ``s[8:0]``. The start word is kept in a register for the third piece, so a build reads at most two words (review finding R1). Each piece is turned into a missing mask by the lap parity and the range limit before the cascade.
+
+The cascade ranks a piece's runs once. Run starts and run ends are counted in 16-bit chunks, and the chunk counts are summed across the word. In each output cycle stage ``k`` selects run ``STAGES * p + k`` by comparing every start's and every end's rank with that number, and encodes the selected positions. A lone build therefore emits ``STAGES`` ranges per cycle in ascending order, with no recirculation (review finding R4). Runs that meet at a piece boundary come as two ranges, and the packer joins them.
+
+A find uses the same reads and returns the first missing SN at or above its start, or its end when none is missing. Scan reads use only the bitmap cycles that arrivals leave free, and a read whose word an arrival has written since is replaced by the written word (the one-cycle in-flight merge).
+
+STATUS build
+~~~~~~~~~~~~
+
+A grant is queued, and admitted in order when its slice has no build in flight and its reservation fits in the output buffer. The reservation is ``min(ceil(bytes / 32), 49)`` rows. The largest PDU of a 1,024-SN window is one header and 512 single-SN NACKs, 3 + 512 x 3 = 1,539 bytes, which is 49 rows, so no grant can wait forever (review finding R7). Four builds of up to 512 bytes (16 rows each) fit at once.
+
+The top reads the bearer's window word and sends the build request with RX_Next and RX_Highest_Status. The slice answers with a header record (the segment entry) and range records. The merge takes one slice's record per cycle, round robin. The packer joins ranges that meet, splits runs over 255 SNs, replaces the segment entry's SN by its SO entries, and packs entries in SN order into 32-byte rows of the reservation. Run lengths are 11 bits wide from the join on, so a fully missing 1,024-SN window is NACKed whole. The packer stops at the first entry that does not fit the grant, and ACK_SN is that entry's NACK_SN, or RX_Highest_Status when all fit. The row with the header is written last, and PDUs leave in grant order.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After a core reset the top initializes every bearer (RX_Next 0, both bitmap words, the segment entry, the window word) before it raises ``pdu_ready`` or ``grant_ready``. This takes about 1,100 cycles. Until then the SRAMs may hold anything, and nothing reads them.
+
+An initialization command is a barrier. The top holds ``pdu_ready`` and ``grant_ready`` low, waits until no arrival, find or build is in flight in any slice, writes the bitmap words, the segment entry and the window word with the new RX_Next, drops the bearer's pending grant request, and releases the readies (review finding R5). Because nothing is in flight, no late result can reach the new session.
+
+Pass-through
+~~~~~~~~~~~~
+
+The 521-bit bus passes through exactly two registers. Each stage's data and tag registers are clocked through a clock gate enabled by that stage's valid input.
+
+Registers and clock crossings
+-----------------------------
+
+The AHB-Lite slave and the register file run on ``fabric_clk``. Values for the core (``T_REASSEMBLY``, ``TICK_DIV``, the initialization command) and counter reads cross by a request/acknowledge handshake: the request and acknowledge are levels, each passes a two-flop synchronizer, and the data is held stable while the request is up.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are asserted asynchronously and released through a two-flop synchronizer in their own domain. All other registers use synchronous resets. In test mode the synchronizers are bypassed to the reset ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+     - Minimum length
+   * - ``rst_n`` alone
+     - Clears the core logic, the counters and every transfer in flight in the core. The initialization sweep runs again. The fabric registers keep their values and are copied to the core again. ``pdu_ready`` and ``grant_ready`` stay low until the sweep is done.
+     - 8 core cycles and 4 fabric cycles
+   * - ``hresetn`` alone
+     - Returns the fabric registers to their reset values and copies them to the core. The core keeps its state. A command or counter read in flight is abandoned.
+     - 4 fabric cycles and 8 core cycles
+   * - both
+     - As both of the above
+     - the longer of the two
+
+A fabric read of a counter while the core is in reset completes at once with 0.
+
+Floorplan
+---------
+
+The die is about 636 x 204 um (3.1:1), long east-west. Four slices stand in one row, west to east in bearer order, with 12 um channels between them and along the north and south edges. A 60 um east region holds the descriptor, grant and STATUS logic, the two window SRAMs, the output buffer, the merge and the packer. A 12 um west region holds the AHB slave, test control and reset synchronizers.
+
+* Slice: the eight bitmap SRAMs (16.72 x 42 um each) stand in two columns of four, along the west edge (mirrored) and the east edge, with their pins facing the cascade in the middle. The segment SRAM sits near the south edge beside the arrival logic. Four macros and their gaps set the height near 180 um.
+* Slice width: the placed area is the synthesized area plus scan, the clock tree and repair, about 1.15 times. At 63% utilization of the rows outside the macros and halos, and with about 6,000 um2 of macros, 9,100 um2 of synthesized logic needs a slice about 132 um wide. It is resized after the first placement, and utilization is measured on the routed layout (review finding R10).
+* Die: 4 x 132 + 3 x 12 + 60 + 12 = 636 um wide and 180 + 2 x 12 = 204 um high.
+* Slice pins sit on the north edge (records) and the south edge (arrivals, requests, clock, test), since the west and east edges hold macros.
+* East-west wiring runs only in the north and south channels, on M2, M4 and M6. Over a slice the top has only M7, which runs north-south.
+* Pass-through: each bit's input pin on the south edge faces its output pin on the north edge. Stage 1 sits in the south channel and stage 2 in the north channel, so the cycle between them crosses a slice on M7.
+
+Clocks and test
+---------------
+
+``core_clk`` enters at the middle of the south edge. Its trunk runs along the south channel to a clock mux under each slice's ``clk`` pin and to the top's own trees, so that slice and top registers meet the same mean arrival. ``fabric_clk`` serves only the west region.
+
+.. list-table:: Clock selection
+   :header-rows: 1
+
+   * - Logic
+     - Functional
+     - Shift (``test_mode`` = 1, ``scan_en`` = 1)
+     - Capture (``test_mode`` = 1, ``scan_en`` = 0)
+   * - Slice k
+     - ``clk``
+     - ``test_clk``\ k
+     - ``test_clk0``
+   * - Top core logic
+     - ``clk``
+     - ``test_clk0``
+     - ``test_clk0``
+   * - Fabric logic
+     - ``hclk``
+     - ``test_clk0``
+     - ``test_clk0``
+
+In capture every register runs on ``test_clk0``, so capture hold does not depend on four external clocks arriving together. ``scan_en`` selects the shift phase and changes only while all test clocks are stopped.
+
+The test sequence is:
+
+1. Set ``test_mode``, raise ``scan_en`` with all test clocks stopped.
+2. Shift: the tester drives the four test clocks at 200 MHz, slice k 1.25 ns x k after slice 0, so the tester supply never sees every chain switch at once.
+3. Stop all test clocks for at least one shift period, lower ``scan_en``, wait one shift period.
+4. Capture: one pulse on the test clocks (only ``test_clk0`` is used), then stop for at least one shift period.
+5. Raise ``scan_en`` and unload while loading the next pattern.
+
+Full scan uses ASAP7 scan flops, which have only QN and no asynchronous reset. Each slice has eight chains and the top six, each with its own ``scan_in`` and ``scan_out`` port on the west edge. No chain crosses a phase: every chain lies in one slice or in the top. Chains are balanced within each slice and hold at most 1,000 flops. Reset synchronizer and crossing synchronizer flops stay off the chains. Clock gates take ``scan_en`` on their test enable.
+
+The phase at the flops must lie within 125 ps (10%) of k x 1.25 ns at every corner. The four test clocks run from the west edge to the slice muxes on delay-matched routes, and the phase offsets come from the tester, not from delay lines.
+
+Power
+-----
+
+M8 and M9 carry power only, with wide straps. Bumps sit on M9 at a 50 um pitch for each rail, and the VDD and VSS arrays are offset by 25 um. The top's M7 straps land on each slice's M6 power pins. Slice grids use M1/M2 rails and M5/M6 straps, and M5 crosses the SRAMs' M4 power pins.
+
+The static drop limit is 3% at 1.25 times the load, so 2.4% at the simulated load. The drops of the two levels add, and we share the budget as 1.8% for the top (bumps to slice pins and top cells) and 0.6% for a slice (slice pins to cells). The top gets the larger share because its M8 and M9 can be widened (review finding R9). Each level is analyzed at two loads:
+
+* the workload, a loss burst with all four slices scanning gap-filled windows and arrivals at the full rate, with SRAMs at 3 mW active (6 mW for the output buffer);
+* shift with half the flops toggling and SRAMs idle at 0.2 mW.
+
+Both are fed at the bump positions.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Period
+     - 709 ps
+     - 1.41 GHz
+   * - Setup uncertainty
+     - 21.3 ps
+     - 3% of the period
+   * - Arrival rate
+     - one per 4 cycles
+     - two bitmap cycles per arrival, two for scans
+   * - Lone build
+     - 128 cycles of output for 512 runs
+     - 512 / STAGES with STAGES = 4
+   * - Largest PDU
+     - 1,539 bytes, 49 rows
+     - 3 + 512 x 3 bytes
+   * - Output buffer
+     - 64 rows of 32 bytes
+     - four builds of 16 rows, or one of 49
+   * - Macros
+     - 39
+     - 4 x (8 + 1) in slices, 3 at the top
+
+The plan's estimates are 70,000 cells per slice and 35,000 at the top. ``STAGES`` (1 to 4, set in the slice) is chosen after the first synthesis to come nearest 70,000 cells per slice.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocol at the smallest size at which requests collide. ``make model`` runs them with rumur (outside CI). Each finishes in under a minute.
+
+* ``model/window_messages.m`` holds one bearer's window state in the top and its bitmap in a slice, with a window of four SNs in two words of two bits, so that a window covers three pieces and two laps of SN. Descriptors are accepted in any order, including duplicates and SNs just outside the window. Two arrivals and their results, and one find and its result, can be in flight. t-Reassembly expiry and bearer initialization (after the barrier) happen at any point. It checks that the bitmap agrees with what was received for every SN of the window, that RX_Next passes only complete SNs, and that RX_Next is current whenever nothing is in flight. It explores 7.6 million states in about 30 s.
+* ``model/bitmap_port.m`` holds a slice's bitmap port cycle by cycle: the arrival's read in cycle 1 and write in cycle 4, scan reads in the free cycles, and the one-cycle in-flight merge. It checks that the port has one user per cycle, that arrivals never wait, and that every scan sees the words as written before its merge. It explores 4,877 states.
+
+What the models left out: the segment entry (a segment is modelled as a whole SDU), the contents of build records beyond their agreement with the bitmap, the poll, the output buffer, and timing between the top and the slices other than order.
+
+What the models found, and what we decided while writing them:
+
+* The plan's advance, which started only when the verdict said that the SN equalled RX_Next, leaves RX_Next stale after in-order arrivals (the model shows it in 1,213 states, as review finding R2 says). The top now applies each arrival's run when the run contains RX_Next at the time the result is applied.
+* A run computed against an older window base can end below the current RX_Next. Applying it to RX_Highest_Status then moves RX_Highest_Status out of the window. The top ignores a run whose end lies below RX_Next, and RX_Highest_Status never moves backward.
+* When a run contains both RX_Next and RX_Highest_Status, RX_Highest_Status moves with RX_Next, and only one find continues the search at a piece end.
+* Without the in-flight merge, a scan read issued between an arrival's read and its write returns the old word (the pipeline model shows it).
