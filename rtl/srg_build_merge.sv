@@ -1,0 +1,207 @@
+// Round-robin merge of the slices' build records.
+module srg_build_merge (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [3:0] rec_valid,
+  output logic [3:0] rec_ready,
+  input  logic [7:0] rec_tag,
+  input  logic [3:0] rec_kind,
+  input  logic [3:0] rec_last,
+  input  logic [11:0] rec_count,
+  input  logic [159:0] rec_offset,
+  input  logic [175:0] rec_length,
+  input  logic [3:0] rec_seg_valid,
+  input  logic [71:0] rec_seg_sn,
+  input  logic [63:0] rec_seg_lo,
+  input  logic [63:0] rec_seg_hi,
+  input  logic [3:0] rec_seg_last,
+
+  input  logic bld_info_valid,
+  input  logic [1:0] bld_info_tag,
+  input  logic [17:0] bld_info_rx_next,
+  input  logic [10:0] bld_info_highest_status,   // low bits suffice for the span
+  input  logic tag_release_valid,
+  input  logic [1:0] tag_release,
+  output logic [3:0][17:0] tag_rx_next,
+  output logic [3:0][10:0] tag_span,        // RX_Highest_Status - RX_Next
+
+  input  logic [3:0] slice_active,
+  input  logic [3:0][1:0] slice_tag,
+  output logic [3:0] slice_done,
+
+  input  logic advance,
+  input  logic advance_next,
+
+  output logic item_valid,
+  output logic [1:0] item_tag,
+  output logic item_kind,
+  output logic item_last,
+  output logic [2:0] item_count,
+  output logic [3:0][9:0] item_offset,
+  output logic [3:0][10:0] item_length,
+  output logic item_seg_valid,
+  output logic [17:0] item_seg_sn,
+  output logic [15:0] item_seg_lo,
+  output logic [15:0] item_seg_hi,
+  output logic item_seg_last
+);
+
+  import srg_pkg::*;
+
+  logic [3:0] info_ready;
+  logic [10:0] info_span;
+  logic [3:0] take;
+  logic taking;
+  logic [1:0] selected;
+  logic selected_last;
+  logic selected_kind;
+  logic [2:0] selected_count;
+  logic split;
+  logic split_second;
+  logic split_second_next;
+  logic [3:0] eligible;
+  logic [3:0] candidates;
+  logic [1:0] last_served;
+  logic [1:0] served;
+  logic [3:0] pick;
+  logic [1:0] order;
+
+  // BUILD INFORMATION
+  // The scan is at most 1,024 SNs, so the low 11 bits of the difference carry it
+  assign info_span = bld_info_highest_status[10:0] - bld_info_rx_next[10:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      info_ready <= 4'd0;
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        if (bld_info_valid && bld_info_tag == 2'(t)) begin
+          info_ready[t] <= 1'b1;
+        end else if (tag_release_valid && tag_release == 2'(t)) begin
+          info_ready[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bld_info_valid) begin
+      tag_rx_next[bld_info_tag] <= bld_info_rx_next;
+      tag_span[bld_info_tag] <= info_span;
+    end
+  end
+
+  // TRANSFER
+  assign take = rec_valid & rec_ready;
+  assign taking = |take;
+
+  always_comb begin
+    selected = 2'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (rec_ready[k]) begin
+        selected = 2'(k);
+      end
+    end
+  end
+
+  assign selected_last = rec_last[selected];
+  assign selected_kind = rec_kind[selected];
+  assign selected_count = rec_count[3*selected +: 3];
+  assign slice_done = take & rec_last;
+
+  // A last record with four ranges leaves as two items, the ranges and then an empty last
+  // one, because the join may close five runs on it and passes at most four per cycle.
+  assign split = taking && selected_last && selected_kind == REC_RANGES && selected_count == 3'd4;
+
+  always_comb begin
+    if (split_second) begin
+      split_second_next = !advance;
+    end else begin
+      split_second_next = split;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      split_second <= 1'b0;
+    end else begin
+      split_second <= split_second_next;
+    end
+  end
+
+  // MERGED ITEM
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      item_valid <= 1'b0;
+    end else if (advance) begin
+      item_valid <= split_second || taking;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (split_second) begin
+        item_count <= 3'd0;
+        item_last <= 1'b1;
+      end else if (taking) begin
+        item_tag <= rec_tag[2*selected +: 2];
+        item_kind <= selected_kind;
+        item_last <= selected_last && !split;
+        item_count <= selected_count;
+        item_seg_valid <= rec_seg_valid[selected];
+        item_seg_sn <= rec_seg_sn[18*selected +: 18];
+        item_seg_lo <= rec_seg_lo[16*selected +: 16];
+        item_seg_hi <= rec_seg_hi[16*selected +: 16];
+        item_seg_last <= rec_seg_last[selected];
+        for (int i = 0; i < 4; i++) begin
+          item_offset[i] <= rec_offset[40*selected + 10*i +: 10];
+          item_length[i] <= rec_length[44*selected + 11*i +: 11];
+        end
+      end
+    end
+  end
+
+  // ROUND ROBIN
+  // Ready is registered. It offers the next cycle to the first waiting slice after the one
+  // served last, and the slice just served stays a candidate so that a lone build streams.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      eligible[k] = slice_active[k] && info_ready[slice_tag[k]] && !slice_done[k];
+    end
+  end
+
+  assign candidates = rec_valid & eligible;
+
+  assign served = taking ? selected : last_served;
+
+  always_comb begin
+    pick = 4'd0;
+    for (int step = 4; step >= 1; step--) begin
+      order = served + 2'(step);
+      if (candidates[order]) begin
+        pick = 4'd0;
+        pick[order] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_served <= 2'd0;
+    end else if (taking) begin
+      last_served <= selected;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_ready <= 4'd0;
+    end else if (advance_next && !split_second_next) begin
+      rec_ready <= pick;
+    end else begin
+      rec_ready <= 4'd0;
+    end
+  end
+
+endmodule
