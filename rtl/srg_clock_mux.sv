@@ -1,4 +1,4 @@
-// Glitch-prone static clock select, switched only while both clocks are stopped.
+// Static clock select from two kit cells, so that case analysis on select leaves one clock.
 module srg_clock_mux (
   input  logic clk0,
   input  logic clk1,
@@ -6,10 +6,19 @@ module srg_clock_mux (
   output logic clk_out
 );
 
-  // Kept as one cell so the clock tree builder and the timer see a single mux
-  (* keep *) logic selected;
+  logic select_n;
 
-  assign selected = select ? clk1 : clk0;
-  assign clk_out = selected;
+  INVx1_ASAP7_75t_R u_select_inverter (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_cell (
+    .A1 (clk1),
+    .A2 (select),
+    .B1 (clk0),
+    .B2 (select_n),
+    .Y  (clk_out)
+  );
 
 endmodule
