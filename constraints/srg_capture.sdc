@@ -1,0 +1,57 @@
+# CLOCKS
+# The tester pulses the four test clocks together for capture
+set capture_period 5000
+create_clock -name capture_clk -period $capture_period [get_ports {test_clk0 test_clk1 test_clk2 test_clk3}]
+set_clock_uncertainty -setup 150 [get_clocks capture_clk]
+set_clock_uncertainty -hold 8 [get_clocks capture_clk]
+
+# TEST CONTROLS
+# Test mode is static for a whole session. scan_en stays free here and is timed as data.
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 10 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM macros have a typical view only, so they take a 10% derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set capture [at_mean_arrival capture_clk]
+
+# FUNCTIONAL PORTS
+set inputs [get_ports {pt_in_* pdu_valid pdu_desc* grant_valid grant_bearer* grant_bytes* grant_req_ready status_ready}]
+set_input_delay {*}$capture -max [expr {0.45 * $capture_period}] [get_ports pt_in_*]
+set_input_delay {*}$capture -max [expr {0.50 * $capture_period}] [get_ports {pdu_valid pdu_desc* grant_valid grant_bearer* grant_bytes* grant_req_ready}]
+set_input_delay {*}$capture -max [expr {0.40 * $capture_period}] [get_ports status_ready]
+set_input_delay {*}$capture -min 0 $inputs
+set outputs [get_ports {pt_out_* pdu_ready grant_ready grant_req_valid grant_req_bearer* status_valid status_data* status_last status_bearer* status_len*}]
+set_output_delay {*}$capture -max [expr {0.45 * $capture_period}] [get_ports pt_out_*]
+set_output_delay {*}$capture -max [expr {0.50 * $capture_period}] [get_ports {pdu_ready grant_ready grant_req_valid grant_req_bearer*}]
+set_output_delay {*}$capture -max [expr {0.40 * $capture_period}] [get_ports {status_valid status_data* status_last status_bearer* status_len*}]
+set_output_delay {*}$capture -min 0 $outputs
+
+# AHB-LITE
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_input_delay {*}$capture -max [expr {0.50 * $capture_period}] $ahb_inputs
+set_input_delay {*}$capture -min 0 $ahb_inputs
+set_output_delay {*}$capture -max [expr {0.50 * $capture_period}] $ahb_outputs
+set_output_delay {*}$capture -min 0 $ahb_outputs
+
+# SCAN
+set_input_delay {*}$capture -max [expr {0.40 * $capture_period}] [get_ports {scan_en scan_in*}]
+set_input_delay {*}$capture -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$capture -max [expr {0.40 * $capture_period}] [get_ports scan_out*]
+set_output_delay {*}$capture -min 0 [get_ports scan_out*]
+
+# RESETS
+# The tester changes rst_n and hresetn only while the test clocks are stopped. In test mode
+# they bypass their synchronizers, so half a capture period bounds them and hold means nothing.
+set_max_delay -ignore_clock_latency [expr {0.50 * $capture_period}] -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports {rst_n hresetn}]

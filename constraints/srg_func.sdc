@@ -1,0 +1,87 @@
+# CLOCKS
+set core_period 709
+set fabric_period 2500
+create_clock -name core_clk -period $core_period [get_ports clk]
+create_clock -name fabric_clk -period $fabric_period [get_ports hclk]
+set_clock_uncertainty -setup 21.3 [get_clocks core_clk]
+set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
+
+# TEST CONTROLS
+# Mission mode holds test_mode and scan_en low, so every clock mux passes clk or hclk
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+# The chip holds the scan inputs low outside test mode, where they carry no function
+set_case_analysis 0 [get_ports scan_in*]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 10 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM macros have a typical view only, so they take a 10% derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set fabric [at_mean_arrival fabric_clk]
+
+# PASS-THROUGH
+set_input_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports pt_in_*]
+set_input_delay {*}$core -min 0 [get_ports pt_in_*]
+set_output_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports pt_out_*]
+set_output_delay {*}$core -min 0 [get_ports pt_out_*]
+
+# DESCRIPTORS
+set_input_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports {pdu_valid pdu_desc*}]
+set_input_delay {*}$core -min 0 [get_ports {pdu_valid pdu_desc*}]
+set_output_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports pdu_ready]
+set_output_delay {*}$core -min 0 [get_ports pdu_ready]
+
+# GRANTS AND GRANT REQUESTS
+set grant_inputs [get_ports {grant_valid grant_bearer* grant_bytes* grant_req_ready}]
+set grant_outputs [get_ports {grant_ready grant_req_valid grant_req_bearer*}]
+set_input_delay {*}$core -max [expr {0.50 * $core_period}] $grant_inputs
+set_input_delay {*}$core -min 0 $grant_inputs
+set_output_delay {*}$core -max [expr {0.50 * $core_period}] $grant_outputs
+set_output_delay {*}$core -min 0 $grant_outputs
+
+# STATUS
+set status_outputs [get_ports {status_valid status_data* status_last status_bearer* status_len*}]
+set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports status_ready]
+set_input_delay {*}$core -min 0 [get_ports status_ready]
+set_output_delay {*}$core -max [expr {0.40 * $core_period}] $status_outputs
+set_output_delay {*}$core -min 0 $status_outputs
+
+# AHB-LITE
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_input_delay {*}$fabric -max [expr {0.50 * $fabric_period}] $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max [expr {0.50 * $fabric_period}] $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# SCAN
+set_output_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# RESETS
+# Both resets assert asynchronously and release through a two-flop synchronizer, so the
+# port only needs a bound of one period of its clock and has no hold requirement
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $fabric_period -from [get_ports hresetn]
+set_false_path -hold -from [get_ports hresetn]
+
+# CORE AND FABRIC CROSSINGS
+# Requests and acknowledges cross through srg_sync and the data they qualify is held meanwhile.
+# One period of the receiving clock bounds every path, so the data settles before its request
+# is seen after synchronization. Hold between the asynchronous clocks means nothing.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $fabric_period -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

@@ -1,0 +1,41 @@
+# CLOCKS
+set capture_period 5000
+create_clock -name capture_clk -period $capture_period [get_ports clk]
+set_clock_uncertainty -setup 150 [get_clocks capture_clk]
+set_clock_uncertainty -hold 8 [get_clocks capture_clk]
+
+# TEST CONTROLS
+# Test mode is static for a whole session. scan_en stays free here and is timed as data.
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 10 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM macros have a typical view only, so they take a 10% derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+
+# PORT BUDGETS
+# The shares follow srg_slice_func.sdc
+source /opt/signoff/sdc.tcl
+set capture [at_mean_arrival capture_clk]
+set budget [expr {0.50 * $capture_period}]
+set data_inputs [get_ports {arr_valid arr_bearer* arr_sn* arr_si* arr_so* arr_len* arr_keep* arr_rx_next*
+  req_valid req_kind req_bearer* req_from* req_to* req_rx_next* req_tag* rec_ready
+  cfg_init_valid cfg_init_bearer* cfg_init_rx_next* rst_n}]
+set data_outputs [get_ports {arr_done_* req_ready rec_find_* rec_valid rec_tag* rec_kind rec_last rec_count*
+  rec_offset* rec_length* rec_seg_* cfg_init_ready}]
+set_input_delay {*}$capture -max $budget $data_inputs
+set_input_delay {*}$capture -min 0 $data_inputs
+set_output_delay {*}$capture -max $budget $data_outputs
+set_output_delay {*}$capture -min 0 $data_outputs
+
+# SCAN
+set_input_delay {*}$capture -max [expr {0.40 * $capture_period}] [get_ports {scan_en scan_in*}]
+set_input_delay {*}$capture -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$capture -max [expr {0.40 * $capture_period}] [get_ports scan_out*]
+set_output_delay {*}$capture -min 0 [get_ports scan_out*]

@@ -1,0 +1,95 @@
+include = ["signoff/srg.limits.toml", "signoff/srg_power_$variant.toml", "build/srg/power_sources.toml"]
+name = "srg-$variant"
+design = "designs/srg.json"
+
+# The four shift clocks come from one tester at fixed offsets
+related_clocks = [["shift_clk0", "shift_clk1", "shift_clk2", "shift_clk3"]]
+
+[vars]
+variant = "func"
+
+[files]
+synth = "build/srg/synth.v"
+def = "build/srg/final.def"
+gds = "build/srg/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/srg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srg_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/srg_capture.sdc"]
+
+# PORT BUDGETS
+# The specification times the scan ports in the test modes. In mission mode the
+# scan outputs still carry the last flop of each chain, so they keep the same share.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "srg_slice"
+lef = "build/srg_slice/srg_slice.lef"
+gds = "build/srg_slice/final.gds"
+lib = { slow = "build/srg_slice/srg_slice_slow.lib", typical = "build/srg_slice/srg_slice_typical.lib", fast = "build/srg_slice/srg_slice_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan flops are swapped in and stitched into chains after the floorplan"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asserted asynchronously and released through srg_reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester changes the resets only while the test clocks are stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs_fabric*config_request", "u_regs_fabric*count_request", "u_regs_fabric*init_request"]
+reason = "four-phase requests from the fabric registers to the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs_core*config_acknowledge", "u_regs_core*count_acknowledge", "u_regs_core*init_acknowledge",
+        "u_regs_core*core_ready_registered", "u_core_reset_sync*second_stage"]
+reason = "acknowledges, the ready flag and the core reset seen from the fabric side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_fabric*config_t_reassembly*", "u_regs_fabric*config_tick_div*", "u_regs_fabric*count_index*",
+        "u_regs_fabric*init_bearer*", "u_regs_fabric*init_sn*"]
+reason = "held by the fabric while its request is up and taken by the core after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_core*count_value*"]
+reason = "held by the core while its acknowledge is up and taken by the fabric after the synchronized acknowledge"

@@ -1,0 +1,5 @@
+# The heaviest functional load, with every SRAM active
+[power]
+mode = "func"
+workload = "test=workload"
+macro_mw = { fakeram_256x64 = 3.0, fakeram7_64x256 = 6.0 }
