@@ -1,0 +1,1954 @@
+`timescale 1ns / 1ps
+
+module srg_tb;
+
+  import srg_ref_model_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_T_REASSEMBLY = 12'h004;
+  localparam logic [11:0] REG_TICK_DIV = 12'h008;
+  localparam logic [11:0] REG_INIT_CMD = 12'h010;
+  localparam logic [11:0] REG_INIT_SN = 12'h014;
+  localparam logic [11:0] REG_CNT_ACCEPTED = 12'h020;
+  localparam logic [11:0] REG_CNT_OUT_OF_WINDOW = 12'h024;
+  localparam logic [11:0] REG_CNT_SEG_DROPPED = 12'h028;
+  localparam logic [11:0] REG_CNT_STATUS_SENT = 12'h02C;
+  localparam logic [11:0] REG_CNT_EXPIRED = 12'h030;
+  localparam logic [11:0] REG_STATE = 12'h040;
+  localparam logic [31:0] ID_VALUE = 32'h5352_4701;
+
+  // BENCH LIMITS
+  localparam int MIN_SWEEP_CYCLES = 256;  // every bitmap word is written once after a core reset
+  localparam int ORDER_SLACK = 32;        // request raise times closer than this may swap
+  localparam int MAX_ERRORS = 20;
+  localparam real HCLK_NS = 2.5;
+  localparam real TEST_CLK_NS = 5.0;
+  localparam real FABRIC_RESET_NS = 4 * HCLK_NS;
+
+  // CLOCKS, RESETS AND PORTS
+  real period_ns = 0.709;
+  real quarter_ns = 0.17725;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic test_clk0 = 1'b0;
+  logic test_clk1 = 1'b0;
+  logic test_clk2 = 1'b0;
+  logic test_clk3 = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  logic pt_in_valid = 1'b0;
+  logic [7:0] pt_in_tag = '0;
+  logic [511:0] pt_in_data = '0;
+  logic pt_out_valid;
+  logic [7:0] pt_out_tag;
+  logic [511:0] pt_out_data;
+
+  logic pdu_valid = 1'b0;
+  logic pdu_ready;
+  logic [63:0] pdu_desc = '0;
+
+  logic grant_valid = 1'b0;
+  logic grant_ready;
+  logic [8:0] grant_bearer = '0;
+  logic [11:0] grant_bytes = '0;
+  logic grant_req_valid;
+  logic grant_req_ready = 1'b1;
+  logic [8:0] grant_req_bearer;
+
+  logic status_valid;
+  logic status_ready = 1'b1;
+  logic [255:0] status_data;
+  logic status_last;
+  logic [8:0] status_bearer;
+  logic [11:0] status_len;
+
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [37:0] scan_in = '0;
+  logic [37:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  srg dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .hclk             (hclk),
+    .hresetn          (hresetn),
+    .pt_in_valid      (pt_in_valid),
+    .pt_in_tag        (pt_in_tag),
+    .pt_in_data       (pt_in_data),
+    .pt_out_valid     (pt_out_valid),
+    .pt_out_tag       (pt_out_tag),
+    .pt_out_data      (pt_out_data),
+    .pdu_valid        (pdu_valid),
+    .pdu_ready        (pdu_ready),
+    .pdu_desc         (pdu_desc),
+    .grant_valid      (grant_valid),
+    .grant_ready      (grant_ready),
+    .grant_bearer     (grant_bearer),
+    .grant_bytes      (grant_bytes),
+    .grant_req_valid  (grant_req_valid),
+    .grant_req_ready  (grant_req_ready),
+    .grant_req_bearer (grant_req_bearer),
+    .status_valid     (status_valid),
+    .status_ready     (status_ready),
+    .status_data      (status_data),
+    .status_last      (status_last),
+    .status_bearer    (status_bearer),
+    .status_len       (status_len),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hready       (ahb_hready),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hrdata       (ahb_hrdata),
+    .ahb_hresp        (ahb_hresp),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .test_clk0        (test_clk0),
+    .test_clk1        (test_clk1),
+    .test_clk2        (test_clk2),
+    .test_clk3        (test_clk3)
+  );
+
+  // BENCH STATE
+  srg_ref_model model;
+  string test_name = "smoke";
+  int seed = 1;
+  int errors = 0;
+  longint cycle = 0;
+  bit monitor_on = 0;
+
+  class expected_pdu;
+    int bearer;
+    int bytes;
+    longint accept_cycle;
+    bit exact;
+    bit loose;
+    int length;
+    byte unsigned data[$];
+    logic [17:0] rx_next_at_grant;
+  endclass
+
+  expected_pdu expected[$];
+  logic [17:0] last_complete_ack [BEARERS];
+  bit ack_known [BEARERS];
+  bit merge_possible [BEARERS];
+  longint merged_time [BEARERS];
+
+  // Core domain
+  int shadow = 0;
+  bit core_in_reset = 1;
+  int reset_age = 0;
+  longint release_cycle = 0;
+  bit sweep_done = 0;
+  longint sweep_done_cycle = 0;
+  bit init_window = 0;
+  bit init_applied = 1;
+  int init_bearer_pending = 0;
+  logic [17:0] init_sn_pending = '0;
+  int pdu_accepts = 0;
+  int grant_accepts = 0;
+  longint last_accept_cycle = 0;
+  int status_stall_percent = 0;
+  int request_stall_percent = 0;
+  int pt_valid_percent = 50;
+  bit pt_enable = 1;
+
+  // Status row collection
+  byte unsigned rows[$];
+  int row_count = 0;
+  logic [8:0] row_bearer = '0;
+  logic [11:0] row_length = '0;
+  bit status_held = 0;
+  logic [255:0] held_data;
+  logic held_last;
+  logic [8:0] held_bearer;
+  logic [11:0] held_length;
+  bit request_held = 0;
+  logic [8:0] held_request;
+  longint last_pdu_done_cycle = 0;
+  int peak_builds = 0;
+
+  // Pass-through model
+  bit pt_stage1_valid = 0;
+  bit pt_stage2_valid = 0;
+  bit pt_valid_known = 0;
+  bit pt_stage1_known = 0;
+  bit pt_stage2_known = 0;
+  logic [7:0] pt_stage1_tag;
+  logic [7:0] pt_stage2_tag;
+  logic [511:0] pt_stage1_data;
+  logic [511:0] pt_stage2_data;
+  int pt_hold_off = 0;
+
+  // Fabric domain
+  bit ahb_data_phase = 0;
+  bit ahb_aligned = 0;
+  bit fabric_in_reset = 1;
+  int fabric_reset_age = 0;
+  int fabric_reset_count = 0;
+  int core_reset_count = 0;
+
+  // REPORTING
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR [%0.3f ns, cycle %0d] %s", $realtime, cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic void check_open_cases();
+    if (model.open_cases != 0) begin
+      fail($sformatf("bench built a case that the contract leaves open: %s", model.open_note));
+      model.open_cases = 0;
+    end
+  endfunction
+
+  // CLOCK GENERATION
+  initial begin
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  realtime last_rise = 0.0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    last_rise = $realtime;
+  end
+
+  initial begin
+    forever begin
+      #(HCLK_NS / 2.0) hclk = ~hclk;
+    end
+  end
+
+  // Test clocks run 1.25 ns apart, as the tester drives them in shift
+  initial begin
+    #(0.1);
+    forever begin
+      test_clk0 = 1'b1;
+      #(TEST_CLK_NS / 2.0) test_clk0 = 1'b0;
+      #(TEST_CLK_NS / 2.0);
+    end
+  end
+
+  initial begin
+    #(0.1 + TEST_CLK_NS / 4.0);
+    forever begin
+      test_clk1 = 1'b1;
+      #(TEST_CLK_NS / 2.0) test_clk1 = 1'b0;
+      #(TEST_CLK_NS / 2.0);
+    end
+  end
+
+  initial begin
+    #(0.1 + TEST_CLK_NS / 2.0);
+    forever begin
+      test_clk2 = 1'b1;
+      #(TEST_CLK_NS / 2.0) test_clk2 = 1'b0;
+      #(TEST_CLK_NS / 2.0);
+    end
+  end
+
+  initial begin
+    #(0.1 + 3.0 * TEST_CLK_NS / 4.0);
+    forever begin
+      test_clk3 = 1'b1;
+      #(TEST_CLK_NS / 2.0) test_clk3 = 1'b0;
+      #(TEST_CLK_NS / 2.0);
+    end
+  end
+
+  // TIME HELPERS
+  task automatic next_cycle();
+    @(posedge clk);
+    #(quarter_ns);
+  endtask
+
+  // Moves to the core drive point unless already there
+  task automatic align_core();
+    realtime since;
+    since = $realtime - last_rise;
+    if (since < quarter_ns - 0.0005 || since > quarter_ns + 0.0005) begin
+      next_cycle();
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) begin
+      next_cycle();
+    end
+  endtask
+
+  task automatic next_hclk();
+    @(posedge hclk);
+    #(HCLK_NS / 4.0);
+  endtask
+
+  // DESCRIPTORS
+  function automatic logic [63:0] make_desc(int bearer, logic [17:0] sn, logic [1:0] si = 2'b00,
+                                            int so = 0, int length = 100, bit poll = 0);
+    logic [63:0] desc;
+    desc = '0;
+    desc[8:0] = 9'(bearer);
+    desc[26:9] = sn;
+    desc[28:27] = si;
+    desc[44:29] = 16'(so);
+    desc[60:45] = 16'(length);
+    desc[61] = poll;
+    desc[63:62] = 2'($urandom);
+    return desc;
+  endfunction
+
+  task automatic send_desc(logic [63:0] desc);
+    int accepts_before;
+    int waited;
+    int resets;
+    accepts_before = pdu_accepts;
+    align_core();
+    resets = core_reset_count;
+    pdu_valid = 1'b1;
+    pdu_desc = desc;
+    waited = 0;
+    while (pdu_accepts == accepts_before && resets == core_reset_count) begin
+      next_cycle();
+      waited++;
+      if (waited > 20000) begin
+        fail("descriptor never accepted");
+        break;
+      end
+    end
+    pdu_valid = 1'b0;
+    pdu_desc = {$urandom, $urandom};
+  endtask
+
+  task automatic send_sns(int bearer, logic [17:0] first, int count, int stride = 1);
+    for (int i = 0; i < count; i++) begin
+      send_desc(make_desc(bearer, first + 18'(i * stride)));
+    end
+  endtask
+
+  // GRANTS
+  task automatic send_grant(int bearer, int bytes, bit need_exact = 1);
+    int accepts_before;
+    int waited;
+    int resets;
+    accepts_before = grant_accepts;
+    align_core();
+    resets = core_reset_count;
+    grant_valid = 1'b1;
+    grant_bearer = 9'(bearer);
+    grant_bytes = 12'(bytes);
+    waited = 0;
+    while (grant_accepts == accepts_before && resets == core_reset_count) begin
+      next_cycle();
+      waited++;
+      if (waited > 20000) begin
+        fail("grant never accepted");
+        break;
+      end
+    end
+    grant_valid = 1'b0;
+    grant_bearer = 9'($urandom);
+    grant_bytes = 12'($urandom);
+    if (need_exact && grant_accepts != accepts_before && expected.size() > 0) begin
+      if (!expected[expected.size() - 1].exact) begin
+        fail($sformatf("bench granted bearer %0d while it was not quiet", bearer));
+      end
+    end
+  endtask
+
+  task automatic wait_pdus(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (expected.size() > 0) begin
+      next_cycle();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d STATUS PDUs still missing (bearer %0d first)", expected.size(),
+                       expected[0].bearer));
+        expected.delete();
+        break;
+      end
+    end
+  endtask
+
+  task automatic grant_and_wait(int bearer, int bytes);
+    send_grant(bearer, bytes, 1);
+    wait_pdus();
+  endtask
+
+  function automatic bit expiry_due();
+    for (int b = 0; b < BEARERS; b++) begin
+      if (model.timer_running[b]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Waits until every running t-Reassembly has expired and been seen
+  task automatic wait_expiries(int limit = 40000);
+    int waited;
+    waited = 0;
+    while (expiry_due()) begin
+      wait_cycles(16);
+      waited += 16;
+      if (waited > limit) begin
+        fail("t-Reassembly still running at the end of the wait");
+        break;
+      end
+    end
+    wait_cycles(QUIET_CYCLES);
+  endtask
+
+  task automatic wait_expiry(int bearer, int limit = 40000);
+    int waited;
+    waited = 0;
+    while (model.timer_running[bearer]) begin
+      wait_cycles(16);
+      waited += 16;
+      if (waited > limit) begin
+        fail($sformatf("t-Reassembly of bearer %0d never expired", bearer));
+        break;
+      end
+    end
+    wait_cycles(QUIET_CYCLES);
+  endtask
+
+  // AHB-LITE MASTER
+  task automatic ahb_transfer(bit write, logic [11:0] address, logic [31:0] write_data,
+                              logic [2:0] size, output logic [31:0] read_data, output bit aborted);
+    bit ready;
+    int waited;
+    int resets;
+    resets = fabric_reset_count;
+    aborted = 0;
+    read_data = '0;
+    if (ahb_aligned) begin
+      ahb_aligned = 0;
+    end else begin
+      next_hclk();
+    end
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    waited = 0;
+    do begin
+      @(negedge hclk);
+      ready = ahb_hreadyout;
+      @(posedge hclk);
+      waited++;
+    end while (!ready && waited < 200 && resets == fabric_reset_count);
+    #(HCLK_NS / 4.0);
+    ahb_hsel = 1'($urandom);
+    ahb_htrans = 2'b00;
+    ahb_haddr = 12'($urandom);
+    ahb_hwrite = 1'($urandom);
+    ahb_hsize = 3'($urandom);
+    if (resets != fabric_reset_count) begin
+      aborted = 1;
+      return;
+    end
+    ahb_data_phase = 1;
+    ahb_hwdata = write_data;
+    waited = 0;
+    do begin
+      @(negedge hclk);
+      ready = ahb_hreadyout;
+      read_data = ahb_hrdata;
+      @(posedge hclk);
+      waited++;
+    end while (!ready && waited < 400 && resets == fabric_reset_count);
+    ahb_data_phase = 0;
+    #(HCLK_NS / 4.0);
+    ahb_hwdata = $urandom;
+    if (resets != fabric_reset_count) begin
+      aborted = 1;
+    end else if (!ready) begin
+      fail($sformatf("AHB transfer to 0x%03h hangs", address));
+    end
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data, logic [2:0] size = 3'd2);
+    logic [31:0] unused;
+    bit aborted;
+    ahb_transfer(1, address, data, size, unused, aborted);
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data, input logic [2:0] size = 3'd2);
+    bit aborted;
+    ahb_transfer(0, address, '0, size, data, aborted);
+  endtask
+
+  task automatic ahb_expect(logic [11:0] address, logic [31:0] value, logic [31:0] mask = '1,
+                            logic [2:0] size = 3'd2);
+    logic [31:0] data;
+    ahb_read(address, data, size);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", address, data, value & mask));
+    end
+  endtask
+
+  task automatic set_timer(int ticks, int divider = 2047);
+    ahb_write(REG_TICK_DIV, 32'(divider));
+    ahb_write(REG_T_REASSEMBLY, 32'(ticks));
+    model.tick_div = divider;
+    model.t_reassembly = ticks;
+  endtask
+
+  task automatic check_counters();
+    wait_cycles(QUIET_CYCLES);
+    ahb_expect(REG_CNT_ACCEPTED, model.count_accepted);
+    ahb_expect(REG_CNT_OUT_OF_WINDOW, model.count_out_of_window);
+    ahb_expect(REG_CNT_SEG_DROPPED, model.count_segment_dropped);
+    ahb_expect(REG_CNT_STATUS_SENT, model.count_status_sent);
+    ahb_expect(REG_CNT_EXPIRED, model.count_expired);
+  endtask
+
+  // BEARER INITIALIZATION
+  task automatic init_bearer(int bearer, logic [17:0] sn);
+    logic [31:0] data;
+    int polls;
+    ahb_write(REG_INIT_SN, 32'(sn));
+    init_bearer_pending = bearer;
+    init_sn_pending = sn;
+    init_applied = 0;
+    init_window = 1;
+    ahb_write(REG_INIT_CMD, 32'h8000_0000 | 32'(bearer));
+    polls = 0;
+    do begin
+      ahb_read(REG_INIT_CMD, data);
+      polls++;
+    end while (data[31] && polls < 200);
+    if (data[31]) begin
+      fail($sformatf("initialization of bearer %0d never finishes", bearer));
+    end
+    @(negedge clk);
+    if (!init_applied) begin
+      apply_init(cycle);
+    end
+    init_window = 0;
+    next_cycle();
+  endtask
+
+  function automatic void downgrade(int bearer, bit loose);
+    foreach (expected[i]) begin
+      if (expected[i].bearer == bearer) begin
+        expected[i].exact = 0;
+        if (loose) begin
+          expected[i].loose = 1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void apply_init(longint now);
+    model.init_bearer(init_bearer_pending, init_sn_pending, now);
+    downgrade(init_bearer_pending, 1);
+    ack_known[init_bearer_pending] = 0;
+    merge_possible[init_bearer_pending] = 0;
+    init_applied = 1;
+  endfunction
+
+  // GRANT REQUESTS
+  function automatic void on_request(int bearer, longint now);
+    int index;
+    longint raised;
+    index = -1;
+    foreach (model.request_queue[i]) begin
+      if (index < 0 && model.request_queue[i] == bearer) begin
+        index = i;
+      end
+    end
+    if (index >= 0) begin
+      raised = model.request_time[index];
+      for (int i = 0; i < index; i++) begin
+        if (model.request_time[i] + ORDER_SLACK < raised) begin
+          fail($sformatf("grant request for bearer %0d overtook bearer %0d", bearer, model.request_queue[i]));
+        end
+      end
+      model.request_queue.delete(index);
+      model.request_time.delete(index);
+      model.request_outstanding[bearer] = 0;
+      if (model.timer_running[bearer] && now >= model.timer_earliest(bearer)) begin
+        merge_possible[bearer] = 1;
+      end
+    end else if (model.timer_running[bearer] && now >= model.timer_earliest(bearer)) begin
+      for (int i = 0; i < model.request_queue.size(); i++) begin
+        if (model.request_time[i] + ORDER_SLACK < model.timer_earliest(bearer)) begin
+          fail($sformatf("expiry request for bearer %0d overtook bearer %0d", bearer, model.request_queue[i]));
+        end
+      end
+      model.expire(bearer, now);
+      downgrade(bearer, 0);
+      model.request_queue.delete(model.request_queue.size() - 1);
+      model.request_time.delete(model.request_time.size() - 1);
+      model.request_outstanding[bearer] = 0;
+      merge_possible[bearer] = 0;
+    end else if (now - merged_time[bearer] < 2 * QUIET_CYCLES) begin
+      merged_time[bearer] = -100000;
+    end else if (model.timer_running[bearer]) begin
+      fail($sformatf("grant request for bearer %0d before its t-Reassembly could expire (%0d cycles early)",
+                     bearer, model.timer_earliest(bearer) - now));
+    end else begin
+      fail($sformatf("unexpected grant request for bearer %0d", bearer));
+    end
+  endfunction
+
+  function automatic void sweep_timers(longint now);
+    for (int b = 0; b < BEARERS; b++) begin
+      if (model.timer_running[b] && now > model.timer_latest(b)) begin
+        if (!merge_possible[b]) begin
+          fail($sformatf("t-Reassembly of bearer %0d did not raise a request in time", b));
+        end
+        model.expire(b, now);
+        downgrade(b, 0);
+        model.request_queue.delete(model.request_queue.size() - 1);
+        model.request_time.delete(model.request_time.size() - 1);
+        model.request_outstanding[b] = 0;
+        merge_possible[b] = 0;
+      end
+    end
+  endfunction
+
+  // STATUS PDU CHECKS
+  function automatic void finish_pdu(longint now);
+    expected_pdu head;
+    byte unsigned pdu[$];
+    logic [17:0] ack_sn;
+    nack_entry_t entries[$];
+    int budget;
+    int rows_needed;
+    logic [17:0] previous_end;
+    if (expected.size() == 0) begin
+      fail($sformatf("STATUS PDU for bearer %0d without a grant", row_bearer));
+      return;
+    end
+    head = expected.pop_front();
+    model.count_status_sent++;
+    last_pdu_done_cycle = now;
+    if (head.bearer != row_bearer) begin
+      fail($sformatf("STATUS PDU for bearer %0d, grant order expects bearer %0d", row_bearer, head.bearer));
+      return;
+    end
+    budget = head.bytes < 3 ? 3 : head.bytes;
+    rows_needed = (int'(row_length) + 31) / 32;
+    if (row_length < 3 || row_length > budget) begin
+      fail($sformatf("bearer %0d: status_len %0d outside 3 to %0d", row_bearer, row_length, budget));
+      return;
+    end
+    if (row_count != rows_needed) begin
+      fail($sformatf("bearer %0d: %0d rows for status_len %0d", row_bearer, row_count, row_length));
+      return;
+    end
+    for (int k = int'(row_length); k < row_count * 32; k++) begin
+      if (rows[k] != 0) begin
+        fail($sformatf("bearer %0d: byte %0d past status_len is 0x%02h", row_bearer, k, rows[k]));
+        break;
+      end
+    end
+    for (int k = 0; k < int'(row_length); k++) begin
+      pdu.push_back(rows[k]);
+    end
+    if (head.exact) begin
+      if (head.length != int'(row_length)) begin
+        fail($sformatf("bearer %0d: status_len %0d, model %0d", row_bearer, row_length, head.length));
+        return;
+      end
+      for (int k = 0; k < head.length; k++) begin
+        if (pdu[k] != head.data[k]) begin
+          fail($sformatf("bearer %0d: STATUS byte %0d is 0x%02h, model 0x%02h", row_bearer, k, pdu[k],
+                         head.data[k]));
+          return;
+        end
+      end
+    end
+    if (!decode_status(pdu, int'(row_length), ack_sn, entries)) begin
+      fail($sformatf("bearer %0d: STATUS PDU does not parse", row_bearer));
+      return;
+    end
+    if (head.loose) begin
+      return;
+    end
+
+    // Invariants that hold under traffic
+    previous_end = entries.size() > 0 ? entries[0].sn : ack_sn;
+    foreach (entries[i]) begin
+      if (sn_offset(entries[i].sn, previous_end) >= 2 * WINDOW && !(entries[i].has_so && i > 0 &&
+          entries[i - 1].has_so && entries[i - 1].sn == entries[i].sn)) begin
+        fail($sformatf("bearer %0d: NACK_SN %0d out of order", row_bearer, entries[i].sn));
+        return;
+      end
+      if ((sn_offset(ack_sn, entries[i].sn) < entries[i].count && !entries[i].has_so) ||
+          sn_offset(ack_sn, entries[i].sn) > 2 * WINDOW) begin
+        fail($sformatf("bearer %0d: NACK_SN %0d not below ACK_SN %0d", row_bearer, entries[i].sn, ack_sn));
+        return;
+      end
+      if (!entries[i].has_so) begin
+        for (int k = 0; k < int'(entries[i].count); k++) begin
+          if (model.complete_before(row_bearer, entries[i].sn + 18'(k), head.accept_cycle - QUIET_CYCLES)) begin
+            fail($sformatf("bearer %0d: SN %0d NACKed though received", row_bearer, entries[i].sn + 18'(k)));
+            return;
+          end
+        end
+      end
+      previous_end = entries[i].has_so ? entries[i].sn : entries[i].sn + 18'(entries[i].count);
+    end
+    if (budget - int'(row_length) >= 8) begin
+      if (ack_known[row_bearer] && sn_offset(ack_sn, last_complete_ack[row_bearer]) >= 2 * WINDOW) begin
+        fail($sformatf("bearer %0d: ACK_SN %0d went back from %0d", row_bearer, ack_sn,
+                       last_complete_ack[row_bearer]));
+      end
+      last_complete_ack[row_bearer] = ack_sn;
+      ack_known[row_bearer] = 1;
+    end
+  endfunction
+
+  function automatic void on_grant(int bearer, int bytes, longint now);
+    expected_pdu entry;
+    entry = new();
+    entry.bearer = bearer;
+    entry.bytes = bytes;
+    entry.accept_cycle = now;
+    entry.rx_next_at_grant = model.rx_next[bearer];
+    entry.exact = now - model.touched[bearer] >= QUIET_CYCLES && !model.timer_near(bearer, now) &&
+                  !init_window;
+    entry.loose = init_window;
+    entry.length = model.build(bearer, bytes, entry.data);
+    expected.push_back(entry);
+  endfunction
+
+  function automatic int builds_in_flight();
+    bit [3:0] slices;
+    int count;
+    slices = '0;
+    foreach (expected[i]) begin
+      slices[expected[i].bearer[8:7]] = 1'b1;
+    end
+    count = 0;
+    for (int s = 0; s < 4; s++) begin
+      count += slices[s];
+    end
+    return count;
+  endfunction
+
+  // CORE MONITOR
+  // Samples at the falling edge; a transfer seen here happens at the next rising edge.
+  always @(negedge clk) begin
+    if (monitor_on && !test_mode) begin
+      core_monitor();
+    end
+  end
+
+  function automatic void core_monitor();
+    longint now;
+    now = cycle;
+
+    // Resets and the initialization sweep
+    if (!rst_n) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1;
+        reset_age = 0;
+        rows.delete();
+        row_count = 0;
+        status_held = 0;
+        request_held = 0;
+      end
+      reset_age++;
+      sweep_done = 0;
+      shadow = 0;
+      if (reset_age > 2) begin
+        if (pdu_ready || grant_ready) begin
+          fail("a ready is high during the core reset");
+        end
+        if (status_valid || grant_req_valid) begin
+          fail("a valid is high during the core reset");
+        end
+      end
+      return;
+    end
+    if (core_in_reset) begin
+      core_in_reset = 0;
+      release_cycle = now;
+    end
+    if (!sweep_done) begin
+      if (pdu_ready || grant_ready) begin
+        if (now - release_cycle < MIN_SWEEP_CYCLES) begin
+          fail($sformatf("ready raised %0d cycles after the core reset, before the sweep can be done",
+                         now - release_cycle));
+        end
+        sweep_done = 1;
+        sweep_done_cycle = now;
+      end else begin
+        if (status_valid || grant_req_valid) begin
+          fail("a valid is high before the initialization sweep is done");
+        end
+        pt_check();
+        return;
+      end
+    end
+
+    // Descriptor port
+    if (shadow > 0 && pdu_ready) begin
+      fail("pdu_ready high within three cycles of an accepted descriptor");
+    end
+    if (init_window && !init_applied) begin
+      if ((!pdu_ready && shadow == 0) || (!grant_ready && expected.size() == 0)) begin
+        apply_init(now);
+      end
+    end
+    if (!init_window && shadow == 0 && !pdu_ready && now - sweep_done_cycle > 4) begin
+      fail("pdu_ready low with nothing to hold it");
+    end
+    if (!init_window && !grant_ready && expected.size() == 0 && now - sweep_done_cycle > 4) begin
+      fail("grant_ready low with an empty grant queue");
+    end
+    if (shadow > 0) begin
+      shadow--;
+    end
+    if (pdu_valid && pdu_ready) begin
+      model.arrival(pdu_desc, now);
+      downgrade(int'(pdu_desc[8:0]), 0);
+      check_open_cases();
+      shadow = 3;
+      last_accept_cycle = now;
+      pdu_accepts++;
+    end
+
+    // Grant port
+    if (grant_valid && grant_ready) begin
+      on_grant(int'(grant_bearer), int'(grant_bytes), now);
+      grant_accepts++;
+      if (builds_in_flight() > peak_builds) begin
+        peak_builds = builds_in_flight();
+      end
+    end
+
+    // Grant requests
+    if (request_held) begin
+      if (!grant_req_valid || grant_req_bearer != held_request) begin
+        fail("grant request changed before it was taken");
+      end
+    end
+    request_held = grant_req_valid && !grant_req_ready;
+    held_request = grant_req_bearer;
+    if (grant_req_valid && grant_req_ready) begin
+      on_request(int'(grant_req_bearer), now);
+    end
+    if (now % 16 == 0) begin
+      sweep_timers(now);
+    end
+
+    // STATUS port
+    if (status_held) begin
+      if (!status_valid || status_data != held_data || status_last != held_last ||
+          status_bearer != held_bearer || status_len != held_length) begin
+        fail("STATUS row changed before it was taken");
+      end
+    end
+    status_held = status_valid && !status_ready;
+    held_data = status_data;
+    held_last = status_last;
+    held_bearer = status_bearer;
+    held_length = status_len;
+    if (row_count > 0 && status_valid && (status_bearer != row_bearer || status_len != row_length)) begin
+      fail("status_bearer or status_len changed inside a PDU");
+    end
+    if (status_valid && status_ready) begin
+      if (row_count == 0) begin
+        row_bearer = status_bearer;
+        row_length = status_len;
+      end
+      for (int k = 0; k < 32; k++) begin
+        rows.push_back(status_data[8 * k +: 8]);
+      end
+      row_count++;
+      if (row_count > 49) begin
+        fail("STATUS PDU longer than 49 rows");
+      end
+      if (status_last) begin
+        finish_pdu(now);
+        rows.delete();
+        row_count = 0;
+      end
+    end
+    pt_check();
+  endfunction
+
+  // PASS-THROUGH
+  function automatic void pt_check();
+    if (pt_hold_off > 0) begin
+      pt_hold_off--;
+      pt_valid_known = 0;
+    end
+    if (pt_valid_known && pt_out_valid !== pt_stage2_valid) begin
+      fail($sformatf("pt_out_valid is %b, expected %b", pt_out_valid, pt_stage2_valid));
+    end
+    if (pt_stage2_known && (pt_out_tag !== pt_stage2_tag || pt_out_data !== pt_stage2_data)) begin
+      fail("pt_out_tag or pt_out_data differs from the input two cycles earlier");
+    end
+    if (pt_stage1_valid) begin
+      pt_stage2_tag = pt_stage1_tag;
+      pt_stage2_data = pt_stage1_data;
+      pt_stage2_known = pt_stage1_known;
+    end
+    pt_stage2_valid = pt_stage1_valid;
+    pt_stage1_valid = pt_in_valid;
+    if (pt_in_valid) begin
+      pt_stage1_tag = pt_in_tag;
+      pt_stage1_data = pt_in_data;
+      pt_stage1_known = 1;
+    end
+    if (pt_hold_off == 0 && !pt_valid_known) begin
+      pt_valid_known = 1;
+      pt_stage1_valid = 0;
+      pt_stage2_valid = 0;
+    end
+  endfunction
+
+  // Random pass-through traffic, held idle around core resets
+  initial begin
+    forever begin
+      next_cycle();
+      if (pt_enable && rst_n && !core_in_reset && pt_hold_off == 0) begin
+        pt_in_valid = ($urandom % 100) < pt_valid_percent;
+      end else begin
+        pt_in_valid = 1'b0;
+      end
+      pt_in_tag = 8'($urandom);
+      for (int w = 0; w < 16; w++) begin
+        pt_in_data[32 * w +: 32] = $urandom;
+      end
+    end
+  end
+
+  // Back-pressure on the STATUS and request ports
+  initial begin
+    forever begin
+      next_cycle();
+      status_ready = ($urandom % 100) >= status_stall_percent;
+      grant_req_ready = ($urandom % 100) >= request_stall_percent;
+    end
+  end
+
+  // FABRIC MONITOR
+  always @(negedge hclk) begin
+    if (!hresetn) begin
+      fabric_in_reset = 1;
+      fabric_reset_age = 0;
+    end else if (fabric_in_reset) begin
+      fabric_reset_age++;
+      if (fabric_reset_age > 2) begin
+        fabric_in_reset = 0;
+      end
+    end else if (monitor_on && !test_mode) begin
+      if (ahb_hresp !== 1'b0) begin
+        fail("ahb_hresp is not OKAY");
+      end
+      if (!ahb_data_phase && ahb_hreadyout !== 1'b1) begin
+        fail("ahb_hreadyout low outside a data phase");
+      end
+    end
+  end
+
+  // RESETS
+  // Asserted at a drive point, so no transfer can meet the edge that follows.
+  task automatic core_reset(real length_ns = 0.0, bit offer = 0);
+    real hold;
+    hold = length_ns > 0.0 ? length_ns : FABRIC_RESET_NS;
+    if (hold < 8.0 * period_ns) begin
+      hold = 8.0 * period_ns;
+    end
+    align_core();
+    pdu_valid = 1'b0;
+    grant_valid = 1'b0;
+    pt_hold_off = 1000000;
+    pt_stage1_known = 0;
+    pt_stage2_known = 0;
+    rst_n = 1'b0;
+    core_reset_count++;
+    if (offer) begin
+      #(period_ns);
+      pdu_valid = 1'b1;
+      pdu_desc = make_desc(264, 18'd0);
+      grant_valid = 1'b1;
+      grant_bearer = 9'd392;
+      grant_bytes = 12'd40;
+    end
+    #(hold);
+    @(posedge clk);
+    #(quarter_ns);
+    rst_n = 1'b1;
+    model.reset_core(cycle);
+    expected.delete();
+    for (int b = 0; b < BEARERS; b++) begin
+      ack_known[b] = 0;
+      merge_possible[b] = 0;
+    end
+    shadow = 0;
+    pt_hold_off = 6;
+  endtask
+
+  task automatic fabric_reset(real length_ns = 0.0);
+    real hold;
+    hold = length_ns > 0.0 ? length_ns : FABRIC_RESET_NS;
+    if (hold < 8.0 * period_ns) begin
+      hold = 8.0 * period_ns;
+    end
+    @(posedge hclk);
+    #(HCLK_NS / 4.0);
+    hresetn = 1'b0;
+    fabric_reset_count++;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_data_phase = 0;
+    #(hold);
+    @(posedge hclk);
+    #(HCLK_NS / 4.0);
+    hresetn = 1'b1;
+    ahb_aligned = 1;
+    model.t_reassembly = 16;
+    model.tick_div = 2047;
+  endtask
+
+  task automatic wait_sweep();
+    int waited;
+    waited = 0;
+    @(negedge clk);
+    while (!sweep_done || rst_n !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 20000) begin
+        fail("readies never rise after the core reset");
+        break;
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  // TESTS
+  // PLANNED ARRIVALS
+  // Up to eight bearers' descriptor lists, sent round robin at the full rate
+  logic [63:0] plans [8][$];
+
+  task automatic clear_plans();
+    for (int k = 0; k < 8; k++) begin
+      plans[k].delete();
+    end
+  endtask
+
+  task automatic send_plans();
+    bit any;
+    do begin
+      any = 0;
+      for (int k = 0; k < 8; k++) begin
+        if (plans[k].size() > 0) begin
+          send_desc(plans[k].pop_front());
+          any = 1;
+        end
+      end
+    end while (any);
+  endtask
+
+  // The top SN goes first so that one expiry takes RX_Highest_Status to the window's end.
+  task automatic plan_window(int slot, int bearer, logic [17:0] base, int span, int percent, int stride = 0);
+    plans[slot].push_back(make_desc(bearer, base + 18'(span - 1)));
+    for (int i = 0; i < span - 1; i++) begin
+      if (stride > 0 ? (i % stride) == stride - 1 : ($urandom % 100) < percent) begin
+        plans[slot].push_back(make_desc(bearer, base + 18'(i)));
+      end
+    end
+  endtask
+
+  // MODEL SPOT CHECKS
+  // Hand-worked expectations that keep the reference model honest
+  task automatic model_expect(int bearer, int bytes, logic [17:0] ack, int entry_count, logic [17:0] first_nack = '0,
+                              int first_count = 1);
+    byte unsigned pdu[$];
+    int length;
+    logic [17:0] ack_sn;
+    nack_entry_t entries[$];
+    length = model.build(bearer, bytes, pdu);
+    if (!decode_status(pdu, length, ack_sn, entries)) begin
+      fail($sformatf("model PDU for bearer %0d does not parse", bearer));
+      return;
+    end
+    if (ack_sn != ack || entries.size() != entry_count) begin
+      fail($sformatf("model bearer %0d: ACK_SN %0d with %0d entries, worked case says %0d with %0d",
+                     bearer, ack_sn, entries.size(), ack, entry_count));
+      return;
+    end
+    if (entry_count > 0 && (entries[0].sn != first_nack || entries[0].count != first_count)) begin
+      fail($sformatf("model bearer %0d: first NACK %0d+%0d, worked case says %0d+%0d", bearer,
+                     entries[0].sn, entries[0].count, first_nack, first_count));
+    end
+  endtask
+
+  // SMOKE
+  task automatic run_smoke();
+    int bearers [4];
+    byte unsigned pdu[$];
+    int length;
+    bearers = '{5, 133, 261, 389};
+
+    // Registers
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_expect(REG_T_REASSEMBLY, 32'd2);
+    ahb_expect(REG_TICK_DIV, 32'd2047);
+    ahb_expect(REG_STATE, 32'd1);
+    ahb_expect(REG_INIT_SN, 32'd0);
+    ahb_expect(REG_INIT_CMD, 32'd0, 32'h8000_0000);
+    ahb_expect(12'h00C, 32'd0);
+    ahb_expect(12'h034, 32'd0);
+    ahb_expect(12'h044, 32'd0);
+    ahb_expect(12'hFFC, 32'd0);
+    ahb_expect(REG_ID, 32'd0, '1, 3'd1);
+    ahb_expect(REG_ID, 32'd0, '1, 3'd0);
+    ahb_write(REG_T_REASSEMBLY, 32'h55, 3'd0);
+    ahb_write(REG_ID, 32'h0);
+    ahb_write(REG_CNT_ACCEPTED, 32'h5);
+    ahb_expect(REG_T_REASSEMBLY, 32'd2);
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_write(REG_INIT_SN, 32'hFFFF_FFFF);
+    ahb_expect(REG_INIT_SN, 32'h3_FFFF);
+    ahb_write(REG_INIT_SN, 32'h0);
+    ahb_write(REG_T_REASSEMBLY, 32'hFFFF_FF02);
+    ahb_expect(REG_T_REASSEMBLY, 32'h02);
+    ahb_write(REG_TICK_DIV, 32'hFF00_07FF);
+    ahb_expect(REG_TICK_DIV, 32'h07FF);
+    ahb_expect(REG_CNT_ACCEPTED, 32'd0);
+
+    // Gaps at SN 3 and 7 on one bearer of each slice, SN 9 first for a single expiry
+    foreach (bearers[i]) begin
+      send_desc(make_desc(bearers[i], 18'd9));
+    end
+    for (int sn = 0; sn < 9; sn++) begin
+      foreach (bearers[i]) begin
+        if (sn != 3 && sn != 7) begin
+          send_desc(make_desc(bearers[i], 18'(sn)));
+        end
+      end
+    end
+    wait_cycles(QUIET_CYCLES);
+    model_expect(5, 100, 18'd3, 0);
+    foreach (bearers[i]) begin
+      send_grant(bearers[i], 100);
+    end
+    wait_pdus();
+
+    // Both gaps after t-Reassembly, checked byte for byte once
+    wait_expiries();
+    length = model.build(5, 100, pdu);
+    if (length != 9 || pdu[0] != 8'h00 || pdu[1] != 8'h00 || pdu[2] != 8'h2A || pdu[3] != 8'h00 ||
+        pdu[4] != 8'h00 || pdu[5] != 8'hE0 || pdu[6] != 8'h00 || pdu[7] != 8'h01 || pdu[8] != 8'hC0) begin
+      fail("model STATUS PDU for NACK 3, NACK 7, ACK_SN 10 is wrong");
+    end
+    foreach (bearers[i]) begin
+      send_grant(bearers[i], 100);
+      send_grant(bearers[i], 3);
+      send_grant(bearers[i], 6);
+      send_grant(bearers[i], 0);
+    end
+    wait_pdus();
+    check_counters();
+
+    // Out of window, then the gaps filled
+    send_desc(make_desc(5, 18'd2000));
+    send_desc(make_desc(133, 18'h3FFFF));
+    foreach (bearers[i]) begin
+      send_desc(make_desc(bearers[i], 18'd3));
+      send_desc(make_desc(bearers[i], 18'd7));
+    end
+    wait_cycles(QUIET_CYCLES);
+    model_expect(261, 50, 18'd10, 0);
+    foreach (bearers[i]) begin
+      send_grant(bearers[i], 50);
+    end
+    wait_pdus();
+  endtask
+
+  // IN-ORDER STREAMS
+  task automatic stream(int first_bearer, int bearer_count, int total);
+    logic [17:0] next_sn [8];
+    for (int k = 0; k < bearer_count; k++) begin
+      next_sn[k] = model.rx_next[first_bearer + k];
+    end
+    for (int i = 0; i < total; i++) begin
+      send_desc(make_desc(first_bearer + i % bearer_count, next_sn[i % bearer_count]));
+      next_sn[i % bearer_count]++;
+    end
+  endtask
+
+  task automatic run_inorder();
+    longint granted;
+
+    // Ninth bearer for the R11 case, prepared first so that its expiry falls in the streams
+    send_desc(make_desc(24, 18'd1));
+    send_desc(make_desc(24, 18'd3));
+    send_desc(make_desc(24, 18'd40));
+
+    stream(1, 1, 4096);
+    wait_cycles(QUIET_CYCLES);
+    model_expect(1, 100, 18'd4096, 0);
+    grant_and_wait(1, 100);
+
+    // Two and three bearers, each past one full window
+    stream(2, 2, 2060);
+    wait_cycles(QUIET_CYCLES);
+    model_expect(3, 100, 18'd1030, 0);
+    send_grant(2, 100);
+    send_grant(3, 100);
+    wait_pdus();
+
+    stream(5, 3, 3090);
+    wait_cycles(QUIET_CYCLES);
+    model_expect(7, 100, 18'd1030, 0);
+    send_grant(5, 100);
+    send_grant(6, 100);
+    send_grant(7, 100);
+    wait_pdus();
+    wait_expiries();
+
+    // Eight in-order streams on slice 0 while bearer 24 is granted
+    fork
+      stream(16, 8, 800);
+      begin
+        wait_cycles(800);
+        send_grant(24, 200);
+        granted = expected[expected.size() - 1].accept_cycle;
+        wait_pdus();
+        $display("FIGURE r11_latency_cycles %0d", last_pdu_done_cycle - granted);
+      end
+    join
+    wait_cycles(QUIET_CYCLES);
+    for (int b = 16; b < 24; b++) begin
+      send_grant(b, 100);
+    end
+    wait_pdus();
+  endtask
+
+  // WINDOWS
+  task automatic run_windows();
+    int bearers [5];
+    int base;
+    int span;
+    byte unsigned pdu[$];
+    logic [17:0] ack_sn;
+    nack_entry_t entries[$];
+    int length;
+    int covered;
+
+    // RX_Next 700 with scattered receptions
+    init_bearer(40, 18'd700);
+    plans[0].push_back(make_desc(40, 18'd1700));
+    for (int sn = 701; sn <= 730; sn++) plans[0].push_back(make_desc(40, 18'(sn)));
+    plans[0].push_back(make_desc(40, 18'd760));
+    for (int sn = 800; sn <= 820; sn++) plans[0].push_back(make_desc(40, 18'(sn)));
+    plans[0].push_back(make_desc(40, 18'd1100));
+    for (int sn = 1500; sn <= 1510; sn++) plans[0].push_back(make_desc(40, 18'(sn)));
+
+    // RX_Next 1300, RX_Next_Highest 2100, gaps at 1324 and 2058
+    init_bearer(41, 18'd1300);
+    plans[1].push_back(make_desc(41, 18'd2099));
+    for (int sn = 1300; sn < 2099; sn++) begin
+      if (sn != 1324 && sn != 2058) begin
+        plans[1].push_back(make_desc(41, 18'(sn)));
+      end
+    end
+
+    // Random windows with RX_Next[8:0] != 0 and 837 to 1,024 SNs
+    bearers = '{42, 43, 44, 45, 300};
+    foreach (bearers[i]) begin
+      base = int'($urandom % 262144);
+      if (base % 512 == 0) begin
+        base++;
+      end
+      span = 837 + int'($urandom % 188);
+      init_bearer(bearers[i], 18'(base));
+      plan_window(2 + i, bearers[i], 18'(base), span, 5 + int'($urandom % 25));
+    end
+
+    // Fully missing windows, one segment of the last SN each
+    init_bearer(47, 18'd77777);
+    send_desc(make_desc(46, 18'd1023, 2'b01, 0, 100));
+    send_desc(make_desc(47, 18'd77777 + 18'd1023, 2'b01, 0, 60));
+
+    send_plans();
+    wait_expiries();
+
+    // Worked cases first, then the design against the model
+    model_expect(40, 6, 18'd731, 1, 18'd700);
+    model_expect(41, 6, 18'd2058, 1, 18'd1324);
+    model_expect(41, 4095, 18'd2100, 2, 18'd1324);
+    model_expect(46, 4095, 18'd1024, 6, 18'd0, 255);
+    length = model.build(46, 4095, pdu);
+    void'(decode_status(pdu, length, ack_sn, entries));
+    covered = 0;
+    foreach (entries[i]) begin
+      if (!entries[i].has_so) begin
+        if (entries[i].sn != 18'(covered)) begin
+          fail("model leaves a hole in the fully missing window");
+        end
+        covered += entries[i].count;
+      end
+    end
+    if (covered != 1023 || !entries[entries.size() - 1].has_so) begin
+      fail($sformatf("model NACKs %0d SNs of the fully missing window", covered));
+    end
+    for (int b = 40; b <= 47; b++) begin
+      send_grant(b, 4095);
+      send_grant(b, 3 + int'($urandom % 60));
+    end
+    send_grant(300, 4095);
+    send_grant(300, 3 + int'($urandom % 60));
+    wait_pdus();
+
+    // Advance across pieces, then a run above 255 SNs
+    send_desc(make_desc(40, 18'd700));
+    send_desc(make_desc(41, 18'd1324));
+    wait_cycles(QUIET_CYCLES);
+    send_desc(make_desc(41, 18'd2400));
+    wait_cycles(QUIET_CYCLES);
+    model_expect(40, 4095, 18'd1701, 7, 18'd731, 29);
+    send_grant(40, 4095);
+    wait_pdus();
+    wait_expiries();
+    model_expect(41, 4095, 18'd2401, 3, 18'd2058, 1);
+    send_grant(41, 4095);
+    send_grant(41, 7);
+    wait_pdus();
+  endtask
+
+  // REORDERING
+  task automatic run_reorder();
+    init_bearer(60, 18'd100);
+    for (int sn = 100; sn <= 104; sn++) begin
+      send_desc(make_desc(60, 18'(sn)));
+    end
+    send_desc(make_desc(60, 18'd106));
+    wait_cycles(QUIET_CYCLES);
+    model_expect(60, 100, 18'd105, 0);
+    grant_and_wait(60, 100);
+
+    wait_expiry(60);
+    model_expect(60, 100, 18'd107, 1, 18'd105);
+    grant_and_wait(60, 100);
+
+    // RX_Highest_Status moves when its own SN arrives above the gap
+    send_desc(make_desc(60, 18'd107));
+    wait_cycles(QUIET_CYCLES);
+    model_expect(60, 100, 18'd108, 1, 18'd105);
+    grant_and_wait(60, 100);
+
+    // The late SN with a poll below RX_Highest_Status gives an immediate request
+    request_stall_percent = 50;
+    send_desc(make_desc(60, 18'd105, 2'b00, 0, 100, 1));
+    wait_cycles(QUIET_CYCLES);
+    model_expect(60, 100, 18'd108, 0);
+    grant_and_wait(60, 100);
+
+    // Poll out of window: immediate
+    send_desc(make_desc(61, 18'd5000, 2'b00, 0, 100, 1));
+    wait_cycles(QUIET_CYCLES);
+
+    // Delayed poll released when the gap fills
+    send_desc(make_desc(62, 18'd0));
+    send_desc(make_desc(62, 18'd2, 2'b00, 0, 100, 1));
+    wait_cycles(QUIET_CYCLES);
+    if (model.request_queue.size() != 0) begin
+      fail("model raised the delayed poll early");
+    end
+    send_desc(make_desc(62, 18'd1));
+    wait_cycles(QUIET_CYCLES);
+
+    // Delayed poll released by the expiry, as one request
+    send_desc(make_desc(63, 18'd0));
+    send_desc(make_desc(63, 18'd3, 2'b00, 0, 100, 1));
+    send_desc(make_desc(63, 18'd5));
+    request_stall_percent = 0;
+    wait_expiries();
+    model_expect(63, 100, 18'd6, 2, 18'd1, 2);
+    grant_and_wait(63, 100);
+    grant_and_wait(62, 100);
+  endtask
+
+  // SEGMENTS
+  task automatic run_segments();
+    // A segment, then the whole PDU, then a segmented SDU for the next SN
+    send_desc(make_desc(20, 18'd0, 2'b01, 0, 100));
+    send_desc(make_desc(20, 18'd0));
+    send_desc(make_desc(20, 18'd1, 2'b01, 0, 50));
+    send_desc(make_desc(20, 18'd1, 2'b11, 50, 70));
+    send_desc(make_desc(20, 18'd1, 2'b10, 120, 80));
+    wait_cycles(QUIET_CYCLES);
+    model_expect(20, 100, 18'd2, 0);
+    grant_and_wait(20, 100);
+
+    // SO NACKs: a middle segment, then a last segment of another SDU
+    for (int sn = 0; sn < 5; sn++) begin
+      send_desc(make_desc(21, 18'(sn)));
+    end
+    send_desc(make_desc(21, 18'd5, 2'b11, 100, 100));
+    send_desc(make_desc(21, 18'd6));
+    send_desc(make_desc(25, 18'd0));
+    send_desc(make_desc(25, 18'd1, 2'b10, 300, 100));
+    send_desc(make_desc(25, 18'd3));
+
+    // Dropped segments: another SN while busy, and a range that does not touch
+    send_desc(make_desc(22, 18'd0));
+    send_desc(make_desc(22, 18'd1));
+    send_desc(make_desc(22, 18'd3, 2'b01, 0, 50));
+    send_desc(make_desc(22, 18'd2, 2'b01, 0, 50));
+    send_desc(make_desc(22, 18'd3, 2'b11, 80, 10));
+    send_desc(make_desc(22, 18'd3, 2'b11, 50, 10));
+
+    // Busy test across the two bitmap words
+    init_bearer(23, 18'd50);
+    send_desc(make_desc(23, 18'd600, 2'b01, 0, 40));
+    send_desc(make_desc(23, 18'd600));
+    send_desc(make_desc(23, 18'd50, 2'b01, 0, 30));
+    send_desc(make_desc(23, 18'd50, 2'b10, 30, 30));
+    wait_cycles(QUIET_CYCLES);
+    if (model.count_segment_dropped != 2) begin
+      fail("model dropped the wrong segments");
+    end
+    check_counters();
+
+    wait_expiries();
+    model_expect(21, 100, 18'd7, 2, 18'd5, 1);
+    model_expect(21, 10, 18'd5, 1, 18'd5, 1);
+    model_expect(25, 100, 18'd4, 2, 18'd1, 1);
+    model_expect(23, 100, 18'd601, 3, 18'd51, 255);
+    for (int bytes = 3; bytes <= 18; bytes++) begin
+      send_grant(21, bytes);
+    end
+    send_grant(25, 100);
+    send_grant(25, 9);
+    send_grant(22, 100);
+    send_grant(23, 100);
+    send_grant(20, 100);
+    wait_pdus();
+
+    // Complete the held SDUs and see the entries freed
+    send_desc(make_desc(21, 18'd5, 2'b01, 0, 100));
+    send_desc(make_desc(21, 18'd5, 2'b10, 200, 10));
+    send_desc(make_desc(22, 18'd3, 2'b10, 50, 20));
+    send_desc(make_desc(22, 18'd2));
+    send_desc(make_desc(25, 18'd1, 2'b01, 0, 300));
+    wait_cycles(QUIET_CYCLES);
+    model_expect(21, 100, 18'd7, 0);
+    send_grant(21, 100);
+    send_grant(22, 100);
+    send_grant(25, 100);
+    wait_pdus();
+  endtask
+
+  // BEARER INITIALIZATION
+  task automatic run_init();
+    int bearer;
+    int lead;
+
+    // A build in flight is prepared first; it expires while the races run
+    plan_window(0, 50, 18'd0, 512, 0, 2);
+    send_plans();
+
+    // Initialization racing a descriptor that would advance RX_Next by 41
+    for (int i = 0; i < 16; i++) begin
+      bearer = 30 + i;
+      init_bearer(bearer, 18'd2000);
+      for (int sn = 2001; sn <= 2040; sn++) begin
+        send_desc(make_desc(bearer, 18'(sn)));
+      end
+      wait_cycles(QUIET_CYCLES);
+      lead = i;
+      fork
+        begin
+          wait_cycles(lead);
+          send_desc(make_desc(bearer, 18'd2000));
+        end
+        init_bearer(bearer, 18'd1990);
+      join
+      send_desc(make_desc(bearer, 18'd2050));
+    end
+    wait_expiries();
+    for (int i = 0; i < 16; i++) begin
+      send_grant(30 + i, 100);
+    end
+    wait_pdus();
+
+    // Initialization during a long build
+    send_grant(50, 4095, 0);
+    init_bearer(50, 18'd3000);
+    send_desc(make_desc(50, 18'd3010));
+    wait_pdus();
+    wait_expiries();
+    model_expect(50, 100, 18'd3011, 1, 18'd3000, 10);
+    grant_and_wait(50, 100);
+  endtask
+
+  // GRANTS
+  task automatic run_grants();
+    int bearers [4];
+    bearers = '{70, 198, 326, 454};
+    foreach (bearers[i]) begin
+      plan_window(i, bearers[i], 18'd0, 512, 0, 2);
+    end
+    send_plans();
+    wait_expiries();
+
+    // One full-size grant per slice, with STATUS back-pressure
+    status_stall_percent = 30;
+    foreach (bearers[i]) begin
+      send_grant(bearers[i], 4095);
+    end
+    wait_pdus();
+    foreach (bearers[i]) begin
+      send_grant(bearers[i], 4095);
+      send_grant(bearers[i], 3);
+      send_grant(bearers[i], 6);
+      send_grant(bearers[i], 7);
+      send_grant(bearers[i], 1);
+      send_grant(bearers[i], 33);
+    end
+    wait_pdus();
+
+    // Grants queued on one slice
+    status_stall_percent = 70;
+    for (int i = 0; i < 12; i++) begin
+      send_grant(70, 100 + 37 * i);
+    end
+    wait_pdus();
+    status_stall_percent = 0;
+    for (int i = 0; i < 8; i++) begin
+      send_grant(bearers[i % 4], 512);
+    end
+    wait_pdus();
+  endtask
+
+  // LOSS BURST
+  task automatic run_workload();
+    int bearers [4];
+    logic [17:0] fill_sn [4];
+    longint burst_first;
+    real per_arrival;
+    bit burst_on;
+    bearers = '{9, 137, 265, 393};
+    set_timer(1);
+    foreach (bearers[i]) begin
+      plan_window(i, bearers[i], 18'd0, 1024, 0, 2);
+      fill_sn[i] = 18'd0;
+    end
+    send_plans();
+    wait_expiries();
+
+    burst_on = 1;
+    peak_builds = 0;
+    $display("FIGURE burst_start_ns %0d", longint'($realtime));
+    fork
+      begin
+        for (int i = 0; i < 800; i++) begin
+          send_desc(make_desc(bearers[i % 4], fill_sn[i % 4]));
+          fill_sn[i % 4] += 2;
+          if (i == 0) begin
+            burst_first = last_accept_cycle;
+          end
+        end
+        burst_on = 0;
+      end
+      begin
+        while (burst_on) begin
+          for (int i = 0; i < 4 && burst_on; i++) begin
+            send_grant(bearers[i], 480, 0);
+          end
+        end
+      end
+    join
+    per_arrival = real'(last_accept_cycle - burst_first) / 799.0;
+    $display("FIGURE burst_end_ns %0d", longint'($realtime));
+    $display("FIGURE cycles_per_arrival %0.3f", per_arrival);
+    $display("FIGURE peak_builds %0d", peak_builds);
+    if (per_arrival > 4.0) begin
+      fail("more than four cycles per arrival");
+    end
+    wait_pdus();
+  endtask
+
+  // LONE BUILD
+  task automatic run_lone_build();
+    longint granted;
+    int ranges;
+    set_timer(1);
+    plan_window(0, 3, 18'd0, 1024, 0, 2);
+    send_plans();
+    wait_expiries();
+    model_expect(3, 4095, 18'd1024, 512, 18'd0, 1);
+    ranges = 512;
+
+    // Measured from the grant's acceptance to the last STATUS row of the PDU
+    send_grant(3, 4095);
+    granted = expected[0].accept_cycle;
+    wait_pdus();
+    $display("FIGURE lone_build_cycles %0d", last_pdu_done_cycle - granted);
+    $display("FIGURE nack_ranges_per_cycle %0.3f", real'(ranges) / real'(last_pdu_done_cycle - granted));
+  endtask
+
+  // RESETS
+  bit traffic_on = 0;
+
+  task automatic background_traffic();
+    logic [17:0] next_sn [4];
+    int bearers [4];
+    int k;
+    bearers = '{8, 136, 264, 392};
+    foreach (bearers[i]) begin
+      next_sn[i] = model.rx_next[bearers[i]];
+    end
+    k = 0;
+    while (traffic_on) begin
+      send_desc(make_desc(bearers[k % 4], next_sn[k % 4]));
+      next_sn[k % 4] = model.rx_next[bearers[k % 4]];
+      if (k % 16 == 5) begin
+        send_grant(bearers[k % 4], 64, 0);
+      end
+      k++;
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    int unsigned count_before;
+    bit aborted;
+
+    // Core reset alone, mid-traffic, with accesses in the first cycle after it
+    traffic_on = 1;
+    fork
+      background_traffic();
+      begin
+        wait_cycles(300);
+        traffic_on = 0;
+        core_reset();
+        fork
+          send_desc(make_desc(8, 18'd0));
+          send_grant(136, 50, 0);
+          ahb_expect(REG_CNT_ACCEPTED, 32'd0);
+        join
+      end
+    join
+    wait_sweep();
+    wait_pdus();
+    ahb_expect(REG_T_REASSEMBLY, 32'd2);
+    check_counters();
+
+    // Fabric reset alone, mid-traffic
+    traffic_on = 1;
+    fork
+      background_traffic();
+      begin
+        wait_cycles(200);
+        fabric_reset();
+        ahb_expect(REG_T_REASSEMBLY, 32'h10);
+        ahb_expect(REG_TICK_DIV, 32'h7FF);
+        traffic_on = 0;
+      end
+    join
+    set_timer(2);
+    wait_pdus();
+    check_counters();
+
+    // Both together at the longer minimum, with the ports offered throughout
+    traffic_on = 1;
+    fork
+      background_traffic();
+      begin
+        wait_cycles(150);
+        traffic_on = 0;
+        fork
+          core_reset(0.0, 1);
+          fabric_reset();
+        join
+      end
+    join
+    fork
+      send_desc(make_desc(264, 18'd0));
+      send_grant(392, 40, 0);
+      ahb_expect(REG_T_REASSEMBLY, 32'h10);
+    join
+    wait_sweep();
+    set_timer(2);
+    wait_pdus();
+    check_counters();
+
+    // A core reset in each cycle of a counter read
+    send_sns(8, model.rx_next[8], 20);
+    for (int k = 0; k < 8; k++) begin
+      count_before = model.count_accepted;
+      fork
+        ahb_read(REG_CNT_ACCEPTED, data);
+        begin
+          repeat (k) begin
+            next_hclk();
+          end
+          core_reset();
+        end
+      join
+      if (data != count_before && data != 0) begin
+        fail($sformatf("counter read cut by a core reset returns %0d", data));
+      end
+      wait_sweep();
+      ahb_expect(REG_CNT_ACCEPTED, 32'd0);
+      send_sns(8, 18'd0, 3);
+      wait_cycles(QUIET_CYCLES);
+    end
+
+    // A fabric reset in each cycle of a counter read
+    for (int k = 0; k < 8; k++) begin
+      fork
+        ahb_transfer(0, REG_CNT_ACCEPTED, '0, 3'd2, data, aborted);
+        begin
+          repeat (k) begin
+            next_hclk();
+          end
+          fabric_reset();
+        end
+      join
+      ahb_expect(REG_CNT_ACCEPTED, model.count_accepted);
+    end
+    set_timer(2);
+    check_counters();
+  endtask
+
+  // RANDOM TRAFFIC
+  int random_bearers [16] = '{0, 1, 2, 17, 38, 64, 77, 100, 126, 127, 128, 200, 256, 333, 384, 511};
+
+  function automatic bit pick_desc(longint now, output logic [63:0] desc);
+    int bearer;
+    logic [17:0] sn;
+    int unsigned span;
+    int choice;
+    bit poll;
+    bearer = random_bearers[$urandom % 16];
+    if (model.timer_near(bearer, now)) begin
+      return 0;
+    end
+    choice = int'($urandom % 100);
+    poll = ($urandom % 100) < 5;
+    if (choice < 4) begin
+      sn = model.rx_next[bearer] + 18'(2048 + $urandom % 200000);
+      desc = make_desc(bearer, sn, 2'b00, 0, 100, poll);
+      return 1;
+    end
+    span = model.offset(bearer, model.rx_next_highest[bearer]) + 40;
+    if (span > WINDOW) begin
+      span = WINDOW;
+    end
+    sn = model.rx_next[bearer] + 18'($urandom % span);
+    if (!model.window_verdict_certain(bearer, sn, now) || model.is_received(bearer, sn)) begin
+      return 0;
+    end
+    if (poll && sn == model.rx_highest_status[bearer]) begin
+      poll = 0;
+    end
+    if (model.segment_valid[bearer] && model.segment_sn[bearer] == sn) begin
+      if (model.segment_lo[bearer] > 0) begin
+        desc = make_desc(bearer, sn, 2'b01, 0, model.segment_lo[bearer], poll);
+      end else begin
+        desc = make_desc(bearer, sn, ($urandom % 2 == 1) ? 2'b11 : 2'b10, model.segment_hi[bearer],
+                         1 + int'($urandom % 300), poll);
+      end
+    end else if (!model.segment_valid[bearer] && choice < 20) begin
+      desc = make_desc(bearer, sn, 2'b11, 1 + int'($urandom % 500), 1 + int'($urandom % 300), poll);
+    end else begin
+      desc = make_desc(bearer, sn, 2'b00, 0, 100, poll);
+    end
+    return 1;
+  endfunction
+
+  task automatic run_random();
+    logic [63:0] desc;
+    bit busy;
+    int bearer;
+    int phases;
+    phases = 5;
+    for (int phase = 0; phase < phases; phase++) begin
+      status_stall_percent = int'($urandom % 40);
+      request_stall_percent = int'($urandom % 20);
+      busy = 1;
+      fork
+        begin
+          for (int i = 0; i < 400; i++) begin
+            if (pick_desc(cycle, desc)) begin
+              send_desc(desc);
+            end else begin
+              next_cycle();
+            end
+            if ($urandom % 8 == 0) begin
+              wait_cycles(int'($urandom % 12));
+            end
+          end
+          busy = 0;
+        end
+        begin
+          while (busy) begin
+            wait_cycles(40 + int'($urandom % 120));
+            if (busy) begin
+              send_grant(random_bearers[$urandom % 16], 3 + int'($urandom % 700), 0);
+            end
+          end
+        end
+        begin
+          logic [31:0] data;
+          while (busy) begin
+            ahb_read(12'(4 * ($urandom % 20)), data);
+          end
+        end
+      join
+
+      // Quiet point: exact PDUs and counters
+      wait_pdus();
+      wait_cycles(QUIET_CYCLES);
+      for (int i = 0; i < 6; i++) begin
+        bearer = random_bearers[$urandom % 16];
+        if (!model.timer_near(bearer, cycle)) begin
+          send_grant(bearer, 3 + int'($urandom % 400));
+        end
+      end
+      wait_pdus();
+      check_counters();
+      if (phase == 2) begin
+        bearer = random_bearers[$urandom % 16];
+        if (!model.timer_running[bearer]) begin
+          init_bearer(bearer, 18'($urandom));
+        end
+      end
+    end
+    wait_expiries();
+    foreach (random_bearers[i]) begin
+      send_grant(random_bearers[i], 4095);
+    end
+    wait_pdus();
+  endtask
+
+  // SHIFT
+  task automatic run_shift();
+    int cycles;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(4 * TEST_CLK_NS);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    cycles = 0;
+    repeat (2000) begin
+      @(posedge test_clk0);
+      #(0.5);
+      scan_in = {6'($urandom), 32'($urandom)};
+      if (cycles >= 1000 && $isunknown(scan_out)) begin
+        fail("scan_out unknown after 1,000 shift cycles");
+      end
+      cycles++;
+    end
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      quarter_ns = period_ns / 4.0;
+    end
+    void'($urandom(seed));
+    model = new();
+    for (int b = 0; b < BEARERS; b++) begin
+      ack_known[b] = 0;
+      merge_possible[b] = 0;
+      merged_time[b] = -100000;
+    end
+    if (test_name == "shift") begin
+      run_shift();
+      finish_run();
+    end
+
+    // Reset from whatever state the inputs and the design start in
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    pt_hold_off = 1000000;
+    #(16 * HCLK_NS);
+    monitor_on = 1;
+    @(posedge clk);
+    #(quarter_ns);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    pt_hold_off = 6;
+    wait_sweep();
+    set_timer(2);
+
+    case (test_name)
+      "smoke": run_smoke();
+      "inorder": run_inorder();
+      "windows": run_windows();
+      "reorder": run_reorder();
+      "segments": run_segments();
+      "init": run_init();
+      "grants": run_grants();
+      "workload": run_workload();
+      "lone_build": run_lone_build();
+      "resets": run_resets();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_pdus();
+    wait_expiries();
+    wait_cycles(QUIET_CYCLES);
+    if (model.request_queue.size() != 0) begin
+      fail($sformatf("grant request for bearer %0d never raised", model.request_queue[0]));
+    end
+    check_counters();
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // Watchdog for a hung design or bench
+  initial begin
+    #(2_000_000.0);
+    $display("BENCH FAIL: watchdog at %0t ns", $realtime);
+    $finish;
+  end
+
+endmodule
