@@ -149,7 +149,7 @@ Arrival descriptors
 
 ``pdu_ready`` is low in the three cycles after each accepted descriptor, so at most one descriptor is accepted every four cycles. It is also low while the core reset or the initialization sweep after it is in progress, and while a bearer initialization is pending.
 
-An accepted descriptor is in the window when ``(SN - RX_Next) mod 2^18 < 1024``. RX_Next is the value that the window state holds when the descriptor's window word is read, two cycles after acceptance. An advance caused by one of the two previous descriptors of the same bearer may not yet be in it. A descriptor outside the window is counted (``CNT_OUT_OF_WINDOW``) and changes nothing else. A descriptor below RX_Next but inside the lagging window is a duplicate of a received SDU and changes nothing either.
+An accepted descriptor is in the window when ``(SN - RX_Next) mod 2^18 < 1024``. RX_Next is the value that the window state holds when the descriptor's window word is read, two cycles after acceptance. An advance caused by one of the two previous descriptors of the same bearer may not yet be in it. A descriptor outside the window is counted (``CNT_OUT_OF_WINDOW``) and changes nothing else, and so is a duplicate below RX_Next. A descriptor below RX_Next but inside the lagging window is a duplicate of a received SDU and changes nothing. A dropped segment changes neither RX_Next_Highest nor t-Reassembly.
 
 A descriptor in the window is handled as TS 38.322 section 5.2.3.2 says:
 
@@ -180,7 +180,7 @@ For each grant the block builds one STATUS PDU (TS 38.322 section 6.2.2.5, 18-bi
 
 PDUs leave on the STATUS port in grant order. A PDU is sent as ``ceil(status_len / 32)`` rows. Byte ``k`` of the PDU is ``status_data[8*(k mod 32) +: 8]`` of row ``k / 32``, and the first bit on air is bit 7 of byte 0. Bytes past ``status_len`` in the last row are zero. ``status_bearer`` and ``status_len`` hold for the whole PDU, and ``status_last`` marks its last row.
 
-A build reserves ``min(ceil(grant_bytes / 32), 49)`` rows of the 64-row output buffer. Grants are admitted in order while their reservation fits and their slice has no other build in flight, so up to four builds (one per slice) run at once.
+A build reserves ``min(ceil(max(grant_bytes, 3) / 32), 49)`` rows of the 64-row output buffer. Grants are admitted in order while their reservation fits and their slice has no other build in flight, so up to four builds (one per slice) run at once.
 
 Pass-through
 ------------

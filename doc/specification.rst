@@ -124,14 +124,14 @@ A find uses the same reads and returns the first missing SN at or above its star
 STATUS build
 ~~~~~~~~~~~~
 
-A grant is queued, and admitted in order when its slice has no build in flight and its reservation fits in the output buffer. The reservation is ``min(ceil(bytes / 32), 49)`` rows. The largest PDU of a 1,024-SN window is one header and 512 single-SN NACKs, 3 + 512 x 3 = 1,539 bytes, which is 49 rows, so no grant can wait forever (review finding R7). Four builds of up to 512 bytes (16 rows each) fit at once.
+A grant is queued, and admitted in order when its slice has no build in flight and its reservation fits in the output buffer. The reservation is ``min(ceil(bytes / 32), 49)`` rows. The largest PDU of a 1,024-SN window is one header and 512 single-SN NACKs, 3 + 512 x 3 = 1,539 bytes. The segment entry's two SO entries can add 14 bytes, which gives 1,553 bytes, still 49 rows, so no grant can wait forever (review finding R7). The byte budget is capped at 49 rows (1,568 bytes), so a build never writes past its rows. Four builds of up to 512 bytes (16 rows each) fit at once.
 
 The top reads the bearer's window word and sends the build request with RX_Next and RX_Highest_Status. The slice answers with a header record (the segment entry) and range records. The merge takes one slice's record per cycle, round robin. The packer joins ranges that meet, splits runs over 255 SNs, replaces the segment entry's SN by its SO entries, and packs entries in SN order into 32-byte rows of the reservation. Run lengths are 11 bits wide from the join on, so a fully missing 1,024-SN window is NACKed whole. The packer stops at the first entry that does not fit the grant, and ACK_SN is that entry's NACK_SN, or RX_Highest_Status when all fit. The row with the header is written last, and PDUs leave in grant order.
 
 Initialization
 ~~~~~~~~~~~~~~
 
-After a core reset the top initializes every bearer (RX_Next 0, both bitmap words, the segment entry, the window word) before it raises ``pdu_ready`` or ``grant_ready``. This takes about 1,100 cycles. Until then the SRAMs may hold anything, and nothing reads them.
+After a core reset the top initializes every bearer (RX_Next 0, both bitmap words, the segment entry, the window word) before it raises ``pdu_ready`` or ``grant_ready``. Until then the SRAMs may hold anything, and nothing reads them.
 
 An initialization command is a barrier. The top holds ``pdu_ready`` and ``grant_ready`` low, waits until no arrival, find or build is in flight in any slice, writes the bitmap words, the segment entry and the window word with the new RX_Next, drops the bearer's pending grant request, and releases the readies (review finding R5). Because nothing is in flight, no late result can reach the new session.
 
@@ -139,6 +139,37 @@ Pass-through
 ~~~~~~~~~~~~
 
 The 521-bit bus passes through exactly two registers. Each stage's data and tag registers are clocked through a clock gate enabled by that stage's valid input.
+
+Unit details
+~~~~~~~~~~~~
+
+Window state (``srg_window``):
+
+* Each bank keeps a table of eight words in flight. An accepted arrival pins an entry. Its result, a find result or a timer check passes through a four-stage read-modify-write pipeline and is written back. Reads merge with the table, so a later arrival of the same bearer sees the newest values.
+* The window SRAM address, enable and write pins pass a registered-select 2:1 mux after their registers: the descriptor register in an arrival's cycle, the port register otherwise. This takes ``pdu_valid`` off the long paths, and it is the one place where a macro input does not come straight from a register.
+* RX_Next and RX_Highest_Status move to a run's end when the run contains them, forward only. A run that ends below RX_Next is ignored.
+* An advance that reaches a piece end sends a find over ``[run_hi, RX_Next + 1024)`` when ``run_hi`` is below RX_Next_Highest. Expiry has two phases: the sweep stops the timer, raises the grant request, counts the expiry and sends a find over ``[trigger, RX_Next_Highest)``; the find result moves RX_Highest_Status and restarts the timer when RX_Next_Highest is above RX_Highest_Status + 1.
+* A slice has one find in flight. Finds go first on the request channel, but a build never waits behind more than one find.
+* ``pdu_ready`` is also low while the arrival tracker or a bank table is full.
+* The grant-request queue holds 32 bearers. A request already offered on the port stays valid through an initialization of its bearer.
+
+Slice (``srg_slice``):
+
+* An arrival always writes the bitmap word and the segment entry in its slot. With ``arr_keep`` low it writes them back unchanged, which keeps the verdict off the write enables.
+* After a ``cfg_init`` transfer in cycle h, no arrival of that bearer may be on ``arr_valid`` in cycle h or h+1. The top meets this because it raises ``pdu_ready`` only after the transfer. An RTL assertion checks it.
+* A scan sees every arrival whose ``arr_valid`` came no later than the request's transfer. Later arrivals of the same bearer may or may not be seen.
+* ``arr_done`` comes three cycles after the write (cycle 8).
+
+Cascade (``srg_cascade``):
+
+* Each missing bit carries the count of run ends below it. That rank names the bit's run, so one compare serves the start and the end. Chunk sums pass three register levels.
+* A piece is ranked while it waits in the slice's register, and taken when its ranking is done. The first group leaves six cycles after the piece is offered, and groups leave back to back across pieces.
+
+Build (``srg_build``):
+
+* Any free tag of the four is used. A tag is freed when the last row of its PDU leaves, so a slice can start its next build while the previous PDU waits.
+* The segment entry counts only inside ``[RX_Next, RX_Highest_Status)``. Its SO entry for bytes ``0`` to ``lo-1`` comes before the one for ``hi`` to ``0xFFFF``. If only the first fits, ACK_SN is the segment's SN.
+* For a PDU of one row the header is included when the row is written. For longer PDUs row 0 is written without it and rewritten after the last row.
 
 Registers and clock crossings
 -----------------------------
@@ -157,16 +188,18 @@ Resets
      - Effect
      - Minimum length
    * - ``rst_n`` alone
-     - Clears the core logic, the counters and every transfer in flight in the core. The initialization sweep runs again. The fabric registers keep their values and are copied to the core again. ``pdu_ready`` and ``grant_ready`` stay low until the sweep is done.
-     - 8 core cycles and 4 fabric cycles
+     - Clears the core logic, the counters and every transfer in flight in the core. ``pdu_ready``, ``grant_ready``, ``status_valid`` and ``grant_req_valid`` fall as soon as ``rst_n`` falls. The initialization sweep runs again, and the readies stay low until it is done. The fabric registers keep their values and are copied to the core again as soon as the fabric sees the core out of reset. A pending ``INIT_CMD`` is cancelled.
+     - 12.5 ns (5 ``hclk`` cycles, about 18 ``clk`` cycles), with both clocks running
    * - ``hresetn`` alone
-     - Returns the fabric registers to their reset values and copies them to the core. The core keeps its state. A command or counter read in flight is abandoned.
-     - 4 fabric cycles and 8 core cycles
+     - Returns the fabric registers to their reset values and copies them to the core. ``ahb_hreadyout`` is high while ``hresetn`` is low. The core keeps its state, and a command that the core has already taken runs to completion.
+     - 10 ns (4 ``hclk`` cycles), with ``clk`` running
    * - both
      - As both of the above
      - the longer of the two
 
-A fabric read of a counter while the core is in reset completes at once with 0.
+The core reset's length covers the fabric's view of it: the fabric synchronizes the core-in-reset flag, and a counter read that is already waiting must end (within 4 ``hclk`` cycles) before the core leaves reset. The copy of the configuration after a core reset needs ``hclk`` running.
+
+A fabric read of a counter while the fabric sees the core in reset completes at once with 0 and an OKAY response, and ``INIT_CMD`` writes are ignored then.
 
 Floorplan
 ---------
@@ -253,8 +286,8 @@ Sizes
      - 128 cycles of output for 512 runs
      - 512 / STAGES with STAGES = 4
    * - Largest PDU
-     - 1,539 bytes, 49 rows
-     - 3 + 512 x 3 bytes
+     - 1,553 bytes, 49 rows
+     - 3 + 512 x 3 bytes, plus two SO entries
    * - Output buffer
      - 64 rows of 32 bytes
      - four builds of 16 rows, or one of 49
