@@ -51,8 +51,8 @@ module srg (
   // test
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [37:0]  scan_in,
-  output logic [37:0]  scan_out,
+  input  logic [45:0]  scan_in,
+  output logic [45:0]  scan_out,
   input  logic         test_clk0,
   input  logic         test_clk1,
   input  logic         test_clk2,
@@ -625,6 +625,7 @@ module srg (
   srg_regs_fabric u_regs_fabric (
     .clk                 (fabric_clock),
     .rst_n               (fabric_reset_n),
+    .reset_in_n          (hresetn),
     .ahb_hsel            (ahb_hsel),
     .ahb_haddr           (ahb_haddr),
     .ahb_htrans          (ahb_htrans),
@@ -682,7 +683,7 @@ module srg (
   );
 
   // TOP SCAN CHAINS
-  // The flow stitches the top's chains onto bits 32 to 37, so the RTL leaves them open.
-  assign scan_out[37:32] = '0;
+  // The flow stitches the top's chains onto bits 32 to 45, so the RTL leaves them open.
+  assign scan_out[45:32] = '0;
 
 endmodule

@@ -77,8 +77,8 @@ module srg_tb;
 
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [37:0] scan_in = '0;
-  logic [37:0] scan_out;
+  logic [45:0] scan_in = '0;
+  logic [45:0] scan_out;
 
   assign ahb_hready = ahb_hreadyout;
 
@@ -1868,7 +1868,7 @@ module srg_tb;
     repeat (2000) begin
       @(posedge test_clk0);
       #(0.5);
-      scan_in = {6'($urandom), 32'($urandom)};
+      scan_in = {14'($urandom), 32'($urandom)};
       if (cycles >= 1000 && $isunknown(scan_out)) begin
         fail("scan_out unknown after 1,000 shift cycles");
       end
