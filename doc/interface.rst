@@ -147,7 +147,7 @@ Arrival descriptors
      - spare
      - Ignored
 
-``pdu_ready`` is low in the three cycles after each accepted descriptor, so at most one descriptor is accepted every four cycles. It is also low while the core reset or the initialization sweep after it is in progress, and while a bearer initialization is pending.
+``pdu_ready`` is low in the three cycles after each accepted descriptor, so at most one descriptor is accepted every four cycles. It is also low while the core reset or the initialization sweep after it is in progress, while a bearer initialization is pending, and while the top's table of arrivals in flight is full (which needs arrivals of one bank to wait on grant, find or sweep slots).
 
 An accepted descriptor is in the window when ``(SN - RX_Next) mod 2^18 < 1024``. RX_Next is the value that the window state holds when the descriptor's window word is read, two cycles after acceptance. An advance caused by one of the two previous descriptors of the same bearer may not yet be in it. A descriptor outside the window is counted (``CNT_OUT_OF_WINDOW``) and changes nothing else, and so is a duplicate below RX_Next. A descriptor below RX_Next but inside the lagging window is a duplicate of a received SDU and changes nothing. A dropped segment changes neither RX_Next_Highest nor t-Reassembly.
 

@@ -32,6 +32,10 @@ Bearer ``b`` (0 to 511) belongs to slice ``b[8:7]``, which keeps for it a 1,024-
      - t-Reassembly start tick
    * - 60
      - delayed poll pending
+   * - 61
+     - the SDU just below RX_Next_Highest has a missing byte segment before its last received byte
+   * - 62
+     - the same for the SDU just below RX_Next_Status_Trigger
 
 .. list-table:: Segment entry
    :header-rows: 1
@@ -105,7 +109,7 @@ t-Reassembly
 
 A tick is ``TICK_DIV + 1`` core cycles and the time base is an 8-bit tick count. Each bearer stores its running flag and start tick. A sweep reads every bearer's word in idle slots. A bank has 256 words and gets at least one slot in four, so a sweep takes at most 1,024 cycles. With ``TICK_DIV`` at least 2,047 a timer is seen expired within one tick of its expiry. Expiry runs TS 38.322 section 5.2.3.2.4: a find gives the new RX_Highest_Status, the timer restarts if RX_Next_Highest is still above it (plus one), and a grant request is raised.
 
-Starting and stopping follow section 5.2.3.2.3, with the segment entry standing for the missing byte segments of RX_Next. A timer that has been running for 256 ticks or more cannot be told from a fresh one, which is why ``T_REASSEMBLY`` is limited to 255 ticks.
+Starting and stopping follow section 5.2.3.2.3, with the segment entry standing for the missing byte segments. Bits 61 and 62 of the window word keep whether the SDU just below RX_Next_Highest, and the one just below RX_Next_Status_Trigger, has such a hole. Only an arrival of the held SN can change the entry, so the arrival results keep both bits current. The stop rule uses the trigger's bit, and the start and restart rules use the other. A timer that has been running for 256 ticks or more cannot be told from a fresh one, which is why ``T_REASSEMBLY`` is limited to 255 ticks.
 
 Poll
 ~~~~
@@ -191,7 +195,7 @@ Resets
      - Clears the core logic, the counters and every transfer in flight in the core. ``pdu_ready``, ``grant_ready``, ``status_valid`` and ``grant_req_valid`` fall as soon as ``rst_n`` falls. The initialization sweep runs again, and the readies stay low until it is done. The fabric registers keep their values and are copied to the core again as soon as the fabric sees the core out of reset. A pending ``INIT_CMD`` is cancelled.
      - 12.5 ns (5 ``hclk`` cycles, about 18 ``clk`` cycles), with both clocks running
    * - ``hresetn`` alone
-     - Returns the fabric registers to their reset values and copies them to the core. ``ahb_hreadyout`` is high while ``hresetn`` is low. The core keeps its state, and a command that the core has already taken runs to completion.
+     - Returns the fabric registers to their reset values and copies them to the core. ``ahb_hreadyout`` is high while ``hresetn`` is low, and low from the rise of ``hresetn`` until its synchronizer releases (two ``hclk`` edges), so no address phase is taken while the fabric logic is still in reset. A master must not address the block before it has seen ``ahb_hreadyout`` high after ``hresetn`` rises. The core keeps its state, and a command that the core has already taken runs to completion.
      - 10 ns (4 ``hclk`` cycles), with ``clk`` running
    * - both
      - As both of the above

@@ -2,6 +2,7 @@
 module srg_regs_fabric (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        reset_in_n,         // hresetn before its synchronizer
 
   // AHB-Lite slave
   input  logic        ahb_hsel,
@@ -293,8 +294,10 @@ module srg_regs_fabric (
   assign ahb_hrdata = read_enable ? read_value : '0;
 
   // RESPONSE
-  // HREADYOUT must be high during reset, which the synchronous clear of ready reaches only at the next edge
-  assign ahb_hreadyout = ready || !rst_n;
+  // HREADYOUT is high while hresetn is low, which the synchronous clear of ready reaches only at the
+  // next edge. It is low from the release of hresetn until the synchronized reset follows, so that
+  // the master holds its first address phase until the registers can take it.
+  assign ahb_hreadyout = !reset_in_n || (rst_n && ready);
   assign ahb_hresp = 1'b0;
 
 endmodule

@@ -299,7 +299,7 @@ module srg_window
   logic [7:0]   find_address [2];
   logic [1:0]   find_grant;
   logic [1:0]   find_grant_select;
-  logic [487:0] table_words [2];
+  logic [503:0] table_words [2];
   logic [1:0]   bank_update;
   logic [1:0]   bank_empty;
   logic [1:0]   result_valid;
@@ -314,7 +314,7 @@ module srg_window
 
   logic         write_valid;
   logic [3:0]   write_entry;
-  logic [60:0]  write_word;
+  logic [62:0]  write_word;
   logic         write_dirty;
 
   logic [8:0]   build_bearer;
@@ -482,7 +482,7 @@ module srg_window
   logic        op_may_find;
   logic [17:0] op_run_lo;
   logic [17:0] op_run_hi;
-  logic [60:0] op_word;
+  logic [62:0] op_word;
   logic        update_grant_valid;
   logic [8:0]  update_grant_bearer;
   logic        update_expired;
@@ -1001,7 +1001,7 @@ module srg_window
   always_comb begin
     op_word = '0;
     for (int j = 0; j < 16; j++) begin
-      op_word = op_word | (table_words[j / 8][61*(j % 8) +: 61] & {61{word_select[j]}});
+      op_word = op_word | (table_words[j / 8][63*(j % 8) +: 63] & {63{word_select[j]}});
     end
   end
 

@@ -25,10 +25,10 @@ module srg_window_bank (
   output logic          init_grant,
 
   // table access of the update pipeline
-  output logic [487:0]  table_words,
+  output logic [503:0]  table_words,
   input  logic          update_valid,
   input  logic [2:0]    update_index,
-  input  logic [60:0]   update_word,
+  input  logic [62:0]   update_word,
   input  logic          update_dirty,
 
   output logic          arrival_room,
@@ -64,7 +64,7 @@ module srg_window_bank (
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_dirty;
   logic [7:0]         entry_address [ENTRIES];
-  logic [60:0]        entry_word [ENTRIES];
+  logic [62:0]        entry_word [ENTRIES];
   logic [2:0]         entry_pins [ENTRIES];
   logic [1:0]         entry_age [ENTRIES];
   logic [3:0]         used;                    // valid entries plus reads that may still allocate
@@ -97,9 +97,9 @@ module srg_window_bank (
   logic [1:0]         data_kind;
   logic               data_select;
   logic [7:0]         data_address;
-  logic [60:0]        data_word;
+  logic [62:0]        data_word;
   logic [ENTRIES-1:0] data_hit;
-  logic [60:0]        data_entry_word;
+  logic [62:0]        data_entry_word;
 
   logic [7:0]         sweep_address;
   logic [1:0]         turn;
@@ -242,14 +242,14 @@ module srg_window_bank (
       port_select <= other_select;
       port_index <= writeback_index;
       if (writeback_pick && update_valid && update_dirty && (update_index == writeback_index)) begin
-        port_data <= {3'd0, update_word};
+        port_data <= {1'd0, update_word};
       end else if (writeback_pick) begin
-        port_data <= {3'd0, entry_word[writeback_index]};
+        port_data <= {1'd0, entry_word[writeback_index]};
       end else begin
         port_data <= {46'd0, init_rx_next};
       end
     end else if (port_writeback && update_valid && update_dirty && (update_index == port_index)) begin
-      port_data <= {3'd0, update_word};
+      port_data <= {1'd0, update_word};
     end
   end
 
@@ -290,15 +290,15 @@ module srg_window_bank (
   end
 
   // MERGE WITH THE TABLE
-  logic [60:0]        base_word;
+  logic [62:0]        base_word;
   logic               hit_any;
   logic               pin_want;
   logic               allocate;
   logic [ENTRIES-1:0] allocate_onehot;
   logic [ENTRIES-1:0] pin_onehot;
   logic [ENTRIES-1:0] hit_next;
-  logic [60:0]        word_next [ENTRIES];
-  logic [60:0]        hit_word_next;
+  logic [62:0]        word_next [ENTRIES];
+  logic [62:0]        hit_word_next;
   logic [ENTRIES-1:0] entry_free;
   logic [3:0]         free_count;
   logic [2:0]         pin_index;
@@ -353,7 +353,7 @@ module srg_window_bank (
   always_comb begin
     hit_word_next = '0;
     for (int j = 0; j < ENTRIES; j++) begin
-      hit_word_next = hit_word_next | (word_next[j] & {61{hit_next[j]}});
+      hit_word_next = hit_word_next | (word_next[j] & {63{hit_next[j]}});
     end
   end
 
@@ -400,7 +400,7 @@ module srg_window_bank (
     data_kind <= read_kind;
     data_select <= read_select;
     data_address <= read_address;
-    data_word <= read_data[60:0];
+    data_word <= read_data[62:0];
     data_entry_word <= hit_word_next;
     result_kind <= data_kind;
     result_select <= data_select;
@@ -474,7 +474,7 @@ module srg_window_bank (
 
   always_comb begin
     for (int j = 0; j < ENTRIES; j++) begin
-      table_words[61*j +: 61] = entry_word[j];
+      table_words[63*j +: 63] = entry_word[j];
     end
   end
 

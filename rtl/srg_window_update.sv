@@ -20,7 +20,7 @@ module srg_window_update (
   input  logic          op_may_find,
   input  logic [17:0]   op_run_lo,
   input  logic [17:0]   op_run_hi,
-  input  logic [60:0]   op_word,
+  input  logic [62:0]   op_word,
 
   // entries of the first three stages, for the issue interlock
   output logic [2:0]    busy_valid,
@@ -30,7 +30,7 @@ module srg_window_update (
   // last stage
   output logic          write_valid,
   output logic [3:0]    write_entry,
-  output logic [60:0]   write_word,
+  output logic [62:0]   write_word,
   output logic          write_dirty,
   output logic          finish_may_find,
   output logic [1:0]    finish_slice,
@@ -74,7 +74,7 @@ module srg_window_update (
   logic        s2_hi_open;
   logic        s2_may_find;
   logic [17:0] s2_run_hi;
-  logic [60:0] s2_word;
+  logic [62:0] s2_word;
   logic [17:0] s2_low;
   logic [17:0] s2_high;
   logic [17:0] s2_sn;
@@ -166,7 +166,7 @@ module srg_window_update (
   logic        s3_hi_open;
   logic        s3_may_find;
   logic [17:0] s3_run_hi;
-  logic [60:0] s3_word;
+  logic [62:0] s3_word;
   logic [17:0] s3_sn;
   logic [17:0] s3_high;
   logic [17:0] s3_trigger_sn;
@@ -226,12 +226,24 @@ module srg_window_update (
   logic        sn_below_status;
   logic        sn_small;
   logic        high_below_highest;
+  logic        hole_highest;
+  logic        hole_trigger;
+  logic        sn_ends_highest;
+  logic        sn_ends_trigger;
 
   assign s3_trigger_offset = s3_word[50:40];
+  assign hole_highest = s3_word[61];
+  assign hole_trigger = s3_word[62];
   assign s3_is_done = (s3_kind == KIND_DONE);
   assign sn_small = (s3_sn[17:11] == 7'd0);
   assign sn_below_status = s3_sn[17] || (sn_small && (s3_sn[10:0] < s3_status_relative));
   assign high_below_highest = (s3_high[17:11] == 7'd0) && (s3_high[10:0] < s3_highest_relative);
+
+  // The top sees the segment entry only through arrival results, so the word keeps two flags: a hole
+  // in the SDU just below RX_Next_Highest, and one just below the trigger. Only an arrival of that SN
+  // can change the entry, because a segment of another SN is dropped while the entry is busy.
+  assign sn_ends_highest = (s3_highest_relative != 11'd0) && (s3_sn == {7'd0, s3_highest_relative - 11'd1});
+  assign sn_ends_trigger = (s3_trigger_offset != 11'd0) && (s3_sn == {7'd0, s3_trigger_offset - 11'd1});
 
   logic        s4_valid;
   logic [1:0]  s4_kind;
@@ -241,7 +253,7 @@ module srg_window_update (
   logic        s4_seg_drop;
   logic        s4_may_find;
   logic [17:0] s4_run_hi;
-  logic [60:0] s4_word;
+  logic [62:0] s4_word;
   logic [17:0] s4_trigger_sn;
   logic [17:0] s4_highest_sn;
   logic [17:0] s4_rx_next;
@@ -249,7 +261,8 @@ module srg_window_update (
   logic [10:0] s4_status;
   logic [10:0] s4_trigger_left;
   logic        s4_trigger_passed;
-  logic        s4_hole_at_next;
+  logic        s4_hole_highest;            // hole in the SDU just below RX_Next_Highest
+  logic        s4_hole_trigger;            // hole in the SDU just below the trigger
   logic        s4_poll_now;
   logic        s4_poll_hold;
   logic        s4_evaluate_timer;
@@ -293,7 +306,16 @@ module srg_window_update (
     end
     s4_trigger_left <= s3_trigger_offset - s3_delta;
     s4_trigger_passed <= (s3_trigger_offset <= s3_delta);
-    s4_hole_at_next <= s3_hole && s3_placed && sn_small && (s3_sn[10:0] == s3_delta);
+    if (s3_placed && s3_hole) begin
+      s4_hole_highest <= sn_ends_highest;
+      s4_hole_trigger <= sn_ends_trigger;
+    end else if (s3_placed) begin
+      s4_hole_highest <= hole_highest && !sn_ends_highest;
+      s4_hole_trigger <= hole_trigger && !sn_ends_trigger;
+    end else begin
+      s4_hole_highest <= hole_highest;
+      s4_hole_trigger <= hole_trigger;
+    end
     s4_poll_now <= s3_is_done && s3_poll && (!s3_keep || sn_below_status);
     s4_poll_hold <= s3_is_done && s3_poll && s3_keep && !sn_below_status;
     s4_evaluate_timer <= s3_placed || s3_advance;
@@ -322,6 +344,7 @@ module srg_window_update (
   logic [7:0]  start_next;
   logic [10:0] status_next;
   logic        poll_next;
+  logic        hole_trigger_next;
 
   assign s4_running = s4_word[51];
   assign s4_start_tick = s4_word[59:52];
@@ -335,10 +358,12 @@ module srg_window_update (
 
   // Stop and start rules of t-Reassembly, with the segment entry standing for missing byte segments
   assign keep_running = s4_running && !s4_trigger_passed &&
-                        !((s4_trigger_left == 11'd1) && !s4_hole_at_next);
+                        !((s4_trigger_left == 11'd1) && !s4_hole_trigger);
   assign start_after_arrival = !keep_running &&
-                               ((s4_highest > 11'd1) || ((s4_highest == 11'd1) && s4_hole_at_next));
-  assign start_after_expiry = !s4_running && (s4_highest > (s4_status + 11'd1));
+                               ((s4_highest > 11'd1) || ((s4_highest == 11'd1) && s4_hole_highest));
+  assign start_after_expiry = !s4_running &&
+                              ((s4_highest > (s4_status + 11'd1)) ||
+                               ((s4_highest == (s4_status + 11'd1)) && s4_hole_highest));
 
   // An empty range from the trigger to RX_Next_Highest needs no find.
   assign sweep_direct = s4_expired && (s4_trigger_offset == s4_highest_offset);
@@ -348,6 +373,7 @@ module srg_window_update (
     trigger_next = s4_trigger_left;
     start_next = s4_start_tick;
     status_next = s4_status;
+    hole_trigger_next = s4_hole_trigger;
     if (s4_is_sweep) begin
       trigger_next = s4_trigger_offset;
       status_next = s4_word[39:29];
@@ -362,12 +388,14 @@ module srg_window_update (
         running_next = 1'b1;
         trigger_next = s4_highest;
         start_next = tick;
+        hole_trigger_next = s4_hole_highest;
       end
     end else if (s4_evaluate_timer) begin
       running_next = keep_running || start_after_arrival;
       if (start_after_arrival) begin
         trigger_next = s4_highest;
         start_next = tick;
+        hole_trigger_next = s4_hole_highest;
       end
     end
   end
@@ -379,7 +407,8 @@ module srg_window_update (
 
   assign write_valid = s4_valid;
   assign write_entry = s4_entry;
-  assign write_word = {poll_next, start_next, running_next, trigger_next, status_next, s4_highest, s4_rx_next};
+  assign write_word = {hole_trigger_next, s4_hole_highest, poll_next, start_next, running_next, trigger_next,
+                       status_next, s4_highest, s4_rx_next};
   assign write_dirty = !(s4_is_sweep && !s4_expired) && !(s4_is_done && !s4_keep);
 
   assign finish_may_find = s4_valid && s4_may_find;
