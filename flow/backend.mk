@@ -1,0 +1,50 @@
+# CLOCK TREE BOUNDS
+# Skew at the port registers within 30 ps of the mean, and clock-pin slew at
+# 60 ps already at the slow corner (ps).
+CLOCK_SKEW_LIMIT := 30
+CLOCK_SLEW_LIMIT := 60
+export CLOCK_SKEW_LIMIT CLOCK_SLEW_LIMIT
+
+include tools/backend.mk
+
+# GDS MERGE
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+RUN_GDS = $(GDS_PYTHON) flow/gds.py
+BACKEND_SETTINGS := $(LEVEL_SETTINGS) flow/backend.mk tools/backend.mk
+ifeq ($(LEVEL),srg)
+SLICE_LAYOUT := $(SLICE_DIR)/final.gds
+else
+SLICE_LAYOUT :=
+endif
+
+# STAGES
+cts: place
+	$(call run_stage,cts,$(LEVEL_DIR)/place.odb $(FLOW_SDC) $(BACKEND_SETTINGS) flow/cts.tcl,$(RUN_LAYOUT) flow/cts.tcl)
+
+route: cts
+	$(call run_stage,route,$(LEVEL_DIR)/cts.odb $(FLOW_SDC) $(BACKEND_SETTINGS) flow/route.tcl,$(RUN_LAYOUT) flow/route.tcl)
+
+eco: route
+	$(call run_stage,eco,$(LEVEL_DIR)/route.odb $(FLOW_SDC) $(BACKEND_SETTINGS) flow/eco.tcl,$(RUN_LAYOUT) flow/eco.tcl)
+
+finish: eco
+	$(call run_stage,finish,$(LEVEL_DIR)/eco.odb $(BACKEND_SETTINGS) flow/finish.tcl,$(RUN_LAYOUT) flow/finish.tcl)
+
+gds: finish $(SLICE_LAYOUT)
+	$(call run_stage,gds,$(LEVEL_DIR)/final.def $(SLICE_LAYOUT) $(SLICE_VIEWS) $(MACRO_LEFS) flow/gds.py,$(RUN_GDS))
+
+# Hand-off views, one session per corner
+views: finish
+	$(call run_stage,views_slow,$(LEVEL_DIR)/final.odb $(FLOW_SDC) flow/setup.tcl flow/views.tcl,env CORNER=slow $(RUN_LAYOUT) flow/views.tcl)
+	$(call run_stage,views_fast,$(LEVEL_DIR)/final.odb $(FLOW_SDC) flow/setup.tcl flow/views.tcl,env CORNER=fast $(RUN_LAYOUT) flow/views.tcl)
+	$(call run_stage,views_typical,$(LEVEL_DIR)/final.odb $(FLOW_SDC) flow/setup.tcl flow/views.tcl,env CORNER=typical $(RUN_LAYOUT) flow/views.tcl)
+
+$(SLICE_DIR)/final.gds:
+	$(MAKE) LEVEL=srg_slice gds
+
+# BOTH LEVELS
+final-all:
+	$(MAKE) LEVEL=srg_slice gds views
+	$(MAKE) LEVEL=srg gds views
+
+.PHONY: cts route eco finish gds views final-all

@@ -1,0 +1,507 @@
+# LIBRARIES
+# Both corners are loaded, because hold is repaired at the fast one. The
+# setup script reads the slow libraries, so its reads are collected here and
+# repeated for each corner.
+rename read_liberty read_liberty_now
+proc read_liberty {file} {
+  lappend ::slow_libraries $file
+}
+source [file join [file dirname [info script]] setup.tcl]
+rename read_liberty {}
+rename read_liberty_now read_liberty
+define_corners slow fast
+foreach file $slow_libraries {
+  read_liberty -corner slow $file
+  read_liberty -corner fast [string map {_SS_ _FF_ _slow.lib _fast.lib} $file]
+}
+read_stage place
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# CLOCK WIRES
+# Clock nets are estimated on M5, where the router puts the trunks. The
+# platform's default estimate is nearly three times as resistive.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock M4-[lindex [split $signal_layers -] 1]
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers, and hold repair then pays for it on every
+# input. Their clock pins leave the net here and join a register leaf later.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fakeram* [$master getName]]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lappend sram_pins [list $pin [$net getName]]
+  $pin disconnect
+}
+puts "clock tree: [llength $sram_pins] SRAM clock pins taken off the tree"
+
+# TREE
+# Skew is bounded by the 30 ps that port registers may differ from the mean,
+# and clock-pin slew is held to 60 ps already at the slow corner, so the
+# typical corner keeps room under its limit. The make file passes both
+# bounds in the layout tool's own options.
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set tree_bounds {}
+if {[info exists ::env(CTS_BOUNDS)]} {
+  set tree_bounds $::env(CTS_BOUNDS)
+}
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list $clock_buffers \
+  -sink_clustering_buffer BUFx4f_ASAP7_75t_L \
+  -apply_ndr none \
+  {*}$tree_bounds
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM gets a buffer of its own on the net that feeds the register leaf
+# nearest its clock pin, so it sits as deep in the tree as the registers and
+# its 25 fF pin slows no leaf.
+proc clock_root {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|INV)} [$master getName]]} {
+      set input [[$iterm getInst] findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        return [clock_root [$input getNet]]
+      }
+    }
+  }
+  return [$net getName]
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {[dict exists $leaves [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      dict set leaves [$net getName] [list [clock_root $net] $x $y [[$driver findITerm A] getNet]]
+    }
+  }
+}
+set sram_index 0
+foreach entry $sram_pins {
+  lassign $entry pin root
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best {}
+  set best_distance {}
+  dict for {name leaf} $leaves {
+    lassign $leaf leaf_root x y parent
+    if {$leaf_root ne $root} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $parent
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best [$block findNet $root]
+    puts "Warning: no register leaf of $root for [[$pin getInst] getName], joined to the root"
+  }
+  $pin connect $best
+  insert_buffer -load_pins [sta::find_pin [[$pin getInst] getName]/clk] -buffer_cell BUFx6f_ASAP7_75t_L \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name sram_clock_$sram_index -net_name sram_clock_net_$sram_index
+  incr sram_index
+}
+
+# SMALL BRANCHES
+# A gate or mux that drives registers with no buffer between them has been
+# left without a tree, so each such net gets one buffer.
+set branch 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(ICG|SDFH|DFF)} [$master getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} {
+    continue
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {$driver eq "" || [regexp {^(BUF|INV)} $driver]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_L \
+    -buffer_name clock_branch_$branch -net_name clock_branch_net_$branch
+  incr branch
+}
+puts "clock tree: $branch unbuffered branches given a buffer"
+detailed_placement
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port budgets count from the mean register arrival once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set report $level_dir/cts_timing.rpt
+report_clock_skew > $report
+report_clock_latency >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+
+# ELECTRICAL REPAIR
+repair_design
+
+# TEST CLOCK ROUTES
+# Each test clock runs from its port to the clock mux inputs as buffered
+# wire, while the functional clock reaches the same muxes through the
+# balanced trunk. The routes are first buffered again as clock nets, which
+# placement had buffered as slow data nets. Then each test input is padded
+# until the test clock reaches what lies behind its mux (a hardened block's
+# clock pin, or else registers) later than the functional clock by the same
+# amount everywhere. So the slices keep their tester phases in shift, and in
+# capture the slices and the top keep the functional balance. Timing is at
+# the slow corner with temporary clocks on the test ports, and the routes are
+# kept from later repairs.
+proc test_clock_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^test_clk[0-9]+$} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      create_clock -name [$bterm getName]_route -period 5000 [get_ports [$bterm getName]]
+      set_propagated_clock [get_clocks [$bterm getName]_route]
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
+proc test_clock_sinks {net port sinks_name nets_name} {
+  upvar $sinks_name sinks $nets_name nets
+  lappend nets [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      test_clock_sinks [[$inst findITerm Y] getNet] $port sinks nets
+    } else {
+      dict lappend sinks [list $port [$inst getName]] [$iterm getMTerm]
+    }
+  }
+}
+
+# Hardened blocks and registers that a cell's output clocks
+proc clocked_by {inst} {
+  set blocks {}
+  set registers {}
+  set seen [dict create]
+  set queue [list $inst]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach output [$current getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        set next [$iterm getInst]
+        set master [$next getMaster]
+        if {[$iterm isOutputSignal] || [dict exists $seen [$next getName]]} {
+          continue
+        }
+        dict set seen [$next getName] 1
+        if {[$master isBlock]} {
+          if {![string match fakeram* [$master getName]]} {
+            lappend blocks [$next getName]/[[$iterm getMTerm] getName]
+          }
+        } elseif {[$master isSequential]} {
+          lappend registers [$next getName]/[[$iterm getMTerm] getName]
+        } else {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return [list [lsort -unique $blocks] $registers]
+}
+
+proc clock_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 [sta::find_pin $pin]]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return {}
+}
+
+# Mean arrival of one clock over pins, or nothing if it reaches none
+proc mean_arrival {pins clock} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [clock_arrival $pin $clock]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return {}
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+estimate_parasitics -placement
+set test_sinks [dict create]
+set test_clock_nets {}
+foreach bterm [test_clock_ports] {
+  test_clock_sinks [$bterm getNet] [$bterm getName] test_sinks test_clock_nets
+}
+
+# Rebuffering
+set route_buffers {}
+foreach name $test_clock_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend route_buffers [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+if {[llength $route_buffers] > 0} {
+  remove_buffers {*}$route_buffers
+  estimate_parasitics -placement
+  repair_clock_nets
+  set test_sinks [dict create]
+  set test_clock_nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^test_clk[0-9]+$} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      test_clock_sinks [$bterm getNet] [$bterm getName] test_sinks test_clock_nets
+    }
+  }
+}
+
+# Endpoints and their functional arrival. Registers are sampled, and are
+# held to the mean of the clock with the latest registers, so that in the
+# test modes every register group lines up with the core registers.
+estimate_parasitics -placement
+set register_mean {}
+foreach clock [all_clocks] {
+  if {![string match *_route [get_name $clock]]} {
+    set mean [mean_clock_arrival [get_name $clock] slow]
+    if {$register_mean eq "" || $mean > $register_mean} {
+      set register_mean $mean
+    }
+  }
+}
+set endpoints [dict create]
+set functional [dict create]
+dict for {key mterms} $test_sinks {
+  lassign $key port inst_name
+  lassign [clocked_by [$block findInst $inst_name]] blocks registers
+  if {[llength $blocks] > 0} {
+    set pins $blocks
+    set reference {}
+    foreach clock [all_clocks] {
+      if {![string match *_route [get_name $clock]] && $reference eq ""} {
+        set reference [mean_arrival $pins [get_name $clock]]
+      }
+    }
+  } else {
+    set step [expr {max(1, [llength $registers] / 40)}]
+    set pins {}
+    for {set index 0} {$index < [llength $registers]} {incr index $step} {
+      lappend pins [lindex $registers $index]
+    }
+    set reference $register_mean
+  }
+  if {[llength $pins] > 0 && $reference ne ""} {
+    dict set endpoints $key $pins
+    dict set functional $key $reference
+  }
+}
+
+# The first test clock times capture, the others shift. A pad of BUFx2
+# adds about 20 ps, so an input within 12 ps of the target is left as it is.
+set padding 0
+set delays [dict create]
+if {[dict size $endpoints] > 0} {
+  set_case_analysis 1 [get_ports test_mode]
+}
+for {set round 0} {$round < 40 && [dict size $endpoints] > 0} {incr round} {
+  estimate_parasitics -placement
+  set delays [dict create]
+  foreach {mode scan_enable} {capture 0 shift 1} {
+    set_case_analysis $scan_enable [get_ports scan_en]
+    dict for {key pins} $endpoints {
+      lassign $key port inst_name
+      if {($port eq "test_clk0") == ($mode eq "capture")} {
+        set arrival [mean_arrival $pins ${port}_route]
+        if {$arrival ne ""} {
+          dict set delays $key [expr {$arrival - [dict get $functional $key]}]
+        }
+      }
+    }
+  }
+  if {$round == 0} {
+    set first_delays $delays
+    set target [tcl::mathfunc::max {*}[dict values $delays]]
+  }
+  set short [dict filter $delays script {key delay} {expr {$target - $delay > 12.0}}]
+  if {[dict size $short] == 0} {
+    break
+  }
+  dict for {key delay} $short {
+    lassign $key port inst_name
+    set inst [$block findInst $inst_name]
+    lassign [$inst getLocation] x y
+    for {set count 0} {$count < max(1, int(($target - $delay) / 30.0))} {incr count} {
+      set pins [lmap mterm [dict get $test_sinks $key] {sta::find_pin $inst_name/[$mterm getName]}]
+      set buffer [insert_buffer -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_R \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name test_clock_delay_$padding -net_name test_clock_delay_net_$padding]
+      set_dont_touch $buffer
+      lappend test_clock_nets [[[$inst findITerm [[lindex [dict get $test_sinks $key] 0] getName]] getNet] getName]
+      incr padding
+    }
+  }
+}
+if {[dict size $endpoints] > 0} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  dict for {key delay} $first_delays {
+    puts [format "test clocks: %s at %s, %.1f ps behind the functional clock before padding, %.1f ps after" {*}$key $delay [dict get $delays $key]]
+  }
+  puts "test clocks: $padding delay buffers"
+}
+if {[dict size $test_sinks] > 0} {
+  foreach name [lsort -unique $test_clock_nets] {
+    set net [$block findNet $name]
+    set_dont_touch [get_nets $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+      }
+    }
+  }
+  delete_clock [get_clocks *_route]
+  detailed_placement
+}
+
+# TIMING REPAIR
+# Hold is aimed 10 ps past zero, which covers the 4 to 6 ps by which a
+# slice's hold reads worse in flat timing.
+repair_timing -setup -setup_margin 5
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# HOLD BUFFER AREA
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![dict exists $before [$inst getName]] && [regexp {^(BUF|HB)} [$master getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+
+# REPORTS
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_clock_skew -scenes $corner >> $report
+  report_clock_latency -scenes $corner >> $report
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area
+
+set figures [open $level_dir/cts_figures.txt w]
+puts $figures "level $level"
+foreach corner {slow fast} {
+  puts $figures [format "setup_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -max -scene $corner] / 1000.0}]]
+  puts $figures [format "hold_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -min -scene $corner] / 1000.0}]]
+}
+puts $figures [format "tns_ns %.4f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
+puts $figures [format "cell_area_um2 %.1f" $cell_area]
+puts $figures "hold_buffers $hold_count"
+puts $figures [format "hold_buffer_area_pct %.2f" [expr {100.0 * $hold_area / $cell_area}]]
+if {[dict size $delays] > 0} {
+  puts $figures "test_clock_delay_buffers $padding"
+  puts $figures [format "test_clock_spread_ps %.1f" [expr {[tcl::mathfunc::max {*}[dict values $delays]] - [tcl::mathfunc::min {*}[dict values $delays]]}]]
+}
+close $figures
+
+# BLOCK CLOCK PINS
+# Every clock's arrival at the clock pins of the hardened blocks, beside the
+# mean arrival at this level's registers. In shift each test clock is given
+# too. This comes last, because the case analysis stays in the session.
+set hardened {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+    lappend hardened [$inst getName]
+  }
+}
+proc report_block_clocks {file names pattern} {
+  foreach corner {slow fast} {
+    foreach name $names {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 1 [sta::find_pin $name/clk]]
+      foreach {match clock early late} [regexp -all -inline "\\(($pattern) \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text] {
+        puts $file [format "%-12s %-5s %-16s %8.1f %8.1f" $name $corner $clock $early $late]
+      }
+    }
+  }
+}
+if {[llength $hardened] > 0} {
+  set clocks_report [open $level_dir/cts_block_clocks.rpt w]
+  foreach corner {slow fast} {
+    foreach clock [all_clocks] {
+      puts $clocks_report [format "%-12s %-5s %-16s %8.1f" registers $corner [get_name $clock] [mean_clock_arrival [get_name $clock] $corner]]
+    }
+  }
+  report_block_clocks $clocks_report $hardened {[a-z_]+_clk}
+  if {[dict size $test_sinks] > 0} {
+    test_clock_ports
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+    report_block_clocks $clocks_report $hardened {test_clk[0-9]+_route}
+  }
+  close $clocks_report
+}
+
+save_stage cts

@@ -1,0 +1,157 @@
+# LIBRARIES
+# Both corners are loaded, because hold is repaired at the fast one. The
+# setup script reads the slow libraries, so its reads are collected here and
+# repeated for each corner.
+rename read_liberty read_liberty_now
+proc read_liberty {file} {
+  lappend ::slow_libraries $file
+}
+source [file join [file dirname [info script]] setup.tcl]
+rename read_liberty {}
+rename read_liberty_now read_liberty
+define_corners slow fast
+foreach file $slow_libraries {
+  read_liberty -corner slow $file
+  read_liberty -corner fast [string map {_SS_ _FF_ _slow.lib _fast.lib} $file]
+}
+read_stage route
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set top_layer [lindex [split $signal_layers -] 1]
+set_routing_layers -signal $signal_layers -clock M4-$top_layer
+
+file delete $level_dir/eco_drc.rpt $level_dir/eco_antenna.rpt
+
+# TIMING ON EXTRACTED WIRES
+# The kit has one set of extraction rules, which serves both corners.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/eco_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $level_dir/eco_before.spef
+}
+set misses {}
+foreach corner {slow fast} {
+  foreach side {max min} {
+    set slack [sta::worst_slack -$side -scene $corner]
+    if {$slack < 0} {
+      lappend misses "$side $corner [format %.1f $slack] ps"
+    }
+  }
+}
+puts "eco: misses before: [expr {[llength $misses] ? [join $misses {, }] : {none}}]"
+
+if {[llength $misses] > 0} {
+  # SNAPSHOT
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+
+  # REPAIR
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 2
+  repair_timing -hold -hold_margin 5
+
+  # Only new and resized cells may move; the rest are locked meanwhile and
+  # given back their placed status after legalization.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # TOUCHED NETS
+  # Every net of a new, resized, moved or removed cell loses its wires and
+  # is routed again.
+  set touched [dict create]
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    set changed 1
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      set changed [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
+    }
+    if {$changed} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] 1
+        }
+      }
+    }
+  }
+  dict for {name entry} $before {
+    if {![dict exists $present $name]} {
+      foreach net [lindex $entry 2] {
+        dict set touched $net 1
+      }
+    }
+  }
+  set destroyed 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed nets removed"
+
+  # ROUTE AGAIN
+  global_route -end_incremental -congestion_report_file $level_dir/eco_congestion.rpt
+  detailed_route -output_drc $level_dir/eco_drc.rpt -verbose 1
+  check_antennas -report_file $level_dir/eco_antenna.rpt
+}
+
+save_stage eco
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $level_dir/eco.spef
+}
+set report $level_dir/eco_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+set violations 0
+foreach file [list $level_dir/eco_drc.rpt $level_dir/route_drc.rpt] {
+  if {[file exists $file]} {
+    set drc [open $file]
+    set violations [regexp -all -line {^\s*violation type} [read $drc]]
+    close $drc
+    break
+  }
+}
+set figures [open $level_dir/eco_figures.txt w]
+puts $figures "level $level"
+foreach corner {slow fast} {
+  puts $figures [format "setup_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -max -scene $corner] / 1000.0}]]
+  puts $figures [format "hold_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -min -scene $corner] / 1000.0}]]
+}
+puts $figures [format "setup_tns_ns %.4f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
+puts $figures [format "hold_tns_ns %.4f" [expr {[sta::total_negative_slack -min] / 1000.0}]]
+puts $figures "router_violations $violations"
+close $figures
