@@ -39,6 +39,7 @@
       "rtl/srg_clock_gate.sv",
       "rtl/srg_clock_mux.sv",
       "rtl/srg_sync.sv",
+      "rtl/srg_test_mux.sv",
       "rtl/srg_reset_sync.sv",
       "rtl/srg_passthru.sv",
       "rtl/srg_regs_core.sv",

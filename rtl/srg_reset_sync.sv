@@ -20,6 +20,11 @@ module srg_reset_sync (
   end
 
   // Bypassed in test mode so the tester controls reset directly
-  assign reset_out_n = test_mode ? reset_in_n : second_stage;
+  srg_test_mux u_bypass (
+    .functional (second_stage),
+    .test       (reset_in_n),
+    .test_mode  (test_mode),
+    .selected   (reset_out_n)
+  );
 
 endmodule

@@ -24,6 +24,7 @@ rtl/srg_clock_mux.sv
 rtl/srg_passthru.sv
 rtl/srg_regs_core.sv
 rtl/srg_regs_fabric.sv
+rtl/srg_test_mux.sv
 rtl/srg_reset_sync.sv
 rtl/srg_slice.sv
 rtl/srg_slice_arrival.sv
