@@ -1,0 +1,50 @@
+set level $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+set slice_dir $::env(SLICE_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $::env(ASAP7_LIB_DIR)
+set flow_dir [file dirname [info script]]
+
+set_thread_count $::env(THREADS)
+source $flow_dir/$level/settings.tcl
+
+# LIBRARIES
+# Macro views are typical only and serve every corner.
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+} else {
+  set corner slow
+}
+set corner_code [dict get {slow SS fast FF typical TT} $corner]
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz SIMPLE_*_211120.lib.gz SEQ_*_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_[string map [list * ${vt}_${corner_code}_nldm] $group]
+  }
+}
+foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
+  read_liberty $lib_dir/$macro.lib
+}
+if {$level eq "srg"} {
+  read_liberty $slice_dir/srg_slice_$corner.lib
+}
+
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs $::env(MACRO_LEFS)
+if {$level eq "srg"} {
+  lappend macro_lefs $slice_dir/srg_slice.lef
+}
+
+proc read_stage {name} {
+  read_db $::level_dir/$name.odb
+  read_sdc $::env(FLOW_SDC)
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::env(DONT_USE)
+}
+
+proc save_stage {name} {
+  write_db $::level_dir/$name.odb
+  write_def $::level_dir/$name.def
+}

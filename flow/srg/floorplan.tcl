@@ -1,0 +1,179 @@
+# REGION MEMBERS
+# Synthesis names registers and instantiated cells by their module path, but
+# not the gates between them. Each gate therefore joins the group of the
+# nearest named cell, found by a breadth-first walk over nets of up to 64
+# pins. Named cells of no other group belong to the east region.
+set groups [dict create west $west_pattern pass_stage1 {^u_pass_stage1\.} pass_stage2 {^u_pass_stage2\.}]
+set group_of [dict create]
+set frontier {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst isBlock] || ![string match *.* $name] && ![regexp {\$_} $name]} {
+    continue
+  }
+  set group east
+  dict for {candidate pattern} $groups {
+    if {[regexp $pattern $name]} {
+      set group $candidate
+      break
+    }
+  }
+  dict set group_of $name $group
+  lappend frontier $inst
+}
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach inst $frontier {
+    set group [dict get $group_of [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 64} {
+        continue
+      }
+      foreach neighbour [$net getITerms] {
+        set other [$neighbour getInst]
+        set other_name [$other getName]
+        if {[$other isBlock] || [dict exists $group_of $other_name]} {
+          continue
+        }
+        dict set group_of $other_name $group
+        lappend next $other
+      }
+    }
+  }
+  set frontier $next
+}
+set members [dict create]
+dict for {name group} $group_of {
+  dict lappend members $group $name
+}
+dict for {group names} $members {
+  puts "group $group: [llength $names] cells"
+}
+
+# DIE
+# Four slices in one row in bearer order between a narrow west region and the
+# east region, with channels between them, along the north and south edges,
+# and between the last slice and the east region.
+set slice_master [$db findMaster srg_slice]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+
+# The east region holds the window state and the STATUS builder beside three
+# SRAMs. It is widened from its planned 60 um when their synthesized area,
+# grown by the placed-area factor, would fill its rows beyond the target.
+set east_area 0.0
+set east_macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {[$master getName] in {fakeram_256x64 fakeram7_64x256}} {
+    set east_macro_area [expr {$east_macro_area + $area + 2 * $macro_halo * ([$master getWidth] + [$master getHeight]) / double($dbu)}]
+  } elseif {[dict exists $group_of [$inst getName]] && [dict get $group_of [$inst getName]] eq "east"} {
+    set east_area [expr {$east_area + $area}]
+  }
+}
+set die_height [expr {2 * $edge_channel + $slice_height}]
+set east_needed [expr {($east_area * $placed_area_factor / $east_utilization + $east_macro_area) / $die_height}]
+set east_region [expr {max($east_region, 0.054 * ceil($east_needed / 0.054))}]
+set die_width [expr {$west_region + 4 * $slice_width + 3 * $channel + $east_channel + $east_region}]
+puts [format "east region %.3f um for %.1f um2 of synthesized cells" $east_region $east_area]
+puts [format "top die %.3f x %.3f um, slice %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+  -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# SLICES
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "srg_slice"} {
+    lappend slices [$inst getName]
+  }
+}
+set index 0
+foreach name [lsort -dictionary $slices] {
+  set x [expr {$west_region + $index * ($slice_width + $channel)}]
+  place_macro -macro_name $name -location [list $x $edge_channel] -orientation R0 -exact
+  incr index
+}
+
+# EAST MACROS
+# The output buffer sits in the middle of the east region with a window-state
+# SRAM above and below it, all against the last channel and mirrored so that
+# their pins face the east logic and the east pins.
+set east_start [expr {$die_width - $east_region}]
+set window_state {}
+set output_buffer {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64 { lappend window_state [$inst getName] }
+    fakeram7_64x256 { lappend output_buffer [$inst getName] }
+  }
+}
+set macro_x [expr {$east_start + 2 * $macro_halo}]
+set buffer_y [expr {0.27 * round(($die_height - 46.8) / 2 / 0.27)}]
+foreach name $output_buffer {
+  place_macro -macro_name $name -location [list $macro_x $buffer_y] -orientation MY
+}
+set window_y [list [expr {$buffer_y - 2 * $macro_halo - 42.0}] [expr {$buffer_y + 46.8 + 2 * $macro_halo}]]
+foreach name [lsort -dictionary $window_state] y $window_y {
+  place_macro -macro_name $name -location [list $macro_x [expr {0.27 * round($y / 0.27)}]] -orientation MY
+}
+
+# PINS
+# Pass-through: the two pins of each bit face each other across the die, half
+# of the bits on each side of clk, which enters at the middle of the south edge.
+set pass_in [concat {pt_in_valid} [ports_matching {^pt_in_tag}] [ports_matching {^pt_in_data}]]
+set pass_out [concat {pt_out_valid} [ports_matching {^pt_out_tag}] [ports_matching {^pt_out_data}]]
+set half [expr {([llength $pass_in] + 1) / 2}]
+set middle [expr {$die_width / 2}]
+set span_first $west_region
+set span_last $east_start
+edge_pins [lrange $pass_in 0 [expr {$half - 1}]] south $span_first [expr {$middle - 0.5}] $pin_layer_vertical
+edge_pins [lrange $pass_in $half end] south [expr {$middle + 0.5}] $span_last $pin_layer_vertical
+edge_pins [lrange $pass_out 0 [expr {$half - 1}]] north $span_first [expr {$middle - 0.5}] $pin_layer_vertical
+edge_pins [lrange $pass_out $half end] north [expr {$middle + 0.5}] $span_last $pin_layer_vertical
+place_pin -pin_name clk -layer $pin_layer_vertical \
+  -location [list [expr {0.012 + 0.048 * round(($middle - 0.012) / 0.048)}] 0] -force_to_die_boundary
+
+# Test, reset and fabric pins on the west edge, test at the south end.
+set west_pins [concat \
+  [ports_matching {^(rst_n|test_mode|scan_en)$}] [ports_matching {^test_clk}] \
+  [ports_matching {^scan_in}] [ports_matching {^scan_out}] \
+  [ports_matching {^(hclk|hresetn)$}] [ports_matching {^ahb_}]]
+edge_pins $west_pins west $edge_channel [expr {$die_height - $edge_channel}] $pin_layer_horizontal
+
+# Descriptors, grants and STATUS on the east edge, south to north.
+set east_pins [concat [ports_matching {^pdu_}] [ports_matching {^grant_}] [ports_matching {^status_}]]
+edge_pins $east_pins east $edge_channel [expr {$die_height - $edge_channel}] $pin_layer_horizontal
+
+# REGIONS
+# Pass-through stage 1 stays in the south channel and stage 2 in the north
+# channel, so the one cycle between them crosses the slices on M7. The window
+# state and STATUS builder stay in the east region. Both register blocks and
+# the fabric reset synchronizer stay in the west region, which keeps the
+# crossings between the fabric and core registers short. Other cells may
+# share all of them.
+proc region {name x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  if {[dict exists $::members $name]} {
+    foreach inst_name [dict get $::members $name] {
+      $group addInst [$block findInst $inst_name]
+      incr count
+    }
+  }
+  puts "region $name: $count cells"
+}
+region pass_stage1 0 0 $east_start $edge_channel
+region pass_stage2 0 [expr {$die_height - $edge_channel}] $east_start $die_height
+region east $east_start 0 $die_width $die_height
+region west 0 0 $west_region $die_height

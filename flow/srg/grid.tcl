@@ -1,0 +1,61 @@
+# CORE GRID
+# Rails and M5/M6 straps serve the cells in the channels and regions. M7 runs
+# north-south over the whole die and lands on the slices' M6 pins. M8 and M9
+# carry power only, in wide straps that pass through the bumps of their net.
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set strap_width 2.0
+
+# BUMP LATTICE
+# VDD and VSS bumps alternate every 25 um in x and in y, centred on the die,
+# so that each rail has its own 50 um lattice offset from the other by 25 um.
+proc lattice {length} {
+  set count [expr {int(floor(($length - $::bump_size) / $::bump_offset)) + 1}]
+  set first [expr {($length - ($count - 1) * $::bump_offset) / 2}]
+  set places [dict create VDD {} VSS {}]
+  for {set index 0} {$index < $count} {incr index} {
+    dict lappend places [expr {$index % 2 ? "VSS" : "VDD"}] [expr {$first + $index * $::bump_offset}]
+  }
+  return $places
+}
+set bump_columns [lattice $die_width]
+set bump_rows [lattice $die_height]
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
+
+# M9 straps run through each rail's bump columns. M8 straps cross them twice
+# per bump pitch, so that M7 carries a slice's current for 6 um at most.
+# Both are 2 um wide, the most that these layers allow. pdngen takes a
+# strap's offset at its centre line.
+foreach net {VDD VSS} {
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $bump_pitch -nets $net \
+    -offset [lindex [dict get $bump_columns $net] 0] -extend_to_boundary
+}
+set m8_first [lindex [dict get $bump_rows VDD] 0]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $bump_offset -nets VDD \
+  -offset $m8_first -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $bump_offset -nets VSS \
+  -offset [expr {$m8_first + $bump_offset / 2}] -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Cut pitches wider than pdngen's own keep the V6 and V8 arrays within the
+# rule deck's spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SLICE GRID
+define_pdn_grid -name slice -macro -cells srg_slice -halo {0 0 0 0}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+
+# SRAM GRID
+define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_64x256} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,34 @@
+# FLOORPLAN
+# Widths in x are multiples of 0.432 um, so that every slice stands on the
+# site grid and its M5 pins on the top's M5 tracks. Heights are whole rows.
+set channel 11.664
+set west_region 11.664
+set edge_channel 11.88
+# The east logic sends some 1,600 nets into the north and south channels. A
+# channel beside the east region lets them turn there on M3 to M6 rather than
+# on M7 over the last slice.
+set east_channel 11.664
+set east_region 60.048
+set core_margin 0
+set placed_area_factor 1.15
+set east_utilization 0.45
+set west_pattern {^u_(regs_fabric|regs_core|fabric_reset_sync)\.}
+set macro_halo 1.08
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# POWER BUMPS
+# Per rail on M9 at a 50 um pitch, VSS offset from VDD by 25 um in x and y.
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_size 16.0
+
+# SCAN
+set scan_ports {32 33 34 35 36 37 38 39 40 41 42 43 44 45}
+set scan_max_flops 1000
+
+# ROUTING
+set signal_layers M2-M7
+
+# PLACEMENT
+set placement_density 0.60

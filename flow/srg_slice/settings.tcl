@@ -1,0 +1,20 @@
+# FLOORPLAN
+# Width follows from the synthesized area unless given here (um).
+set die_height 180.09
+set die_width {}
+set core_margin 1.35
+set placed_area_factor 1.15
+set target_utilization 0.63
+set macro_halo 1.08
+set macro_gap 1.08
+set pin_layer M5
+
+# SCAN
+set scan_ports {0 1 2 3 4 5 6 7}
+set scan_max_flops 1000
+
+# ROUTING
+set signal_layers M2-M6
+
+# PLACEMENT
+set placement_density 0.68
