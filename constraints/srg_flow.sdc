@@ -8,11 +8,9 @@ set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
 
 # TEST CONTROLS
-# Mission mode holds test_mode and scan_en low, so every clock mux passes clk or hclk
+# The flow holds test_mode low, so every clock mux passes clk or hclk. scan_en and the scan
+# inputs stay free (below), so that the shift paths get hold repair and scan_en a buffer tree.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-# The chip holds the scan inputs low outside test mode, where they carry no function
-set_case_analysis 0 [get_ports scan_in*]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
@@ -71,7 +69,9 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set_input_delay {*}$core -max [expr {0.40 * $core_period}] $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports scan_out*]
+# Scan outputs carry nothing in mission mode; shift mode times them at 40% of its period.
+# Here they only keep their hold repair.
+set_output_delay {*}$core -max 0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # RESETS

@@ -68,6 +68,9 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # SCAN
 set_output_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Mission mode holds scan_en low, so the scan outputs only show the last flop of each chain
+# and nothing downstream samples them; shift and capture time them against the test clocks.
+set_false_path -to [get_ports scan_out*]
 
 # RESETS
 # Both resets assert asynchronously and release through a two-flop synchronizer, so the

@@ -60,5 +60,7 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set_input_delay {*}$core -max [expr {0.40 * $core_period}] $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports scan_out*]
+# Scan outputs carry nothing in mission mode; shift mode times them at 40% of its period.
+# Here they only keep their hold repair.
+set_output_delay {*}$core -max 0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

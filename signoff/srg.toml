@@ -1,4 +1,4 @@
-include = ["signoff/srg.limits.toml", "signoff/srg_power_$variant.toml", "build/srg/power_sources.toml"]
+include = ["signoff/srg.limits.toml", "signoff/srg_power_$variant.toml", "signoff/srg_power_sources.toml"]
 name = "srg-$variant"
 design = "designs/srg.json"
 
@@ -25,15 +25,6 @@ sdc = ["constraints/srg_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/srg_capture.sdc"]
-
-# PORT BUDGETS
-# The specification times the scan ports in the test modes. In mission mode the
-# scan outputs still carry the last flop of each chain, so they keep the same share.
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_pct = [0, 40]
-output_pct = [0, 40]
 
 # MACROS
 [[macro]]
@@ -93,3 +84,8 @@ reason = "held by the fabric while its request is up and taken by the core after
 scheme = "qualified"
 from = ["u_regs_core*count_value*"]
 reason = "held by the core while its acknowledge is up and taken by the fabric after the synchronized acknowledge"
+
+# GENERATED FILES
+[[rebuilt]]
+committed = "signoff/srg_power_sources.toml"
+built = "build/srg/power_sources.toml"

@@ -33,7 +33,7 @@ output_pct = [0, 50]
 
 [[timing.port]]
 name = ["scan_*"]
-modes = ["func", "shift", "capture"]
+modes = ["shift", "capture"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
