@@ -1,0 +1,68 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (setup) and at the fast corner (hold), in ps. Overflow is the share of global-route edges over capacity. Area is standard-cell area in um2: synthesized, placed and routed where the run reached them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Source
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`01_first_synthesis`
+     - srg_slice
+     - 597d2f8
+     - synthesis
+     - met (estimate)
+     -
+     -
+     -
+     -
+     - 6,072
+   * - :doc:`01_first_synthesis`
+     - srg
+     - 597d2f8
+     - synthesis
+     - met (estimate)
+     -
+     -
+     -
+     -
+     - 7,328
+   * - :doc:`02_first_placement`
+     - srg_slice
+     - working tree, 597d2f8 to 99f2e3d
+     - placement
+     - +19
+     - 0
+     -
+     - routable (trial)
+     -
+     - 6,490
+   * - :doc:`02_first_placement`
+     - srg
+     - working tree, 597d2f8 to 99f2e3d
+     - placement
+     - -1,282
+     - -180,206
+     -
+     - 9% of the die
+     -
+     - 9,249
+   * - :doc:`03_slice_back_end`
+     - srg_slice
+     - working tree of cda8307
+     - finish, GDS, views
+     - +20.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 6,490 placed
