@@ -21,3 +21,9 @@ save_image -resolution 0.1 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $level_dir/$level.png
+
+# A small copy for the documents
+save_image -resolution 0.5 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $level_dir/${level}_small.png
