@@ -285,7 +285,7 @@ module srg_build_buffer (
   assign status_len = out_head[256 +: 12];
   assign status_bearer = out_head[268 +: 9];
   assign release_rows = out_head[277 +: 6];
-  assign status_last = out_head[283];
+  assign status_last = status_valid && out_head[283];
   assign release_valid = out_pop;
 
   always_ff @(posedge clk) begin
