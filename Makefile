@@ -104,6 +104,7 @@ checks: place
 include flow/backend.mk
 include tools/sim.mk
 include scripts/scan_sim/scan_sim.mk
+include scripts/reset_sim/reset_sim.mk
 
 # BOTH LEVELS
 place-all:

@@ -33,34 +33,11 @@ module reset_sim_slice_tb;
 
   // DESIGN
   // Arrivals, requests and initializations are idle and records are taken at once.
-  logic [7:0]  scan_out;
+  // Only the control outputs are connected.
   logic        arr_done_valid;
-  logic [6:0]  arr_done_bearer;
-  logic [17:0] arr_done_sn;
-  logic        arr_done_set;
-  logic        arr_done_seg_drop;
-  logic        arr_done_hole;
-  logic [17:0] arr_done_run_lo;
-  logic [17:0] arr_done_run_hi;
-  logic        arr_done_lo_open;
-  logic        arr_done_hi_open;
   logic        req_ready;
   logic        rec_find_valid;
-  logic [6:0]  rec_find_bearer;
-  logic [1:0]  rec_find_tag;
-  logic [17:0] rec_find_sn;
   logic        rec_valid;
-  logic [1:0]  rec_tag;
-  logic        rec_kind;
-  logic        rec_last;
-  logic [2:0]  rec_count;
-  logic [39:0] rec_offset;
-  logic [43:0] rec_length;
-  logic        rec_seg_valid;
-  logic [17:0] rec_seg_sn;
-  logic [15:0] rec_seg_lo;
-  logic [15:0] rec_seg_hi;
-  logic        rec_seg_last;
   logic        cfg_init_ready;
 
   srg_slice dut (
@@ -68,8 +45,7 @@ module reset_sim_slice_tb;
     .rst_n             (rst_n),
     .test_mode         (1'b0),
     .scan_en           (1'b0),
-    .scan_in           (8'd0),
-    .scan_out          (scan_out),
+    .scan_in           ('0),
     .arr_valid         (1'b0),
     .arr_bearer        (7'd0),
     .arr_sn            (18'd0),
@@ -80,15 +56,6 @@ module reset_sim_slice_tb;
     .arr_keep          (1'b0),
     .arr_rx_next       (18'd0),
     .arr_done_valid    (arr_done_valid),
-    .arr_done_bearer   (arr_done_bearer),
-    .arr_done_sn       (arr_done_sn),
-    .arr_done_set      (arr_done_set),
-    .arr_done_seg_drop (arr_done_seg_drop),
-    .arr_done_hole     (arr_done_hole),
-    .arr_done_run_lo   (arr_done_run_lo),
-    .arr_done_run_hi   (arr_done_run_hi),
-    .arr_done_lo_open  (arr_done_lo_open),
-    .arr_done_hi_open  (arr_done_hi_open),
     .req_valid         (1'b0),
     .req_ready         (req_ready),
     .req_kind          (1'b0),
@@ -98,22 +65,8 @@ module reset_sim_slice_tb;
     .req_rx_next       (18'd0),
     .req_tag           (2'd0),
     .rec_find_valid    (rec_find_valid),
-    .rec_find_bearer   (rec_find_bearer),
-    .rec_find_tag      (rec_find_tag),
-    .rec_find_sn       (rec_find_sn),
     .rec_valid         (rec_valid),
     .rec_ready         (1'b1),
-    .rec_tag           (rec_tag),
-    .rec_kind          (rec_kind),
-    .rec_last          (rec_last),
-    .rec_count         (rec_count),
-    .rec_offset        (rec_offset),
-    .rec_length        (rec_length),
-    .rec_seg_valid     (rec_seg_valid),
-    .rec_seg_sn        (rec_seg_sn),
-    .rec_seg_lo        (rec_seg_lo),
-    .rec_seg_hi        (rec_seg_hi),
-    .rec_seg_last      (rec_seg_last),
     .cfg_init_valid    (1'b0),
     .cfg_init_ready    (cfg_init_ready),
     .cfg_init_bearer   (7'd0),

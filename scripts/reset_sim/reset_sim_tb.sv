@@ -53,22 +53,15 @@ module reset_sim_tb;
 
   // DESIGN
   // Every source is idle and every sink ready. Test inputs are held at their functional values.
+  // Only the control outputs are connected, so that changes to data ports leave the bench alone.
   logic         pt_out_valid;
-  logic [7:0]   pt_out_tag;
-  logic [511:0] pt_out_data;
   logic         pdu_ready;
   logic         grant_ready;
   logic         grant_req_valid;
-  logic [8:0]   grant_req_bearer;
   logic         status_valid;
-  logic [255:0] status_data;
   logic         status_last;
-  logic [8:0]   status_bearer;
-  logic [11:0]  status_len;
   logic         ahb_hreadyout;
-  logic [31:0]  ahb_hrdata;
   logic         ahb_hresp;
-  logic [37:0]  scan_out;
 
   srg dut (
     .clk              (clk),
@@ -79,8 +72,6 @@ module reset_sim_tb;
     .pt_in_tag        (8'd0),
     .pt_in_data       (512'd0),
     .pt_out_valid     (pt_out_valid),
-    .pt_out_tag       (pt_out_tag),
-    .pt_out_data      (pt_out_data),
     .pdu_valid        (1'b0),
     .pdu_ready        (pdu_ready),
     .pdu_desc         (64'd0),
@@ -90,13 +81,9 @@ module reset_sim_tb;
     .grant_bytes      (12'd0),
     .grant_req_valid  (grant_req_valid),
     .grant_req_ready  (1'b1),
-    .grant_req_bearer (grant_req_bearer),
     .status_valid     (status_valid),
     .status_ready     (1'b1),
-    .status_data      (status_data),
     .status_last      (status_last),
-    .status_bearer    (status_bearer),
-    .status_len       (status_len),
     .ahb_hsel         (1'b0),
     .ahb_haddr        (12'd0),
     .ahb_htrans       (2'd0),
@@ -105,12 +92,10 @@ module reset_sim_tb;
     .ahb_hwdata       (32'd0),
     .ahb_hready       (1'b1),
     .ahb_hreadyout    (ahb_hreadyout),
-    .ahb_hrdata       (ahb_hrdata),
     .ahb_hresp        (ahb_hresp),
     .test_mode        (1'b0),
     .scan_en          (1'b0),
-    .scan_in          (38'd0),
-    .scan_out         (scan_out),
+    .scan_in          ('0),
     .test_clk0        (1'b0),
     .test_clk1        (1'b0),
     .test_clk2        (1'b0),
@@ -164,7 +149,9 @@ module reset_sim_tb;
       if (core_cycle > 2 + settle_cycles) begin
         core_checked++;
         check_controls(0, CORE_CONTROLS - 1);
-        scan_out_unknown += $countbits(scan_out, 1'bx, 1'bz);
+        if ($isunknown(dut.scan_out)) begin
+          scan_out_unknown++;
+        end
       end
       if (pdu_ready === 1'b1 && pdu_ready_cycle < 0) begin
         pdu_ready_cycle = core_cycle;
@@ -203,7 +190,7 @@ module reset_sim_tb;
     end
     $display("RESET SIM pdu_ready first high in core cycle %0d, grant_ready in cycle %0d",
              pdu_ready_cycle, grant_ready_cycle);
-    $display("RESET SIM scan_out unknown in %0d bit-cycles (not a control output)", scan_out_unknown);
+    $display("RESET SIM scan_out partly unknown in %0d cycles (not a control output)", scan_out_unknown);
     if (pdu_ready_cycle < 0 || grant_ready_cycle < 0
         || run_cycles - pdu_ready_cycle < ready_margin || run_cycles - grant_ready_cycle < ready_margin) begin
       failures++;

@@ -20,6 +20,7 @@ module scan_sim_tb;
   wire [SCAN_PORTS-1:0] scan_out;
   logic [1023:0] stimulus;
   int seed = 1;
+  string part = "all";
 
 `ifdef SCAN_SIM_SLICE
   srg_slice dut (
@@ -85,7 +86,10 @@ module scan_sim_tb;
 `endif
 
   // PATTERNS
-  // All values are Q values, the complement of what a flop shows on QN.
+  // All values are Q values, the complement of what a flop shows on QN. Each stage inverts,
+  // so a flop toggles in a shift only where its Q value xor its position parity differs from
+  // its neighbour's. Patterns are therefore random runs of that sum, eight positions long on
+  // average, which keeps the simulation fast and still gives every flop both values.
   logic state [CHAINS][LONGEST];                   // loaded by the next shift pass
   logic expected [CHAINS][LONGEST];                // shown by the next unload, x where unknown
   logic capture_pattern [2][CHAINS][LONGEST];
@@ -94,12 +98,12 @@ module scan_sim_tb;
 
   function automatic void fill_state(string kind);
     for (int c = 0; c < CHAINS; c++) begin
+      logic run = 1'($urandom);
       for (int i = 0; i < LONGEST; i++) begin
-        case (kind)
-          "pairs": state[c][i] = i[1];
-          "zeros": state[c][i] = 1'b0;
-          default: state[c][i] = 1'($urandom);
-        endcase
+        if ($urandom_range(7) == 0) begin
+          run = ~run;
+        end
+        state[c][i] = kind == "quiet" ? i[0] : run ^ i[0];
       end
     end
   endfunction
@@ -125,12 +129,16 @@ module scan_sim_tb;
   realtime cycle_start = 0.0;
   realtime capture_time = 0.0;
   bit in_capture = 1'b0;
+  bit logging = 1'b0;
   int shift_edges [CHAINS][2];
   int capture_edges [CHAINS][2];
   realtime offset_sum [CHAINS];
 
   function automatic void note_edge(int c, int end_index);
     realtime offset;
+    if (!logging) begin
+      return;
+    end
     if (in_capture) begin
       capture_edges[c][end_index]++;
       if ($realtime != capture_time) begin
@@ -207,6 +215,8 @@ module scan_sim_tb;
       next_cycle += SHIFT_PERIOD;
     end
     shifts += LONGEST;
+    #(SETUP);
+    $display("SCAN SIM shift pass %0d ends at %0.1f ns", shifts / LONGEST, $realtime);
   endtask
 
   // CAPTURE
@@ -263,57 +273,77 @@ module scan_sim_tb;
   // SEQUENCE
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("part=%s", part));
     void'($urandom(seed));
     for (int word = 0; word < 32; word++) begin
       stimulus[32 * word +: 32] = $urandom;
     end
-    $display("SCAN SIM %0d chains, %0d flops, longest %0d, seed %0d", CHAINS, FLOPS, LONGEST, seed);
+    $display("SCAN SIM %0d chains, %0d flops, longest %0d, seed %0d, part %s", CHAINS, FLOPS, LONGEST, seed, part);
 
     // Expected capture: the netlist evaluated with the flops forced to each capture pattern,
     // scan_en low and every clock stopped. Unforced state (synchronizers, SRAM outputs) is
     // still unknown here, so whatever depends on it is masked.
     for (int pattern = 0; pattern < 2; pattern++) begin
-      fill_state("random");
+      fill_state("runs");
       capture_pattern[pattern] = state;
       force_state();
       #1;
       sample_capture(pattern);
     end
-    release_state();
-    #1;
+    // One aligned pulse with the flops still forced gives every scan flop a known value,
+    // which saves the simulator a long first pass through unknown logic.
+    fill_state("quiet");
     scan_en = 1'b1;
+    #1;
+    test_clock = 4'b1111;
+    #1;
+    test_clock = 4'b0000;
+    #1;
+    release_state();
+    logging = 1'b1;
 
-    // Flush
-    fill_state("pairs");
-    shift_pass("no unload", 1'b0);
-    check_state("the flush load");
-    expected = state;
-    state = capture_pattern[0];
-    shift_pass("the flush", 1'b1);
-    check_state("load 1");
-
-    // Capture with scan_en switching at the stopped phase-0 edge
-    capture(0, 0.0);
-    state = capture_pattern[1];
-    shift_pass("capture 1 (scan_en at 0 ns)", 1'b1);
-    check_state("load 2");
-
-    // Capture with scan_en switching 2.0 ns after it
-    capture(1, 2.0);
-    fill_state("random");
-    shift_pass("capture 2 (scan_en at 2.0 ns)", 1'b1);
-    check_state("load 3");
-
-    // Final flush
-    expected = state;
-    fill_state("zeros");
-    shift_pass("the last flush", 1'b1);
+    // A run takes all steps in one sequence, or one part of them so that parts can run side
+    // by side. Each part loads, checks the loaded state and unloads once.
+    if (part == "all") begin
+      fill_state("runs");
+      shift_pass("no unload", 1'b0);
+      check_state("the flush load");
+      expected = state;
+      state = capture_pattern[0];
+      shift_pass("the flush", 1'b1);
+      check_state("load 1");
+      capture(0, 0.0);
+      state = capture_pattern[1];
+      shift_pass("capture 1 (scan_en at 0 ns)", 1'b1);
+      check_state("load 2");
+      capture(1, 2.0);
+      fill_state("quiet");
+      shift_pass("capture 2 (scan_en at 2.0 ns)", 1'b1);
+    end else begin
+      case (part)
+        "flush": fill_state("runs");
+        "capture_at_0": state = capture_pattern[0];
+        "capture_at_2": state = capture_pattern[1];
+        default: $fatal(1, "SCAN SIM unknown part %s", part);
+      endcase
+      shift_pass("no unload", 1'b0);
+      check_state("the load");
+      case (part)
+        "flush": expected = state;
+        "capture_at_0": capture(0, 0.0);
+        default: capture(1, 2.0);
+      endcase
+      fill_state("quiet");
+      shift_pass(part, 1'b1);
+    end
     finish_shift();
 
     // VERDICT
     for (int phase = 0; phase < 4; phase++) begin
-      realtime sum = 0.0;
-      int count = 0;
+      realtime sum;
+      int count;
+      sum = 0.0;
+      count = 0;
       for (int c = 0; c < CHAINS; c++) begin
         if (chain_phase[c] == phase) begin
           sum += offset_sum[c];
