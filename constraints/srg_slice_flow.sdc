@@ -37,7 +37,7 @@ set_output_delay {*}$core -max $budget $request_outputs
 set_output_delay {*}$core -min 0 $request_outputs
 
 # RECORDS
-set record_outputs [get_ports {rec_valid rec_tag* rec_kind rec_last rec_count* rec_offset* rec_length* rec_seg_*}]
+set record_outputs [get_ports {rec_valid rec_tag* rec_kind rec_last rec_count* rec_offset* rec_length*}]
 set_input_delay {*}$core -max $budget [get_ports rec_ready]
 set_input_delay {*}$core -min 0 [get_ports rec_ready]
 set_output_delay {*}$core -max $budget $record_outputs

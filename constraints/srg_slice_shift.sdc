@@ -28,7 +28,7 @@ set data_inputs [get_ports {arr_valid arr_bearer* arr_sn* arr_si* arr_so* arr_le
   req_valid req_kind req_bearer* req_from* req_to* req_rx_next* req_tag* rec_ready
   cfg_init_valid cfg_init_bearer* cfg_init_rx_next* rst_n}]
 set data_outputs [get_ports {arr_done_* req_ready rec_find_* rec_valid rec_tag* rec_kind rec_last rec_count*
-  rec_offset* rec_length* rec_seg_* cfg_init_ready}]
+  rec_offset* rec_length* cfg_init_ready}]
 set_input_delay {*}$shift -max $budget $data_inputs
 set_input_delay {*}$shift -min 0 $data_inputs
 set_output_delay {*}$shift -max $budget $data_outputs

@@ -304,10 +304,10 @@ Each ``srg_slice`` owns 128 bearers (``bearer[6:0]``). All slice ports are on ``
      - out
      - 28
      - Find result (one cycle, no back-pressure)
-   * - ``rec_valid``, ``rec_ready``, ``rec_tag[1:0]``, ``rec_kind``, ``rec_last``, ``rec_count[2:0]``, ``rec_offset[39:0]``, ``rec_length[43:0]``, ``rec_seg_valid``, ``rec_seg_sn[17:0]``, ``rec_seg_lo[15:0]``, ``rec_seg_hi[15:0]``, ``rec_seg_last``
-     - out, in, out...
-     - 
-     - Build records
+   * - ``rec_valid``, ``rec_ready``, ``rec_tag[1:0]``, ``rec_kind``, ``rec_last``, ``rec_count[2:0]``, ``rec_offset[39:0]``, ``rec_length[39:0]``
+     - out, in, out, out, out, out, out, out
+     - 89
+     - Build records (header or ranges, see Records)
    * - ``cfg_init_valid``, ``cfg_init_ready``, ``cfg_init_bearer[6:0]``, ``cfg_init_rx_next[17:0]``
      - in, out, in, in
      - 27
@@ -340,7 +340,36 @@ With ``s = req_from[9:0]``, a window of up to 1,024 SNs covers up to three piece
 Records
 ~~~~~~~
 
-The header record (``rec_kind`` = 0) carries the segment entry: ``rec_seg_valid`` when it holds an SN, with ``rec_seg_sn``, ``rec_seg_lo`` and ``rec_seg_hi`` (received bytes ``[lo, hi)``) and ``rec_seg_last`` (end known). A range record (``rec_kind`` = 1) carries ``rec_count`` ranges, 0 to STAGES. Range ``i`` is ``rec_offset[10*i +: 10]`` (from ``req_from``) and ``rec_length[11*i +: 11]`` SNs. Ranges come in ascending SN order. Runs that meet at a piece boundary may come as two ranges; the receiver joins them. ``rec_last`` marks the build's last record. The slice holds a record while ``rec_ready`` is low.
+A build sends one header record (``rec_kind`` = 0) and then its range records (``rec_kind`` = 1) on the same ports. ``rec_last`` marks the build's last record. The slice holds a record while ``rec_ready`` is low.
+
+A range record carries ``rec_count`` ranges, 0 to STAGES. Range ``i`` starts ``rec_offset[10*i +: 10]`` SNs after ``req_from`` and is ``rec_length[10*i +: 10]`` SNs long. A range never leaves its piece, so its length is 1 to 512. Slots at and above ``rec_count`` carry no range. Ranges come in ascending SN order. Runs that meet at a piece boundary may come as two ranges, and the receiver joins them.
+
+The header record has ``rec_count`` = 0 and carries the bearer's segment entry in the range fields. The received bytes of the entry's SDU are ``[lo, hi)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``rec_offset[17:0]``
+     - SN
+     - SN held by the segment entry
+   * - ``rec_offset[18]``
+     - valid
+     - The entry holds an SN
+   * - ``rec_offset[19]``
+     - last
+     - The end of the SDU is known
+   * - ``rec_length[15:0]``
+     - lo
+     - First received byte
+   * - ``rec_length[31:16]``
+     - hi
+     - Byte after the last received byte
+   * - ``rec_offset[39:20]``, ``rec_length[39:32]``
+     - 
+     - Zero
 
 Initialization
 ~~~~~~~~~~~~~~

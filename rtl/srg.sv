@@ -223,12 +223,7 @@ module srg (
   logic [3:0]   rec_last;
   logic [11:0]  rec_count;
   logic [159:0] rec_offset;
-  logic [175:0] rec_length;
-  logic [3:0]   rec_seg_valid;
-  logic [71:0]  rec_seg_sn;
-  logic [63:0]  rec_seg_lo;
-  logic [63:0]  rec_seg_hi;
-  logic [3:0]   rec_seg_last;
+  logic [159:0] rec_length;
   logic [3:0]   cfg_init_valid;
   logic [3:0]   cfg_init_ready;
   logic [6:0]   cfg_init_bearer;
@@ -280,12 +275,7 @@ module srg (
     .rec_last          (rec_last[0]),
     .rec_count         (rec_count[2:0]),
     .rec_offset        (rec_offset[39:0]),
-    .rec_length        (rec_length[43:0]),
-    .rec_seg_valid     (rec_seg_valid[0]),
-    .rec_seg_sn        (rec_seg_sn[17:0]),
-    .rec_seg_lo        (rec_seg_lo[15:0]),
-    .rec_seg_hi        (rec_seg_hi[15:0]),
-    .rec_seg_last      (rec_seg_last[0]),
+    .rec_length        (rec_length[39:0]),
     .cfg_init_valid    (cfg_init_valid[0]),
     .cfg_init_ready    (cfg_init_ready[0]),
     .cfg_init_bearer   (cfg_init_bearer),
@@ -337,12 +327,7 @@ module srg (
     .rec_last          (rec_last[1]),
     .rec_count         (rec_count[5:3]),
     .rec_offset        (rec_offset[79:40]),
-    .rec_length        (rec_length[87:44]),
-    .rec_seg_valid     (rec_seg_valid[1]),
-    .rec_seg_sn        (rec_seg_sn[35:18]),
-    .rec_seg_lo        (rec_seg_lo[31:16]),
-    .rec_seg_hi        (rec_seg_hi[31:16]),
-    .rec_seg_last      (rec_seg_last[1]),
+    .rec_length        (rec_length[79:40]),
     .cfg_init_valid    (cfg_init_valid[1]),
     .cfg_init_ready    (cfg_init_ready[1]),
     .cfg_init_bearer   (cfg_init_bearer),
@@ -394,12 +379,7 @@ module srg (
     .rec_last          (rec_last[2]),
     .rec_count         (rec_count[8:6]),
     .rec_offset        (rec_offset[119:80]),
-    .rec_length        (rec_length[131:88]),
-    .rec_seg_valid     (rec_seg_valid[2]),
-    .rec_seg_sn        (rec_seg_sn[53:36]),
-    .rec_seg_lo        (rec_seg_lo[47:32]),
-    .rec_seg_hi        (rec_seg_hi[47:32]),
-    .rec_seg_last      (rec_seg_last[2]),
+    .rec_length        (rec_length[119:80]),
     .cfg_init_valid    (cfg_init_valid[2]),
     .cfg_init_ready    (cfg_init_ready[2]),
     .cfg_init_bearer   (cfg_init_bearer),
@@ -451,12 +431,7 @@ module srg (
     .rec_last          (rec_last[3]),
     .rec_count         (rec_count[11:9]),
     .rec_offset        (rec_offset[159:120]),
-    .rec_length        (rec_length[175:132]),
-    .rec_seg_valid     (rec_seg_valid[3]),
-    .rec_seg_sn        (rec_seg_sn[71:54]),
-    .rec_seg_lo        (rec_seg_lo[63:48]),
-    .rec_seg_hi        (rec_seg_hi[63:48]),
-    .rec_seg_last      (rec_seg_last[3]),
+    .rec_length        (rec_length[159:120]),
     .cfg_init_valid    (cfg_init_valid[3]),
     .cfg_init_ready    (cfg_init_ready[3]),
     .cfg_init_bearer   (cfg_init_bearer),
@@ -591,11 +566,6 @@ module srg (
     .rec_count               (rec_count),
     .rec_offset              (rec_offset),
     .rec_length              (rec_length),
-    .rec_seg_valid           (rec_seg_valid),
-    .rec_seg_sn              (rec_seg_sn),
-    .rec_seg_lo              (rec_seg_lo),
-    .rec_seg_hi              (rec_seg_hi),
-    .rec_seg_last            (rec_seg_last),
     .ev_status_sent          (ev_status_sent)
   );
 

@@ -35,12 +35,7 @@ module srg_build (
   input  logic [3:0] rec_last,
   input  logic [11:0] rec_count,
   input  logic [159:0] rec_offset,
-  input  logic [175:0] rec_length,
-  input  logic [3:0] rec_seg_valid,
-  input  logic [71:0] rec_seg_sn,
-  input  logic [63:0] rec_seg_lo,
-  input  logic [63:0] rec_seg_hi,
-  input  logic [3:0] rec_seg_last,
+  input  logic [159:0] rec_length,
 
   output logic ev_status_sent
 );
@@ -139,11 +134,6 @@ module srg_build (
     .rec_count               (rec_count),
     .rec_offset              (rec_offset),
     .rec_length              (rec_length),
-    .rec_seg_valid           (rec_seg_valid),
-    .rec_seg_sn              (rec_seg_sn),
-    .rec_seg_lo              (rec_seg_lo),
-    .rec_seg_hi              (rec_seg_hi),
-    .rec_seg_last            (rec_seg_last),
     .bld_info_valid          (bld_info_valid),
     .bld_info_tag            (bld_info_tag),
     .bld_info_rx_next        (bld_info_rx_next),

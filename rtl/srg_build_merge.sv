@@ -10,12 +10,7 @@ module srg_build_merge (
   input  logic [3:0] rec_last,
   input  logic [11:0] rec_count,
   input  logic [159:0] rec_offset,
-  input  logic [175:0] rec_length,
-  input  logic [3:0] rec_seg_valid,
-  input  logic [71:0] rec_seg_sn,
-  input  logic [63:0] rec_seg_lo,
-  input  logic [63:0] rec_seg_hi,
-  input  logic [3:0] rec_seg_last,
+  input  logic [159:0] rec_length,
 
   input  logic bld_info_valid,
   input  logic [1:0] bld_info_tag,
@@ -66,6 +61,8 @@ module srg_build_merge (
   logic [1:0] served;
   logic [3:0] pick;
   logic [1:0] order;
+  logic [39:0] item_offsets;               // four ranges, or the header's segment SN and flags
+  logic [39:0] item_lengths;               // four ranges, or the header's byte range
 
   // BUILD INFORMATION
   // The scan is at most 1,024 SNs, so the low 11 bits of the difference carry it
@@ -149,18 +146,28 @@ module srg_build_merge (
         item_kind <= selected_kind;
         item_last <= selected_last && !split;
         item_count <= selected_count;
-        item_seg_valid <= rec_seg_valid[selected];
-        item_seg_sn <= rec_seg_sn[18*selected +: 18];
-        item_seg_lo <= rec_seg_lo[16*selected +: 16];
-        item_seg_hi <= rec_seg_hi[16*selected +: 16];
-        item_seg_last <= rec_seg_last[selected];
-        for (int i = 0; i < 4; i++) begin
-          item_offset[i] <= rec_offset[40*selected + 10*i +: 10];
-          item_length[i] <= rec_length[44*selected + 11*i +: 11];
-        end
+        item_offsets <= rec_offset[40*selected +: 40];
+        item_lengths <= rec_length[40*selected +: 40];
       end
     end
   end
+
+  // RANGE FIELDS
+  // A range inside one piece is at most 512 SNs. Lengths widen to 11 bits here because a
+  // joined run reaches 1,024.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      item_offset[i] = item_offsets[10*i +: 10];
+      item_length[i] = {1'b0, item_lengths[10*i +: 10]};
+    end
+  end
+
+  // HEADER FIELDS
+  assign item_seg_sn = item_offsets[17:0];
+  assign item_seg_valid = item_offsets[18];
+  assign item_seg_last = item_offsets[19];
+  assign item_seg_lo = item_lengths[15:0];
+  assign item_seg_hi = item_lengths[31:16];
 
   // ROUND ROBIN
   // Ready is registered. It offers the next cycle to the first waiting slice after the one

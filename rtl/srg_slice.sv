@@ -50,12 +50,7 @@ module srg_slice #(
   output logic        rec_last,
   output logic [2:0]  rec_count,
   output logic [39:0] rec_offset,
-  output logic [43:0] rec_length,
-  output logic        rec_seg_valid,
-  output logic [17:0] rec_seg_sn,
-  output logic [15:0] rec_seg_lo,
-  output logic [15:0] rec_seg_hi,
-  output logic        rec_seg_last,
+  output logic [39:0] rec_length,
 
   // INITIALIZATION
   input  logic        cfg_init_valid,
@@ -397,12 +392,7 @@ module srg_slice #(
     .rec_last       (rec_last),
     .rec_count      (rec_count),
     .rec_offset     (rec_offset),
-    .rec_length     (rec_length),
-    .rec_seg_valid  (rec_seg_valid),
-    .rec_seg_sn     (rec_seg_sn),
-    .rec_seg_lo     (rec_seg_lo),
-    .rec_seg_hi     (rec_seg_hi),
-    .rec_seg_last   (rec_seg_last)
+    .rec_length     (rec_length)
   );
 
   // CONTRACT CHECKS

@@ -30,16 +30,11 @@ module srg_slice_record
   output logic        rec_last,
   output logic [2:0]  rec_count,
   output logic [39:0] rec_offset,
-  output logic [43:0] rec_length,
-  output logic        rec_seg_valid,
-  output logic [17:0] rec_seg_sn,
-  output logic [15:0] rec_seg_lo,
-  output logic [15:0] rec_seg_hi,
-  output logic        rec_seg_last
+  output logic [39:0] rec_length
 );
 
-  // Record layout: tag, kind, last, count, offsets, lengths, segment valid, SN, lo, hi, last
-  localparam int RECORD_W = 2 + 1 + 1 + 3 + 40 + 44 + 1 + 18 + 16 + 16 + 1;
+  // Record layout: tag, kind, last, count, offsets, lengths
+  localparam int RECORD_W = 2 + 1 + 1 + 3 + 40 + 40;
 
   logic                input_valid;
   logic                input_ready;
@@ -51,7 +46,13 @@ module srg_slice_record
   // HEADER
   logic        header_pending;
   logic        header_end;
-  logic [51:0] header_segment;          // valid, SN, lo, hi, end known
+  logic        segment_valid;
+  logic        segment_last;
+  logic [17:0] segment_sn;
+  logic [15:0] segment_low;
+  logic [15:0] segment_high;
+  logic [39:0] header_offsets;
+  logic [39:0] header_lengths;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,10 +66,18 @@ module srg_slice_record
 
   always_ff @(posedge clk) begin
     if (header_valid) begin
-      header_segment <= {header_entry[51], header_entry[49:0], header_entry[50]};
+      segment_valid <= header_entry[51];
+      segment_last <= header_entry[50];
+      segment_sn <= header_entry[49:32];
+      segment_low <= header_entry[31:16];
+      segment_high <= header_entry[15:0];
       header_end <= header_last;
     end
   end
+
+  // The header carries the segment entry in the range fields to keep the record bus narrow
+  assign header_offsets = {20'd0, segment_last, segment_valid, segment_sn};
+  assign header_lengths = {8'd0, segment_high, segment_low};
 
   // RANGE OFFSETS
   logic [1:0] piece;
@@ -85,7 +94,6 @@ module srg_slice_record
 
   logic [9:0]  piece_base;
   logic [39:0] offsets;
-  logic [43:0] lengths;
 
   // The second piece is the other word, 512 SNs further on.
   // The third wraps back onto the start word.
@@ -93,7 +101,6 @@ module srg_slice_record
 
   for (genvar i = 0; i < 4; i++) begin : g_range
     assign offsets[10*i +: 10] = (3'(i) < group_count) ? piece_base + {1'b0, group_start[9*i +: 9]} : 10'd0;
-    assign lengths[11*i +: 11] = {1'b0, group_length[10*i +: 10]};
   end
 
   // BUFFER INPUT
@@ -102,8 +109,8 @@ module srg_slice_record
   assign input_ready = !skid_valid;
   assign group_ready = input_ready && !header_pending;
   assign input_record = header_pending
-      ? {tag, REC_HEADER, header_end, 3'd0, 40'd0, 44'd0, header_segment}
-      : {tag, REC_RANGES, group_last, group_count, offsets, lengths, 52'd0};
+      ? {tag, REC_HEADER, header_end, 3'd0, header_offsets, header_lengths}
+      : {tag, REC_RANGES, group_last, group_count, offsets, group_length};
   assign build_done = input_valid && input_ready && (header_pending ? header_end : group_last);
 
   // OUTPUT BUFFER
@@ -131,6 +138,6 @@ module srg_slice_record
     end
   end
 
-  assign {rec_tag, rec_kind, rec_last, rec_count, rec_offset, rec_length, rec_seg_valid, rec_seg_sn, rec_seg_lo, rec_seg_hi, rec_seg_last} = output_record;
+  assign {rec_tag, rec_kind, rec_last, rec_count, rec_offset, rec_length} = output_record;
 
 endmodule
