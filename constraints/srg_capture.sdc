@@ -8,6 +8,9 @@ set_clock_uncertainty -hold 8 [get_clocks capture_clk]
 # TEST CONTROLS
 # Test mode is static for a whole session. scan_en stays free here and is timed as data.
 set_case_analysis 1 [get_ports test_mode]
+# scan_en also selects each slice's shift clock. It changes only while every test clock is
+# stopped for a shift period, so the muxes need no clock gating check against capture_clk.
+set_disable_clock_gating_check [get_cells {u_slice1_shift_clock_mux.u_cell u_slice2_shift_clock_mux.u_cell u_slice3_shift_clock_mux.u_cell}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
@@ -55,3 +58,8 @@ set_output_delay {*}$capture -min 0 [get_ports scan_out*]
 # they bypass their synchronizers, so half a capture period bounds them and hold means nothing.
 set_max_delay -ignore_clock_latency [expr {0.50 * $capture_period}] -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
+# The resets also gate the four core readies and ahb_hreadyout at once. The tester applies
+# a reset with the clocks stopped and samples outputs only after the next capture pulse,
+# at least one shift period later, so these port-to-port paths carry no capture timing.
+set_false_path -from [get_ports rst_n] -to [get_ports {pdu_ready grant_ready grant_req_valid status_valid}]
+set_false_path -from [get_ports hresetn] -to [get_ports ahb_hreadyout]

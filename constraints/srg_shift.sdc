@@ -70,7 +70,5 @@ set_output_delay {*}$top -max [expr {0.40 * $shift_period}] $top_scan_outputs
 set_output_delay {*}$top -min 0 $top_scan_outputs
 
 # RESETS
-# The tester changes rst_n and hresetn only while the test clocks are stopped. In test mode
-# they bypass their synchronizers, so half a shift period bounds them and hold means nothing.
-set_max_delay -ignore_clock_latency [expr {0.50 * $shift_period}] -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# The tester holds rst_n and hresetn inactive while it shifts. Capture mode times them.
+set_case_analysis 1 [get_ports {rst_n hresetn}]
