@@ -570,12 +570,15 @@ module srg (
   );
 
   // CORE PORT HANDSHAKES
-  // The reset enters these at once, ahead of the synchronous clear at the next edge, so no
-  // transfer completes while the core reset is asserted.
-  assign pdu_ready = window_pdu_ready && core_reset_n;
-  assign grant_ready = build_grant_ready && core_reset_n;
-  assign grant_req_valid = window_grant_req_valid && core_reset_n;
-  assign status_valid = build_status_valid && core_reset_n;
+  // The reset port enters these at once, ahead of the synchronous clear at the next edge, so
+  // no transfer completes while the core reset is asserted. The raw port is used, not the
+  // synchronized reset: the synchronizer sits mid-die and its register path to the east edge
+  // missed the cycle, while the port path is bounded as an asynchronous input. The handshake
+  // registers are still clear when the port releases, so the release cannot raise them.
+  assign pdu_ready = window_pdu_ready && rst_n;
+  assign grant_ready = build_grant_ready && rst_n;
+  assign grant_req_valid = window_grant_req_valid && rst_n;
+  assign status_valid = build_status_valid && rst_n;
 
   // REGISTERS
   logic        config_request;
