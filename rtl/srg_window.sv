@@ -97,6 +97,27 @@ module srg_window
   localparam int TRACK_DEPTH = 4;
   localparam int FIND_DEPTH = 2;
 
+  // LOCAL RESET
+  // The core reset is registered once here, so its tree from the synchronizer ends at this register
+  // and the unit's own tree starts beside the unit. The unit enters and leaves reset one cycle
+  // after the rest of the core.
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  // CONFIGURATION
+  // These values change only through a handshake of several cycles, so they are registered once
+  // more here, beside their users.
+  logic [7:0]  t_reassembly;
+  logic [23:0] tick_div;
+
+  always_ff @(posedge clk) begin
+    t_reassembly <= cfg_t_reassembly;
+    tick_div <= cfg_tick_div;
+  end
+
   // TICK
   // The wrap is found one cycle ahead, so a tick lasts cfg_tick_div + 1 cycles for any value
   // of at least one.
@@ -105,19 +126,65 @@ module srg_window
   logic [7:0]  tick;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       tick_countdown <= 24'd0;
       tick_wrap <= 1'b0;
       tick <= 8'd0;
     end else begin
       tick_wrap <= (tick_countdown <= 24'd1) && !tick_wrap;
       if (tick_wrap) begin
-        tick_countdown <= cfg_tick_div;
+        tick_countdown <= tick_div;
         tick <= tick + 8'd1;
       end else begin
         tick_countdown <= tick_countdown - 24'd1;
       end
     end
+  end
+
+  // SLICE INPUT REGISTERS
+  // Every slice output is registered here before any logic, because the slices stand up to the
+  // die width away. A slice ready falls for the cycle after each transfer, so a transfer seen one
+  // cycle late is never taken twice.
+  logic [3:0]  done_valid;
+  logic [3:0]  done_set;
+  logic [3:0]  done_seg_drop;
+  logic [3:0]  done_hole;
+  logic [3:0]  done_hi_open;
+  logic [71:0] done_run_lo;
+  logic [71:0] done_run_hi;
+  logic [3:0]  found_valid;
+  logic [71:0] found_sn;
+  logic [3:0]  request_ready;
+  logic [3:0]  request_shown;              // req_valid at the last edge
+  logic [3:0]  config_ready;
+  logic [3:0]  config_shown;               // cfg_init_valid at the last edge
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      done_valid <= 4'd0;
+      found_valid <= 4'd0;
+      request_ready <= 4'd0;
+      request_shown <= 4'd0;
+      config_ready <= 4'd0;
+      config_shown <= 4'd0;
+    end else begin
+      done_valid <= arr_done_valid;
+      found_valid <= rec_find_valid;
+      request_ready <= req_ready;
+      request_shown <= req_valid;
+      config_ready <= cfg_init_ready;
+      config_shown <= cfg_init_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_set <= arr_done_set;
+    done_seg_drop <= arr_done_seg_drop;
+    done_hole <= arr_done_hole;
+    done_hi_open <= arr_done_hi_open;
+    done_run_lo <= arr_done_run_lo;
+    done_run_hi <= arr_done_run_hi;
+    found_sn <= rec_find_sn;
   end
 
   // INITIALIZATION CONTROL
@@ -131,110 +198,177 @@ module srg_window
   } init_state_t;
 
   init_state_t init_state;
+  init_state_t init_state_next;
+  logic        sweeping;                   // registered decodes of init_state, which fans out far
+  logic        idle;
+  logic        writing;
+  logic        configuring;
+  logic        finishing;
+  logic        finished;                   // init_cmd_ready was high in the last cycle
+  logic        command_valid;              // init_cmd_* registered
+  logic [8:0]  command_bearer;
+  logic [17:0] command_sn;
+  logic        command_start;
   logic [8:0]  fill_address [2];          // reset sweep of each bank, 256 when done
+  logic [8:0]  fill_address_next [2];
   logic [7:0]  config_bearer;             // reset sweep of the slices, 128 when done
   logic [3:0]  config_accepted;
   logic [8:0]  init_bearer;
-  logic [17:0] init_sn;
   logic        quiet;
   logic [1:0]  init_request;
-  logic [1:0]  init_grant;
+  logic [1:0]  init_taken;                 // init write loaded into the bank port at the last edge
   logic [7:0]  init_address [2];
   logic [17:0] init_rx_next;
   logic        purge;
-  logic [3:0]  config_transfer;
+  logic [3:0]  config_transfer;            // transfer at the last edge
+  logic [3:0]  config_accepted_next;
+  logic [7:0]  config_bearer_next;
 
-  assign config_transfer = cfg_init_valid & cfg_init_ready;
+  assign config_transfer = config_shown & config_ready;
+
+  // The command is registered on entry. Its valid falls one cycle after init_cmd_ready, and that
+  // last cycle is not taken as a new command.
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      command_valid <= 1'b0;
+      finished <= 1'b0;
+    end else begin
+      command_valid <= init_cmd_valid;
+      finished <= finishing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_bearer <= init_cmd_bearer;
+    command_sn <= init_cmd_sn;
+  end
+
+  assign command_start = idle && command_valid && !finished;
+
+  // The reset sweep sends RX_Next 0, the reset value of cfg_init_rx_next.
+  assign init_rx_next = cfg_init_rx_next;
+  assign purge = configuring && (|config_transfer);
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      if (init_state == INIT_RESET) begin
-        init_request[b] = !fill_address[b][8];
-        init_address[b] = fill_address[b][7:0];
-      end else begin
-        init_request[b] = (init_state == INIT_WRITE) && (init_bearer[8] == 1'(b));
-        init_address[b] = init_bearer[7:0];
+      fill_address_next[b] = fill_address[b] + {8'd0, sweeping && init_taken[b]};
+      init_address[b] = sweeping ? fill_address[b][7:0] : init_bearer[7:0];
+    end
+  end
+
+  always_comb begin
+    config_accepted_next = config_accepted | config_transfer;
+    config_bearer_next = config_bearer;
+    if (config_accepted_next == 4'hf) begin
+      config_accepted_next = 4'd0;
+      config_bearer_next = config_bearer + 8'd1;
+    end
+  end
+
+  // STATE
+  always_comb begin
+    init_state_next = init_state;
+    case (init_state)
+      INIT_RESET: begin
+        if (fill_address[0][8] && fill_address[1][8] && config_bearer[7]) begin
+          init_state_next = INIT_IDLE;
+        end
+      end
+      INIT_IDLE: begin
+        if (command_start) begin
+          init_state_next = INIT_DRAIN;
+        end
+      end
+      INIT_DRAIN: begin
+        if (quiet) begin
+          init_state_next = INIT_WRITE;
+        end
+      end
+      INIT_WRITE: begin
+        if (|init_taken) begin
+          init_state_next = INIT_CONFIG;
+        end
+      end
+      INIT_CONFIG: begin
+        if (|config_transfer) begin
+          init_state_next = INIT_FINISH;
+        end
+      end
+      default: begin
+        init_state_next = INIT_IDLE;
+      end
+    endcase
+  end
+
+  // The bank masks its init request in the cycle after a grant, while this register still shows
+  // the old request.
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      init_state <= INIT_RESET;
+      sweeping <= 1'b1;
+      idle <= 1'b0;
+      writing <= 1'b0;
+      configuring <= 1'b0;
+      finishing <= 1'b0;
+      init_request <= 2'b11;
+    end else begin
+      init_state <= init_state_next;
+      sweeping <= (init_state_next == INIT_RESET);
+      idle <= (init_state_next == INIT_IDLE);
+      writing <= (init_state_next == INIT_WRITE);
+      configuring <= (init_state_next == INIT_CONFIG);
+      finishing <= (init_state_next == INIT_FINISH);
+      for (int b = 0; b < 2; b++) begin
+        if (init_state_next == INIT_RESET) begin
+          init_request[b] <= !fill_address_next[b][8];
+        end else begin
+          init_request[b] <= (init_state_next == INIT_WRITE) && (init_bearer[8] == 1'(b));
+        end
       end
     end
   end
 
-  assign init_rx_next = (init_state == INIT_RESET) ? 18'd0 : init_sn;
-
-  always_comb begin
-    cfg_init_valid = 4'd0;
-    if (init_state == INIT_RESET) begin
-      cfg_init_valid = {4{!config_bearer[7]}} & ~config_accepted;
-    end else if (init_state == INIT_CONFIG) begin
-      cfg_init_valid[init_bearer[8:7]] = 1'b1;
-    end
-  end
-
-  assign cfg_init_bearer = (init_state == INIT_RESET) ? config_bearer[6:0] : init_bearer[6:0];
-  assign cfg_init_rx_next = init_rx_next;
-  assign purge = (init_state == INIT_CONFIG) && (|config_transfer);
-
+  // SWEEP, COMMAND AND SLICE PORT
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      init_state <= INIT_RESET;
+    if (!local_rst_n) begin
       fill_address[0] <= 9'd0;
       fill_address[1] <= 9'd0;
       config_bearer <= 8'd0;
       config_accepted <= 4'd0;
+      cfg_init_valid <= 4'd0;
+      cfg_init_bearer <= 7'd0;
+      cfg_init_rx_next <= 18'd0;
     end else begin
-      case (init_state)
-        INIT_RESET: begin
-          for (int b = 0; b < 2; b++) begin
-            if (init_grant[b]) begin
-              fill_address[b] <= fill_address[b] + 9'd1;
-            end
-          end
-          if ((config_accepted | config_transfer) == 4'hf) begin
-            config_bearer <= config_bearer + 8'd1;
-            config_accepted <= 4'd0;
-          end else begin
-            config_accepted <= config_accepted | config_transfer;
-          end
-          if (fill_address[0][8] && fill_address[1][8] && config_bearer[7]) begin
-            init_state <= INIT_IDLE;
-          end
-        end
-        INIT_IDLE: begin
-          if (init_cmd_valid) begin
-            init_state <= INIT_DRAIN;
-          end
-        end
-        INIT_DRAIN: begin
-          if (quiet) begin
-            init_state <= INIT_WRITE;
-          end
-        end
-        INIT_WRITE: begin
-          if (|init_grant) begin
-            init_state <= INIT_CONFIG;
-          end
-        end
-        INIT_CONFIG: begin
-          if (|config_transfer) begin
-            init_state <= INIT_FINISH;
-          end
-        end
-        default: begin
-          init_state <= INIT_IDLE;
-        end
-      endcase
+      if (sweeping) begin
+        fill_address[0] <= fill_address_next[0];
+        fill_address[1] <= fill_address_next[1];
+        config_bearer <= config_bearer_next;
+        config_accepted <= config_accepted_next;
+        cfg_init_valid <= {4{!config_bearer_next[7]}} & ~config_accepted_next;
+        cfg_init_bearer <= config_bearer_next[6:0];
+      end
+      if (command_start) begin
+        cfg_init_bearer <= command_bearer[6:0];
+        cfg_init_rx_next <= command_sn;
+      end
+      if (writing && (|init_taken)) begin
+        cfg_init_valid[init_bearer[8:7]] <= 1'b1;
+      end
+      if (configuring && (|config_transfer)) begin
+        cfg_init_valid <= 4'd0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((init_state == INIT_IDLE) && init_cmd_valid) begin
-      init_bearer <= init_cmd_bearer;
-      init_sn <= init_cmd_sn;
+    if (command_start) begin
+      init_bearer <= command_bearer;
     end
   end
 
-  assign init_cmd_ready = (init_state == INIT_FINISH);
-  assign core_ready = (init_state != INIT_RESET);
-  assign hold_grants = (init_state != INIT_IDLE);
+  assign init_cmd_ready = finishing;
+  assign core_ready = !sweeping;
+  assign hold_grants = !idle;
 
   // DESCRIPTOR INTAKE
   logic        accept;
@@ -246,20 +380,21 @@ module srg_window
   logic [1:0]  arrival_take;
   logic [1:0]  bank_room;
   logic [2:0]  track_count;
+  logic        track_room;                 // track_count below TRACK_DEPTH
 
   assign accept = pdu_valid && pdu_ready;
   assign arrival_take[0] = accept && !pdu_desc[8];
   assign arrival_take[1] = accept && pdu_desc[8];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       pdu_ready <= 1'b0;
       holdoff <= 2'd0;
       arrived <= 1'b0;
       arr_valid <= 4'd0;
     end else begin
-      pdu_ready <= !accept && (holdoff == 2'd0) && (init_state == INIT_IDLE) && !init_cmd_valid &&
-                   (track_count < 3'(TRACK_DEPTH)) && (&bank_room);
+      pdu_ready <= !accept && (holdoff == 2'd0) && idle && !(command_valid && !finished) &&
+                   track_room && (&bank_room);
       if (accept) begin
         holdoff <= 2'd2;
       end else if (holdoff != 2'd0) begin
@@ -274,20 +409,20 @@ module srg_window
   end
 
   // Loaded whenever the port is ready, which keeps pdu_valid off these enables. The register then
-  // holds through the three cycles after an acceptance, which covers the verdict.
+  // holds through the three cycles after an acceptance, which covers the verdict. The bearer and SN
+  // have their own copies for the slice ports, which drive nothing else.
   always_ff @(posedge clk) begin
     if (pdu_ready) begin
       desc_bearer <= pdu_desc[DESC_BEARER_LSB +: BEARER_W];
       desc_sn <= pdu_desc[DESC_SN_LSB +: SN_W];
+      arr_bearer <= pdu_desc[DESC_BEARER_LSB +: SLICE_BEARER_W];
+      arr_sn <= pdu_desc[DESC_SN_LSB +: SN_W];
       arr_si <= pdu_desc[DESC_SI_LSB +: 2];
       arr_so <= pdu_desc[DESC_SO_LSB +: 16];
       arr_len <= pdu_desc[DESC_LEN_LSB +: 16];
       desc_poll <= pdu_desc[DESC_POLL_BIT];
     end
   end
-
-  assign arr_bearer = desc_bearer[6:0];
-  assign arr_sn = desc_sn;
 
   // BANKS
   logic [1:0]   build_request;
@@ -310,7 +445,10 @@ module srg_window
   logic [1:0]   result_pinned;
   logic [1:0]   result_keep;
   logic [17:0]  result_rx_next [2];
-  logic [17:0]  result_highest_status [2];
+  logic [10:0]  result_status_offset [2];
+  logic [1:0]   verdict_next;
+  logic [1:0]   verdict_keep_next;
+  logic [17:0]  verdict_rx_next [2];
 
   logic         write_valid;
   logic [3:0]   write_entry;
@@ -324,7 +462,7 @@ module srg_window
 
     srg_window_bank u_bank (
       .clk                   (clk),
-      .rst_n                 (rst_n),
+      .rst_n                 (local_rst_n),
       .arrival_take          (arrival_take[b]),
       .arrival_address       (desc_bearer[7:0]),
       .arrival_sn            (desc_sn),
@@ -341,7 +479,7 @@ module srg_window
       .init_request          (init_request[b]),
       .init_address          (init_address[b]),
       .init_rx_next          (init_rx_next),
-      .init_grant            (init_grant[b]),
+      .init_taken            (init_taken[b]),
       .table_words           (table_words[b]),
       .update_valid          (bank_update[b]),
       .update_index          (write_entry[2:0]),
@@ -349,6 +487,9 @@ module srg_window
       .update_dirty          (write_dirty),
       .arrival_room          (bank_room[b]),
       .empty                 (bank_empty[b]),
+      .verdict_next          (verdict_next[b]),
+      .verdict_keep_next     (verdict_keep_next[b]),
+      .verdict_rx_next       (verdict_rx_next[b]),
       .result_valid          (result_valid[b]),
       .result_kind           (result_kind[b]),
       .result_select         (result_select[b]),
@@ -357,7 +498,7 @@ module srg_window
       .result_pinned         (result_pinned[b]),
       .result_keep           (result_keep[b]),
       .result_rx_next        (result_rx_next[b]),
-      .result_highest_status (result_highest_status[b])
+      .result_status_offset  (result_status_offset[b])
     );
   end
 
@@ -373,13 +514,21 @@ module srg_window
   assign verdict_keep = (arrival_result[0] && result_keep[0]) || (arrival_result[1] && result_keep[1]);
   assign verdict_index = arrival_result[1] ? result_index[1] : result_index[0];
 
-  always_comb begin
-    arr_keep_valid = 4'd0;
-    arr_keep_valid[desc_bearer[8:7]] = verdict_valid;
+  // The slice ports take the verdict from registers of their own, loaded in the merge cycle.
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      arr_keep_valid <= 4'd0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        arr_keep_valid[k] <= verdict_next[k / 2] && (desc_bearer[8:7] == 2'(k));
+      end
+    end
   end
 
-  assign arr_keep = verdict_keep;
-  assign arr_rx_next = desc_bearer[8] ? result_rx_next[1] : result_rx_next[0];
+  always_ff @(posedge clk) begin
+    arr_keep <= desc_bearer[8] ? verdict_keep_next[1] : verdict_keep_next[0];
+    arr_rx_next <= desc_bearer[8] ? verdict_rx_next[1] : verdict_rx_next[0];
+  end
 
   // ARRIVAL TRACKER
   // Entries are added from the descriptor register one cycle after acceptance, to keep the
@@ -429,16 +578,16 @@ module srg_window
     for (int k = 0; k < 4; k++) begin
       found = 1'b0;
       for (int i = 0; i < TRACK_DEPTH; i++) begin
-        if (!found && arr_done_valid[k] && track[i].valid && !track[i].done &&
+        if (!found && done_valid[k] && track[i].valid && !track[i].done &&
             (track[i].bearer[8:7] == 2'(k))) begin
           found = 1'b1;
           track_update[i].done = 1'b1;
-          track_update[i].set = arr_done_set[k];
-          track_update[i].seg_drop = arr_done_seg_drop[k];
-          track_update[i].hole = arr_done_hole[k];
-          track_update[i].hi_open = arr_done_hi_open[k];
-          track_update[i].run_lo = arr_done_run_lo[18*k +: 18];
-          track_update[i].run_hi = arr_done_run_hi[18*k +: 18];
+          track_update[i].set = done_set[k];
+          track_update[i].seg_drop = done_seg_drop[k];
+          track_update[i].hole = done_hole[k];
+          track_update[i].hi_open = done_hi_open[k];
+          track_update[i].run_lo = done_run_lo[18*k +: 18];
+          track_update[i].run_hi = done_run_hi[18*k +: 18];
         end
       end
     end
@@ -454,16 +603,18 @@ module srg_window
   assign track_count_next = track_count + {2'd0, arrived} - {2'd0, take_head};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       for (int i = 0; i < TRACK_DEPTH; i++) begin
         track[i] <= '0;
       end
       track_count <= 3'd0;
+      track_room <= 1'b1;
     end else begin
       for (int i = 0; i < TRACK_DEPTH; i++) begin
         track[i] <= track_next[i];
       end
       track_count <= track_count_next;
+      track_room <= (track_count_next < 3'(TRACK_DEPTH));
     end
   end
 
@@ -549,7 +700,7 @@ module srg_window
     assign find_address[b] = find_select[b] ? {1'b1, find_bearer[2 * b + 1]} : {1'b0, find_bearer[2 * b]};
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         toggle <= 1'b0;
       end else if (find_grant[b]) begin
         toggle <= !toggle;
@@ -558,7 +709,7 @@ module srg_window
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       for (int k = 0; k < 4; k++) begin
         find_state[k] <= FIND_IDLE;
       end
@@ -571,7 +722,7 @@ module srg_window
             end
           end
           FIND_FLIGHT: begin
-            if (rec_find_valid[k]) begin
+            if (found_valid[k]) begin
               find_state[k] <= FIND_RESULT;
             end
           end
@@ -603,8 +754,8 @@ module srg_window
         find_expiry[k] <= queue_expiry[k][0];
         find_from[k] <= queue_from[k][0];
       end
-      if (rec_find_valid[k]) begin
-        find_result[k] <= rec_find_sn[18*k +: 18];
+      if (found_valid[k]) begin
+        find_result[k] <= found_sn[18*k +: 18];
       end
       if (result_valid[k / 2] && (result_kind[k / 2] == READ_FIND) && (result_select[k / 2] == 1'(k % 2))) begin
         find_index[k] <= result_index[k / 2];
@@ -613,7 +764,7 @@ module srg_window
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       for (int k = 0; k < 4; k++) begin
         queue_count[k] <= 2'd0;
         queue_reserved[k] <= 2'd0;
@@ -652,10 +803,10 @@ module srg_window
   logic [2:0] sweep_index [2];
   logic [1:0] sweep_taken;
 
-  assign sweep_request = ~sweep_busy & ~sweep_pinned & {2{init_state == INIT_IDLE}};
+  assign sweep_request = ~sweep_busy & ~sweep_pinned & {2{idle}};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       sweep_busy <= 2'd0;
       sweep_pinned <= 2'd0;
     end else begin
@@ -707,7 +858,7 @@ module srg_window
                         (result_valid[1] && (result_kind[1] == READ_BUILD));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       build_state <= BUILD_IDLE;
     end else begin
       case (build_state)
@@ -747,7 +898,8 @@ module srg_window
     end
     if (build_result) begin
       build_rx_next <= build_bearer[8] ? result_rx_next[1] : result_rx_next[0];
-      build_highest_status <= build_bearer[8] ? result_highest_status[1] : result_highest_status[0];
+      build_highest_status <= build_bearer[8] ? result_rx_next[1] + {7'd0, result_status_offset[1]} :
+                                                result_rx_next[0] + {7'd0, result_status_offset[0]};
     end
   end
 
@@ -759,21 +911,35 @@ module srg_window
   // SLICE REQUEST CHANNELS
   logic [3:0] build_turn;
 
-  assign req_transfer = req_valid & req_ready;
+  // transfer at the last edge
+  assign req_transfer = request_shown & request_ready;
 
   for (genvar k = 0; k < 4; k++) begin : g_channel
     logic find_candidate;
     logic build_candidate;
+    logic channel_open;
 
     assign find_candidate = (queue_count[k] != 2'd0) && (find_state[k] == FIND_IDLE);
     assign build_candidate = (build_state == BUILD_READY) && (build_bearer[8:7] == 2'(k));
+    assign channel_open = !req_valid[k] || req_transfer[k];
 
     // Finds go first, but a build never waits behind more than one find.
-    assign build_launch[k] = !req_valid[k] && build_candidate && (!find_candidate || build_turn[k]);
-    assign find_launch[k] = !req_valid[k] && find_candidate && !build_launch[k];
+    assign build_launch[k] = channel_open && build_candidate && (!find_candidate || build_turn[k]);
+    assign find_launch[k] = channel_open && find_candidate && !build_launch[k];
+
+    property request_ready_falls;
+      @(posedge clk) disable iff (!local_rst_n) (req_valid[k] && req_ready[k]) |=> !req_ready[k];
+    endproperty
+    assert property (request_ready_falls);
+
+    property config_ready_falls;
+      @(posedge clk) disable iff (!local_rst_n)
+        (cfg_init_valid[k] && cfg_init_ready[k]) |=> !cfg_init_ready[k];
+    endproperty
+    assert property (config_ready_falls);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         req_valid[k] <= 1'b0;
         build_turn[k] <= 1'b0;
       end else begin
@@ -822,8 +988,6 @@ module srg_window
   logic        take_other;
   logic        issue_head;
   logic        issue_other;
-  logic [15:0] issue_select;
-  logic [15:0] word_select;
   logic [2:0]  busy_valid;
   logic [11:0] busy_entry;
   logic        update_busy;
@@ -847,9 +1011,9 @@ module srg_window
     end
   end
 
-  assign head_done = track[0].done || arr_done_valid[track[0].bearer[8:7]];
-  assign head_set = track[0].done ? track[0].set : arr_done_set[track[0].bearer[8:7]];
-  assign head_hi_open = track[0].done ? track[0].hi_open : arr_done_hi_open[track[0].bearer[8:7]];
+  assign head_done = track[0].done || done_valid[track[0].bearer[8:7]];
+  assign head_set = track[0].done ? track[0].set : done_set[track[0].bearer[8:7]];
+  assign head_hi_open = track[0].done ? track[0].hi_open : done_hi_open[track[0].bearer[8:7]];
   assign head_may_find = track[0].keep && head_set && head_hi_open;
   assign head_entry = {track[0].bearer[8], track[0].index};
 
@@ -873,25 +1037,42 @@ module srg_window
   assign issue_other = !issue_head && other_valid && !take_other && !other_blocked && grant_space &&
                        (!other_may_find || find_room[other_bearer[8:7]]);
 
-  always_comb begin
-    issue_select = 16'd0;
-    if (issue_head) begin
-      issue_select[head_entry] = 1'b1;
-    end else if (issue_other) begin
-      issue_select[other_entry] = 1'b1;
-    end
-  end
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       take_head <= 1'b0;
       take_other <= 1'b0;
-      word_select <= 16'd0;
     end else begin
       take_head <= issue_head;
       take_other <= issue_other;
-      word_select <= issue_select;
     end
+  end
+
+  // Both candidates' words are read a cycle ahead, together with the word written back at the same
+  // edge, so the first stage starts from a register.
+  logic [62:0] head_table_word;
+  logic [62:0] other_table_word;
+  logic [62:0] head_word;
+  logic [62:0] other_word;
+  logic        head_rewritten;
+  logic        other_rewritten;
+
+  always_comb begin
+    head_table_word = '0;
+    other_table_word = '0;
+    for (int j = 0; j < 16; j++) begin
+      head_table_word = head_table_word |
+                        (table_words[j / 8][63*(j % 8) +: 63] & {63{head_entry == 4'(j)}});
+      other_table_word = other_table_word |
+                         (table_words[j / 8][63*(j % 8) +: 63] & {63{other_entry == 4'(j)}});
+    end
+  end
+
+  assign head_rewritten = write_valid && write_dirty && (write_entry == head_entry);
+  assign other_rewritten = write_valid && write_dirty && (write_entry == other_entry);
+
+  always_ff @(posedge clk) begin
+    head_word <= head_rewritten ? write_word : head_table_word;
+    other_word <= other_rewritten ? write_word : other_table_word;
   end
 
   // holding register, filled in turn from the pinned finds and sweeps
@@ -932,7 +1113,7 @@ module srg_window
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       other_valid <= 1'b0;
       other_turn <= 3'd0;
     end else begin
@@ -998,18 +1179,13 @@ module srg_window
     end
   end
 
-  always_comb begin
-    op_word = '0;
-    for (int j = 0; j < 16; j++) begin
-      op_word = op_word | (table_words[j / 8][63*(j % 8) +: 63] & {63{word_select[j]}});
-    end
-  end
+  assign op_word = take_head ? head_word : other_word;
 
   srg_window_update u_update (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n),
     .tick            (tick),
-    .t_reassembly    (cfg_t_reassembly),
+    .t_reassembly    (t_reassembly),
     .op_valid        (op_valid),
     .op_kind         (op_kind),
     .op_entry        (op_entry),
@@ -1049,7 +1225,7 @@ module srg_window
   // GRANT REQUESTS
   srg_window_grant u_grant (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (local_rst_n),
     .raise_valid      (update_grant_valid),
     .raise_bearer     (update_grant_bearer),
     .purge_valid      (purge),
@@ -1073,19 +1249,19 @@ module srg_window
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       quiet <= 1'b0;
     end else begin
       quiet <= (init_state == INIT_DRAIN) && (track_count == 3'd0) && !update_busy && !other_valid &&
                find_idle && (sweep_busy == 2'd0) && (sweep_pinned == 2'd0) &&
-               (build_state == BUILD_IDLE) && (req_valid == 4'd0) && (req_ready == 4'hf) &&
+               (build_state == BUILD_IDLE) && (req_valid == 4'd0) && (request_ready == 4'hf) &&
                builds_idle && (&bank_empty);
     end
   end
 
   // EVENTS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       ev_accepted <= 1'b0;
       ev_out_of_window <= 1'b0;
       ev_seg_dropped <= 1'b0;

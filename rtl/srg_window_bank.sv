@@ -22,7 +22,7 @@ module srg_window_bank (
   input  logic          init_request,
   input  logic [7:0]    init_address,
   input  logic [17:0]   init_rx_next,
-  output logic          init_grant,
+  output logic          init_taken,            // the init write entered the port at the last edge
 
   // table access of the update pipeline
   output logic [503:0]  table_words,
@@ -34,6 +34,11 @@ module srg_window_bank (
   output logic          arrival_room,
   output logic          empty,
 
+  // arrival verdict in the merge cycle, for the registers on the slice ports
+  output logic          verdict_next,
+  output logic          verdict_keep_next,
+  output logic [17:0]   verdict_rx_next,
+
   // read results, registered after the merge cycle
   output logic          result_valid,
   output logic [1:0]    result_kind,
@@ -43,7 +48,7 @@ module srg_window_bank (
   output logic          result_pinned,
   output logic          result_keep,
   output logic [17:0]   result_rx_next,
-  output logic [17:0]   result_highest_status
+  output logic [10:0]   result_status_offset   // RX_Highest_Status - RX_Next
 );
 
   localparam int ENTRIES = 8;
@@ -99,7 +104,16 @@ module srg_window_bank (
   logic [7:0]         data_address;
   logic [62:0]        data_word;
   logic [ENTRIES-1:0] data_hit;
+  logic               data_hit_any;
   logic [62:0]        data_entry_word;
+  logic               data_same;               // same address as the read ahead of it
+  logic               data_updated;            // the hit entry took an update at the last edge
+  logic [62:0]        update_word_held;
+
+  // allocation, written into the entry one cycle later
+  logic [ENTRIES-1:0] fill_onehot;
+  logic               fill_pending;
+  logic [62:0]        fill_word;
 
   logic [7:0]         sweep_address;
   logic [1:0]         turn;
@@ -142,11 +156,39 @@ module srg_window_bank (
   assign executed = port_valid && !arrival_cycle;
   assign port_free = !port_valid || executed;
 
+  // Build and find requests are registered here, beside the macro. They leave only by their grant,
+  // so each is masked in the cycle after its grant, while the register still shows it.
+  logic       build_waiting;
+  logic [7:0] build_waiting_address;
+  logic       find_waiting;
+  logic       find_waiting_select;
+  logic [7:0] find_waiting_address;
+  logic [3:0] grants;
+  logic [3:0] taken;                         // grant of each user at the last edge
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      build_waiting <= 1'b0;
+      find_waiting <= 1'b0;
+      taken <= 4'd0;
+    end else begin
+      build_waiting <= build_request;
+      find_waiting <= find_request;
+      taken <= grants;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    build_waiting_address <= build_address;
+    find_waiting_select <= find_select;
+    find_waiting_address <= find_address;
+  end
+
   always_comb begin
-    requests[TURN_BUILD] = build_request;
+    requests[TURN_BUILD] = build_waiting && !taken[TURN_BUILD];
     requests[TURN_SWEEP] = sweep_request && room;
-    requests[TURN_FIND] = find_request && room;
-    requests[TURN_INIT] = init_request;
+    requests[TURN_FIND] = find_waiting && !taken[TURN_FIND] && room;
+    requests[TURN_INIT] = init_request && !taken[TURN_INIT];
   end
 
   assign shared_want = |requests;
@@ -171,12 +213,19 @@ module srg_window_bank (
     end
   end
 
-  // Users are granted when their operation enters the port registers.
-  assign build_grant = port_free && shared_pick && (choice == TURN_BUILD);
-  assign sweep_grant = port_free && shared_pick && (choice == TURN_SWEEP);
-  assign find_grant = port_free && shared_pick && (choice == TURN_FIND);
-  assign find_grant_select = find_select;
-  assign init_grant = port_free && shared_pick && (choice == TURN_INIT);
+  // Users are granted when their operation enters the port registers. The init grant reaches the
+  // window one cycle late, so the window's state does not wait on this arbiter.
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      grants[u] = port_free && shared_pick && (choice == 2'(u));
+    end
+  end
+
+  assign build_grant = grants[TURN_BUILD];
+  assign sweep_grant = grants[TURN_SWEEP];
+  assign find_grant = grants[TURN_FIND];
+  assign find_grant_select = find_waiting_select;
+  assign init_taken = taken[TURN_INIT];
 
   always_comb begin
     other_kind = KIND_BUILD;
@@ -186,16 +235,16 @@ module srg_window_bank (
     end else begin
       case (choice)
         TURN_BUILD: begin
-          other_address = build_address;
+          other_address = build_waiting_address;
         end
         TURN_SWEEP: begin
           other_address = sweep_address;
           other_kind = KIND_SWEEP;
         end
         TURN_FIND: begin
-          other_address = find_address;
+          other_address = find_waiting_address;
           other_kind = KIND_FIND;
-          other_select = find_select;
+          other_select = find_waiting_select;
         end
         default: begin
           other_address = init_address;
@@ -289,25 +338,86 @@ module srg_window_bank (
     read_address <= port_pin_address;
   end
 
-  // MERGE WITH THE TABLE
+  // READ STAGE: TABLE COMPARE
+  // The update written at the end of this cycle and an allocation in the merge stage are left out
+  // here and forwarded in the merge stage instead, so neither reaches this compare.
+  logic [ENTRIES-1:0] hit_next;
+  logic [62:0]        current_word [ENTRIES];
+  logic [62:0]        hit_word_next;
+
+  always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      hit_next[j] = read_valid && entry_valid[j] && (entry_address[j] == read_address);
+      current_word[j] = fill_onehot[j] ? fill_word : entry_word[j];
+    end
+  end
+
+  always_comb begin
+    hit_word_next = '0;
+    for (int j = 0; j < ENTRIES; j++) begin
+      hit_word_next = hit_word_next | (current_word[j] & {63{hit_next[j]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_valid <= 1'b0;
+      data_hit <= '0;
+      data_hit_any <= 1'b0;
+      data_same <= 1'b0;
+      data_updated <= 1'b0;
+    end else begin
+      data_valid <= read_valid;
+      data_hit <= hit_next;
+      data_hit_any <= |hit_next;
+      data_same <= read_valid && data_valid && (read_address == data_address);
+      data_updated <= update_valid && update_dirty && hit_next[update_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_kind <= read_kind;
+    data_select <= read_select;
+    data_address <= read_address;
+    data_word <= read_data[62:0];
+    data_entry_word <= hit_word_next;
+    update_word_held <= update_word;
+  end
+
+  // MERGE STAGE
+  // A read right behind an allocation of its own address takes the allocated word and pins that
+  // entry, which its compare one stage earlier could not yet see.
+  logic               forward_fill;
   logic [62:0]        base_word;
+  logic [ENTRIES-1:0] hit_onehot;
   logic               hit_any;
+  logic               reserving;               // the read holds a place counted in used
   logic               pin_want;
   logic               allocate;
   logic [ENTRIES-1:0] allocate_onehot;
   logic [ENTRIES-1:0] pin_onehot;
-  logic [ENTRIES-1:0] hit_next;
-  logic [62:0]        word_next [ENTRIES];
-  logic [62:0]        hit_word_next;
   logic [ENTRIES-1:0] entry_free;
   logic [3:0]         free_count;
   logic [2:0]         pin_index;
-  logic [17:0]        sn_distance;
 
-  assign hit_any = |data_hit;
-  assign base_word = hit_any ? data_entry_word : data_word;
-  assign pin_want = data_valid && ((data_kind == KIND_ARRIVAL) || (data_kind == KIND_FIND) ||
-                                   ((data_kind == KIND_SWEEP) && base_word[RUNNING_BIT]));
+  assign forward_fill = data_same && fill_pending;
+
+  always_comb begin
+    if (forward_fill) begin
+      base_word = fill_word;
+    end else if (data_updated) begin
+      base_word = update_word_held;
+    end else if (data_hit_any) begin
+      base_word = data_entry_word;
+    end else begin
+      base_word = data_word;
+    end
+  end
+
+  assign hit_onehot = data_hit | (fill_onehot & {ENTRIES{data_same}});
+  assign hit_any = data_hit_any || forward_fill;
+  assign reserving = data_valid && (data_kind != KIND_BUILD);
+  assign pin_want = reserving && ((data_kind != KIND_SWEEP) || base_word[RUNNING_BIT]);
   assign allocate = pin_want && !hit_any;
 
   always_comb begin
@@ -322,7 +432,7 @@ module srg_window_bank (
     end
   end
 
-  assign pin_onehot = hit_any ? data_hit : allocate_onehot;
+  assign pin_onehot = hit_any ? hit_onehot : allocate_onehot;
 
   always_comb begin
     pin_index = 3'd0;
@@ -330,30 +440,6 @@ module srg_window_bank (
       if (pin_onehot[j]) begin
         pin_index = 3'(j);
       end
-    end
-  end
-
-  // The hit is found one cycle ahead, so it must include the entry that this cycle allocates
-  // and the word that the update pipeline writes at the same edge.
-  always_comb begin
-    for (int j = 0; j < ENTRIES; j++) begin
-      hit_next[j] = read_valid &&
-                    ((entry_valid[j] && (entry_address[j] == read_address)) ||
-                     (allocate && allocate_onehot[j] && (data_address == read_address)));
-      if (update_valid && update_dirty && (update_index == 3'(j))) begin
-        word_next[j] = update_word;
-      end else if (allocate && allocate_onehot[j]) begin
-        word_next[j] = base_word;
-      end else begin
-        word_next[j] = entry_word[j];
-      end
-    end
-  end
-
-  always_comb begin
-    hit_word_next = '0;
-    for (int j = 0; j < ENTRIES; j++) begin
-      hit_word_next = hit_word_next | (word_next[j] & {63{hit_next[j]}});
     end
   end
 
@@ -373,41 +459,62 @@ module srg_window_bank (
     for (int j = 0; j < ENTRIES; j++) begin
       entry_free[j] = entry_valid[j] && (entry_pins[j] == 3'd0) && !entry_dirty[j] &&
                       (entry_age[j] == 2'd0) && !(read_valid && read_match[j]) &&
-                      !(pin_want && pin_onehot[j]);
+                      !(data_valid && data_hit[j]);
       free_count = free_count + {3'd0, entry_free[j]};
     end
   end
 
-  assign sn_distance = arrival_sn - base_word[17:0];
+  // The verdicts of the allocated word and of the word written back are formed a cycle ahead, which
+  // is possible because arrival_sn holds from the acceptance through the verdict. They then only
+  // select the result at the end of the merge cycle.
+  logic               fill_keep;
+  logic               update_keep;
+  logic [17:0]        update_distance;
+  logic [17:0]        stored_rx_next;
+  logic [17:0]        stored_distance;
+
+  assign update_distance = arrival_sn - update_word[17:0];
+
+  always_ff @(posedge clk) begin
+    fill_keep <= verdict_keep_next;
+    update_keep <= (update_distance[17:10] == 8'd0);
+  end
+
+  assign stored_rx_next = data_hit_any ? data_entry_word[17:0] : data_word[17:0];
+  assign stored_distance = arrival_sn - stored_rx_next;
+
+  always_comb begin
+    if (forward_fill) begin
+      verdict_keep_next = fill_keep;
+    end else if (data_updated) begin
+      verdict_keep_next = update_keep;
+    end else begin
+      verdict_keep_next = (stored_distance[17:10] == 8'd0);
+    end
+  end
+
+  assign verdict_next = data_valid && (data_kind == KIND_ARRIVAL);
+  assign verdict_rx_next = base_word[17:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data_valid <= 1'b0;
-      data_hit <= '0;
       result_valid <= 1'b0;
       result_pinned <= 1'b0;
       result_keep <= 1'b0;
     end else begin
-      data_valid <= read_valid;
-      data_hit <= hit_next;
       result_valid <= data_valid;
       result_pinned <= pin_want;
-      result_keep <= (sn_distance[17:10] == 8'd0);
+      result_keep <= verdict_keep_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    data_kind <= read_kind;
-    data_select <= read_select;
-    data_address <= read_address;
-    data_word <= read_data[62:0];
-    data_entry_word <= hit_word_next;
     result_kind <= data_kind;
     result_select <= data_select;
     result_address <= data_address;
     result_index <= pin_index;
     result_rx_next <= base_word[17:0];
-    result_highest_status <= base_word[17:0] + {7'd0, base_word[39:29]};
+    result_status_offset <= base_word[39:29];
   end
 
   // TABLE STATE
@@ -415,11 +522,15 @@ module srg_window_bank (
     if (!rst_n) begin
       entry_valid <= '0;
       entry_dirty <= '0;
+      fill_onehot <= '0;
+      fill_pending <= 1'b0;
       for (int j = 0; j < ENTRIES; j++) begin
         entry_pins[j] <= 3'd0;
         entry_age[j] <= 2'd0;
       end
     end else begin
+      fill_onehot <= allocate_onehot & {ENTRIES{allocate}};
+      fill_pending <= allocate;
       for (int j = 0; j < ENTRIES; j++) begin
         if (pin_want && pin_onehot[j]) begin
           entry_valid[j] <= 1'b1;
@@ -442,35 +553,47 @@ module srg_window_bank (
     end
   end
 
+  // The first free entry takes the address whether or not it is allocated, which keeps the
+  // allocation off these enables. The address of a free entry is never compared.
   always_ff @(posedge clk) begin
+    fill_word <= base_word;
     for (int j = 0; j < ENTRIES; j++) begin
-      if (allocate && allocate_onehot[j]) begin
+      if (allocate_onehot[j]) begin
         entry_address[j] <= data_address;
       end
-      entry_word[j] <= word_next[j];
+      if (update_valid && update_dirty && (update_index == 3'(j))) begin
+        entry_word[j] <= update_word;
+      end else if (fill_onehot[j]) begin
+        entry_word[j] <= fill_word;
+      end
     end
   end
 
   // Reads that may allocate count from the port load (an arrival from its cycle), so an accepted
-  // arrival always finds a free entry.
+  // arrival always finds a free entry. A read gives its place back in the merge stage unless it
+  // allocates.
   logic [3:0] used_rest;
+  logic [3:0] used_next;
 
-  assign used_rest = used - {3'd0, pin_want && hit_any} -
-                     {3'd0, data_valid && (data_kind == KIND_SWEEP) && !pin_want} - free_count;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      used <= 4'd0;
-    end else begin
-      used <= used_rest + {3'd0, arrival_cycle} + {3'd0, load && port_allocate_next};
-    end
-  end
+  assign used_rest = used + {3'd0, arrival_cycle} + {3'd0, load && port_allocate_next} - free_count;
+  assign used_next = used_rest - {3'd0, reserving && !allocate};
 
   // A sweep or find may wait in the port registers behind an arrival, and an arrival is counted one
   // cycle late, so a sweep or find asks for one entry more than an arrival does.
-  assign room = (used <= 4'(ENTRIES - 3));
-  assign arrival_room = (used <= 4'(ENTRIES - 2));
-  assign empty = (used == 4'd0);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= 4'd0;
+      room <= 1'b1;
+      arrival_room <= 1'b1;
+      empty <= 1'b1;
+    end else begin
+      used <= used_next;
+      room <= (used_next <= 4'(ENTRIES - 3));
+      arrival_room <= (used_next <= 4'(ENTRIES - 2));
+      empty <= (used_next == 4'd0);
+    end
+  end
+
 
   always_comb begin
     for (int j = 0; j < ENTRIES; j++) begin

@@ -34,6 +34,13 @@ module srg_window_grant (
   logic             transfer_last;
   logic [8:0]       transfer_last_bearer;
 
+  // The pending bits of the raised bearer's group of 16 are read in the cycle of the raise, as they
+  // stand after the edge, and the bit is picked in the next cycle. The 512-way select then meets
+  // neither the push logic nor a long compare.
+  logic [15:0]      raise_group;
+  logic [15:0]      group_seen;
+  logic             pending_seen;
+
   logic             transfer;
   logic             pending_now;
   logic             offered;
@@ -41,8 +48,26 @@ module srg_window_grant (
   logic             pop;
   logic             advance;
 
+  always_comb begin
+    raise_group = pending[{raise_bearer[8:4], 4'd0} +: 16];
+    for (int i = 0; i < 16; i++) begin
+      if (transfer_last && (transfer_last_bearer == {raise_bearer[8:4], 4'(i)})) begin
+        raise_group[i] = 1'b0;
+      end
+      if (push_last && (push_last_bearer == {raise_bearer[8:4], 4'(i)})) begin
+        raise_group[i] = 1'b1;
+      end
+      if (purge_last && (purge_last_bearer == {raise_bearer[8:4], 4'(i)}) &&
+          !(grant_req_valid && (grant_req_bearer == purge_last_bearer))) begin
+        raise_group[i] = 1'b0;
+      end
+    end
+  end
+
+  assign pending_seen = group_seen[stage_bearer[3:0]];
+
   assign transfer = grant_req_valid && grant_req_ready;
-  assign pending_now = (pending[stage_bearer] &&
+  assign pending_now = (pending_seen &&
                         !(transfer_last && (transfer_last_bearer == stage_bearer))) ||
                        (push_last && (push_last_bearer == stage_bearer));
   assign offered = grant_req_valid && (grant_req_bearer == stage_bearer);
@@ -116,6 +141,7 @@ module srg_window_grant (
 
   always_ff @(posedge clk) begin
     stage_bearer <= raise_bearer;
+    group_seen <= raise_group;
     push_last_bearer <= stage_bearer;
     transfer_last_bearer <= grant_req_bearer;
     purge_last_bearer <= purge_bearer;
