@@ -50,7 +50,7 @@ set_output_delay {*}$top -max [expr {0.50 * $shift_period}] $ahb_outputs
 set_output_delay {*}$top -min 0 $ahb_outputs
 
 # SCAN CHAINS
-# Chains 8k to 8k+7 belong to slice k and shift on its phase, chains 32 to 45 on the top's
+# Chains 8k to 8k+7 belong to slice k and shift on its phase, chains 32 to 47 on the top's
 foreach phase {0 1 2 3} {
   set chains [lmap bit {0 1 2 3 4 5 6 7} {expr {8 * $phase + $bit}}]
   set scan_inputs [get_ports [lmap chain $chains {format {scan_in[%d]} $chain}]]
@@ -61,7 +61,7 @@ foreach phase {0 1 2 3} {
   set_output_delay {*}$slice -max [expr {0.40 * $shift_period}] $scan_outputs
   set_output_delay {*}$slice -min 0 $scan_outputs
 }
-set top_chains [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13} {expr {32 + $bit}}]
+set top_chains [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {expr {32 + $bit}}]
 set top_scan_inputs [get_ports [lmap chain $top_chains {format {scan_in[%d]} $chain}]]
 set top_scan_outputs [get_ports [lmap chain $top_chains {format {scan_out[%d]} $chain}]]
 set_input_delay {*}$top -max [expr {0.40 * $shift_period}] $top_scan_inputs

@@ -99,12 +99,12 @@ Top-level ports
      - test
      - west
      - Scan shift enable
-   * - ``scan_in[45:0]``, ``scan_out[45:0]``
+   * - ``scan_in[47:0]``, ``scan_out[47:0]``
      - in, out
      - 76
      - test
      - west
-     - Scan chains: 8 for each slice (slice k owns bits 8k to 8k+7), 14 for the top (bits 32 to 45)
+     - Scan chains: 8 for each slice (slice k owns bits 8k to 8k+7), 16 for the top (bits 32 to 47)
    * - ``test_clk0`` to ``test_clk3``
      - in
      - 4

@@ -252,7 +252,7 @@ The test sequence is:
 4. Capture: one pulse on the test clocks (only ``test_clk0`` is used), then stop for at least one shift period.
 5. Raise ``scan_en`` and unload while loading the next pattern.
 
-Full scan uses ASAP7 scan flops, which have only QN and no asynchronous reset. Each slice has eight chains and the top fourteen, each with its own ``scan_in`` and ``scan_out`` port on the west edge. No chain crosses a phase: every chain lies in one slice or in the top. Chains are balanced within each slice and hold at most 1,000 flops. Reset synchronizer and crossing synchronizer flops stay off the chains. Clock gates take ``scan_en`` on their test enable.
+Full scan uses ASAP7 scan flops, which have only QN and no asynchronous reset. Each slice has eight chains and the top sixteen, each with its own ``scan_in`` and ``scan_out`` port on the west edge. No chain crosses a phase: every chain lies in one slice or in the top. Chains are balanced within each slice and hold at most 1,000 flops. Reset synchronizer and crossing synchronizer flops stay off the chains. Clock gates take ``scan_en`` on their test enable.
 
 The phase at the flops must lie within 125 ps (10%) of k x 1.25 ns at every corner. The four test clocks run from the west edge to the slice muxes on delay-matched routes, and the phase offsets come from the tester, not from delay lines.
 

@@ -51,8 +51,8 @@ module srg (
   // test
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [45:0]  scan_in,
-  output logic [45:0]  scan_out,
+  input  logic [47:0]  scan_in,
+  output logic [47:0]  scan_out,
   input  logic         test_clk0,
   input  logic         test_clk1,
   input  logic         test_clk2,
@@ -656,7 +656,7 @@ module srg (
   );
 
   // TOP SCAN CHAINS
-  // The flow stitches the top's chains onto bits 32 to 45, so the RTL leaves them open.
-  assign scan_out[45:32] = '0;
+  // The flow stitches the top's chains onto bits 32 to 47, so the RTL leaves them open.
+  assign scan_out[47:32] = '0;
 
 endmodule
