@@ -155,6 +155,8 @@ Window state (``srg_window``):
 * An advance that reaches a piece end sends a find over ``[run_hi, RX_Next + 1024)`` when ``run_hi`` is below RX_Next_Highest. Expiry has two phases: the sweep stops the timer, raises the grant request, counts the expiry and sends a find over ``[trigger, RX_Next_Highest)``; the find result moves RX_Highest_Status and restarts the timer when RX_Next_Highest is above RX_Highest_Status + 1.
 * A slice has one find in flight. Finds go first on the request channel, but a build never waits behind more than one find.
 * ``pdu_ready`` is also low while the arrival tracker or a bank table is full.
+* Every input from a slice passes a plain register before any logic, and every output to a slice comes straight from a register, because slice 0 sits about 480 um from the east region. The verdict still reaches the slice in its cycle 3. An arrival result reaches the window table at edge 14 for an arrival accepted at edge 0, so the third later descriptor of the same bearer sees its advance, with no cycle to spare.
+* The window unit takes the core reset through one more register, so it enters and leaves reset one cycle after the rest of the core. During the reset sweep each bank takes an initialization write at most every second cycle.
 * The grant-request queue holds 32 bearers. A request already offered on the port stays valid through an initialization of its bearer.
 
 Slice (``srg_slice``):
@@ -174,6 +176,8 @@ Build (``srg_build``):
 * Any free tag of the four is used. A tag is freed when the last row of its PDU leaves, so a slice can start its next build while the previous PDU waits.
 * The segment entry counts only inside ``[RX_Next, RX_Highest_Status)``. Its SO entry for bytes ``0`` to ``lo-1`` comes before the one for ``hi`` to ``0xFFFF``. If only the first fits, ACK_SN is the segment's SN.
 * For a PDU of one row the header is included when the row is written. For longer PDUs row 0 is written without it and rewritten after the last row.
+
+The core port handshakes (``pdu_ready``, ``grant_ready``, ``grant_req_valid``, ``status_valid``) are gated by the ``rst_n`` port itself, so no transfer completes once the reset is asserted, ahead of the synchronous clear at the next edge. The registers behind them are clear when the port releases, so the release cannot raise them.
 
 Registers and clock crossings
 -----------------------------
