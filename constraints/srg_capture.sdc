@@ -9,8 +9,12 @@ set_clock_uncertainty -hold 8 [get_clocks capture_clk]
 # Test mode is static for a whole session. scan_en stays free here and is timed as data.
 set_case_analysis 1 [get_ports test_mode]
 # scan_en also selects each slice's shift clock. It changes only while every test clock is
-# stopped for a shift period, so the muxes need no clock gating check against capture_clk.
-set_disable_clock_gating_check [get_cells {u_slice1_shift_clock_mux.u_cell u_slice2_shift_clock_mux.u_cell u_slice3_shift_clock_mux.u_cell}]
+# stopped for a shift period and is low for the capture pulse, so the muxes hold their
+# capture select here and meet no clock gating check against capture_clk.
+foreach slice {1 2 3} {
+  set_case_analysis 0 [get_pins u_slice${slice}_shift_clock_mux.u_select_inverter/A]
+  set_case_analysis 0 [get_pins u_slice${slice}_shift_clock_mux.u_cell/A2]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]

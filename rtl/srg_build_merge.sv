@@ -46,6 +46,14 @@ module srg_build_merge (
 
   logic [3:0] info_ready;
   logic [10:0] info_span;
+  logic [3:0] captured;                     // the slice's entry holds a record
+  logic [3:0][1:0] captured_tag;
+  logic [3:0] captured_kind;
+  logic [3:0] captured_last;
+  logic [3:0][2:0] captured_count;
+  logic [3:0][39:0] captured_offset;
+  logic [3:0][39:0] captured_length;
+  logic [3:0] serve;                        // one-hot, the entry taken this cycle if it holds a record
   logic [3:0] take;
   logic taking;
   logic [1:0] selected;
@@ -56,11 +64,15 @@ module srg_build_merge (
   logic split_second;
   logic split_second_next;
   logic [3:0] eligible;
-  logic [3:0] candidates;
+  logic [3:0] held;
+  logic [3:0] waiting;
+  logic [3:0] continuing;
   logic [1:0] last_served;
   logic [1:0] served;
   logic [3:0] pick;
   logic [1:0] order;
+  logic [3:0] serve_next;
+  logic [3:0] empty_next;
   logic [39:0] item_offsets;               // four ranges, or the header's segment SN and flags
   logic [39:0] item_lengths;               // four ranges, or the header's byte range
 
@@ -89,23 +101,56 @@ module srg_build_merge (
     end
   end
 
+  // RECORD CAPTURE
+  // Every slice's record is registered in its own entry before any merge logic, because the
+  // record buses cross most of the die. An entry loads while its ready is high. Ready is raised
+  // only for an entry that is empty or taken in that cycle, and a record is never overwritten.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (rec_ready[k]) begin
+        captured_tag[k] <= rec_tag[2*k +: 2];
+        captured_kind[k] <= rec_kind[k];
+        captured_last[k] <= rec_last[k];
+        captured_count[k] <= rec_count[3*k +: 3];
+        captured_offset[k] <= rec_offset[40*k +: 40];
+        captured_length[k] <= rec_length[40*k +: 40];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      captured <= 4'd0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (rec_ready[k]) begin
+          captured[k] <= rec_valid[k];
+        end else if (take[k]) begin
+          captured[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // TRANSFER
-  assign take = rec_valid & rec_ready;
+  // Serve is set only in a cycle with advance and without the second half of a split. A served
+  // entry that holds a record is therefore always taken.
+  assign take = serve & captured;
   assign taking = |take;
 
   always_comb begin
     selected = 2'd0;
     for (int k = 0; k < 4; k++) begin
-      if (rec_ready[k]) begin
+      if (serve[k]) begin
         selected = 2'(k);
       end
     end
   end
 
-  assign selected_last = rec_last[selected];
-  assign selected_kind = rec_kind[selected];
-  assign selected_count = rec_count[3*selected +: 3];
-  assign slice_done = take & rec_last;
+  assign selected_last = captured_last[selected];
+  assign selected_kind = captured_kind[selected];
+  assign selected_count = captured_count[selected];
+  assign slice_done = take & captured_last;
 
   // A last record with four ranges leaves as two items, the ranges and then an empty last
   // one, because the join may close five runs on it and passes at most four per cycle.
@@ -142,12 +187,12 @@ module srg_build_merge (
         item_count <= 3'd0;
         item_last <= 1'b1;
       end else if (taking) begin
-        item_tag <= rec_tag[2*selected +: 2];
+        item_tag <= captured_tag[selected];
         item_kind <= selected_kind;
         item_last <= selected_last && !split;
         item_count <= selected_count;
-        item_offsets <= rec_offset[40*selected +: 40];
-        item_lengths <= rec_length[40*selected +: 40];
+        item_offsets <= captured_offset[selected];
+        item_lengths <= captured_length[selected];
       end
     end
   end
@@ -170,26 +215,38 @@ module srg_build_merge (
   assign item_seg_hi = item_lengths[31:16];
 
   // ROUND ROBIN
-  // Ready is registered. It offers the next cycle to the first waiting slice after the one
-  // served last, and the slice just served stays a candidate so that a lone build streams.
+  // The next cycle goes to the first entry after the one served last that keeps a record.
+  // When none waits, the slice served now keeps its turn, because its next record may land at
+  // this edge. A lone build then streams one record per cycle.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       eligible[k] = slice_active[k] && info_ready[slice_tag[k]] && !slice_done[k];
     end
   end
 
-  assign candidates = rec_valid & eligible;
-
+  assign held = captured & ~take;
+  assign waiting = held & eligible;
+  assign continuing = serve & eligible;
   assign served = taking ? selected : last_served;
 
   always_comb begin
     pick = 4'd0;
     for (int step = 4; step >= 1; step--) begin
       order = served + 2'(step);
-      if (candidates[order]) begin
+      if (waiting[order]) begin
         pick = 4'd0;
         pick[order] = 1'b1;
       end
+    end
+  end
+
+  always_comb begin
+    if (!advance_next || split_second_next) begin
+      serve_next = 4'd0;
+    end else if (waiting != 4'd0) begin
+      serve_next = pick;
+    end else begin
+      serve_next = continuing;
     end
   end
 
@@ -203,12 +260,28 @@ module srg_build_merge (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rec_ready <= 4'd0;
-    end else if (advance_next && !split_second_next) begin
-      rec_ready <= pick;
+      serve <= 4'd0;
     end else begin
-      rec_ready <= 4'd0;
+      serve <= serve_next;
     end
   end
+
+  // READY
+  // An entry whose ready is high may take a record at the edge, and is known to be empty only
+  // a cycle later. Ready therefore drops for one cycle after such an edge unless the entry is
+  // served next.
+  assign empty_next = ~rec_ready & ~held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_ready <= 4'd0;
+    end else begin
+      rec_ready <= serve_next | empty_next;
+    end
+  end
+
+  // ENTRY RULE
+  no_overwrite : assert property (@(posedge clk) disable iff (!rst_n)
+    (rec_ready & held) == 4'd0);
 
 endmodule

@@ -11,7 +11,7 @@ package srg_pkg;
   localparam int LENGTH_W = 11;          // run length, 1 to 1024
   localparam int MAX_RANGES = 4;         // record slots per cycle, whatever STAGES is
   localparam int SLICE_CHAINS = 8;       // scan chains per slice
-  localparam int TOP_CHAINS = 16;        // scan chains of the top level, 13,502 flops after the timing work
+  localparam int TOP_CHAINS = 16;        // scan chains of the top level, about 13,900 flops after the timing work
   localparam int SCAN_CHAINS = 4 * SLICE_CHAINS + TOP_CHAINS;
   localparam int TICK_W = 8;             // t-Reassembly time base
   localparam int OUT_ROWS = 64;
