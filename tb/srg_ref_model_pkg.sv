@@ -112,6 +112,7 @@ package srg_ref_model_pkg;
     logic [17:0] base_history [BEARERS][2];
     longint accept_history [BEARERS][2];
     longint touched [BEARERS];
+    longint expired_at [BEARERS];
 
     // SETTINGS AND COUNTERS
     int t_reassembly;
@@ -173,6 +174,7 @@ package srg_ref_model_pkg;
       accept_history[b][0] = -1000;
       accept_history[b][1] = -1000;
       touched[b] = now;
+      expired_at[b] = -100000;
       if (request_outstanding[b]) begin
         for (int i = request_queue.size() - 1; i >= 0; i--) begin
           if (request_queue[i] == b) begin
@@ -327,6 +329,7 @@ package srg_ref_model_pkg;
       bit joined;
       int unsigned status_before;
       int unsigned sn_position;
+      logic [17:0] base;
       b = int'(desc[8:0]);
       sn = desc[26:9];
       si = desc[28:27];
@@ -351,6 +354,7 @@ package srg_ref_model_pkg;
         return;
       end
 
+      base = rx_next[b];
       sn_position = offset(b, sn);
       status_before = offset(b, rx_highest_status[b]);
       duplicate = is_received(b, sn);
@@ -406,7 +410,7 @@ package srg_ref_model_pkg;
         if (duplicate || dropped) begin
           open_case("poll on a duplicate or a dropped segment");
         end
-        if (sn_position < offset(b, rx_highest_status[b])) begin
+        if (sn_position < sn_offset(rx_highest_status[b], base)) begin
           if (sn_position >= status_before && rx_highest_status[b] != rx_next_highest[b]) begin
             open_case("poll on the SN that moved RX_Highest_Status");
           end
@@ -423,6 +427,7 @@ package srg_ref_model_pkg;
       rx_highest_status[b] = first_missing_from(b, status_trigger[b]);
       count_expired++;
       touched[b] = now;
+      expired_at[b] = now;
       raise_request(b, now);
       timer_running[b] = 0;
       if (offset(b, rx_next_highest[b]) > offset(b, rx_highest_status[b]) + 1 ||

@@ -22,6 +22,8 @@ module srg_tb;
   localparam int MIN_SWEEP_CYCLES = 256;  // every bitmap word is written once after a core reset
   localparam int ORDER_SLACK = 32;        // request raise times closer than this may swap
   localparam int MAX_ERRORS = 20;
+  localparam int CROWD_ARRIVALS = 6;      // arrivals of one bank that can fill its table in flight
+  localparam int CROWD_CYCLES = 48;
   localparam real HCLK_NS = 2.5;
   localparam real TEST_CLK_NS = 5.0;
   localparam real FABRIC_RESET_NS = 4 * HCLK_NS;
@@ -77,8 +79,8 @@ module srg_tb;
 
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [45:0] scan_in = '0;
-  logic [45:0] scan_out;
+  logic [47:0] scan_in = '0;
+  logic [47:0] scan_out;
 
   assign ahb_hready = ahb_hreadyout;
 
@@ -166,6 +168,7 @@ module srg_tb;
   int init_bearer_pending = 0;
   logic [17:0] init_sn_pending = '0;
   int pdu_accepts = 0;
+  longint bank_accepts [2][$];
   int grant_accepts = 0;
   longint last_accept_cycle = 0;
   int status_stall_percent = 0;
@@ -186,6 +189,7 @@ module srg_tb;
   bit request_held = 0;
   logic [8:0] held_request;
   longint last_pdu_done_cycle = 0;
+  longint first_row_cycle = 0;
   int peak_builds = 0;
 
   // Pass-through model
@@ -425,6 +429,19 @@ module srg_tb;
     wait_cycles(QUIET_CYCLES);
   endtask
 
+  task automatic wait_status(int bearer, logic [17:0] sn, int limit = 40000);
+    int waited;
+    waited = 0;
+    while (model.rx_highest_status[bearer] != sn) begin
+      wait_cycles(16);
+      waited += 16;
+      if (waited > limit) begin
+        fail($sformatf("RX_Highest_Status of bearer %0d never reaches %0d", bearer, sn));
+        break;
+      end
+    end
+  endtask
+
   task automatic wait_expiry(int bearer, int limit = 40000);
     int waited;
     waited = 0;
@@ -528,7 +545,30 @@ module srg_tb;
     ahb_expect(REG_CNT_OUT_OF_WINDOW, model.count_out_of_window);
     ahb_expect(REG_CNT_SEG_DROPPED, model.count_segment_dropped);
     ahb_expect(REG_CNT_STATUS_SENT, model.count_status_sent);
-    ahb_expect(REG_CNT_EXPIRED, model.count_expired);
+    expect_expired();
+  endtask
+
+  // The sweep counts an expiry when it sees it, up to a tick before the bench sees the request.
+  function automatic int expiries_unseen(longint now);
+    int count;
+    count = 0;
+    for (int b = 0; b < BEARERS; b++) begin
+      if (model.timer_running[b] && now >= model.timer_earliest(b)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic expect_expired();
+    logic [31:0] data;
+    int unsigned known;
+    known = model.count_expired;
+    ahb_read(REG_CNT_EXPIRED, data);
+    if (data < known || data > model.count_expired + 32'(expiries_unseen(cycle))) begin
+      fail($sformatf("register 0x%03h reads %0d, expected %0d to %0d", REG_CNT_EXPIRED, data, known,
+                     model.count_expired + 32'(expiries_unseen(cycle))));
+    end
   endtask
 
   // BEARER INITIALIZATION
@@ -569,7 +609,25 @@ module srg_tb;
   endfunction
 
   function automatic void apply_init(longint now);
+    bit offered;
+    longint raised;
+    offered = 0;
+    if (grant_req_valid && int'(grant_req_bearer) == init_bearer_pending) begin
+      foreach (model.request_queue[i]) begin
+        if (model.request_queue[i] == init_bearer_pending) begin
+          offered = 1;
+          raised = model.request_time[i];
+        end
+      end
+    end
     model.init_bearer(init_bearer_pending, init_sn_pending, now);
+
+    // A request already offered on the port stays valid through the initialization
+    if (offered) begin
+      model.request_queue.push_front(init_bearer_pending);
+      model.request_time.push_front(raised);
+      model.request_outstanding[init_bearer_pending] = 1;
+    end
     downgrade(init_bearer_pending, 1);
     ack_known[init_bearer_pending] = 0;
     merge_possible[init_bearer_pending] = 0;
@@ -758,6 +816,16 @@ module srg_tb;
     return count;
   endfunction
 
+  // A window bank's table of arrivals in flight can only be full after a run of arrivals to that bank
+  function automatic bit bank_crowded(longint now);
+    for (int bank = 0; bank < 2; bank++) begin
+      if (bank_accepts[bank].size() == CROWD_ARRIVALS && now - bank_accepts[bank][0] <= CROWD_CYCLES) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // CORE MONITOR
   // Samples at the falling edge; a transfer seen here happens at the next rising edge.
   always @(negedge clk) begin
@@ -823,7 +891,7 @@ module srg_tb;
         apply_init(now);
       end
     end
-    if (!init_window && shadow == 0 && !pdu_ready && now - sweep_done_cycle > 4) begin
+    if (!init_window && shadow == 0 && !pdu_ready && now - sweep_done_cycle > 4 && !bank_crowded(now)) begin
       fail("pdu_ready low with nothing to hold it");
     end
     if (!init_window && !grant_ready && expected.size() == 0 && now - sweep_done_cycle > 4) begin
@@ -837,6 +905,10 @@ module srg_tb;
       downgrade(int'(pdu_desc[8:0]), 0);
       check_open_cases();
       shadow = 3;
+      bank_accepts[pdu_desc[8]].push_back(now);
+      if (bank_accepts[pdu_desc[8]].size() > CROWD_ARRIVALS) begin
+        void'(bank_accepts[pdu_desc[8]].pop_front());
+      end
       last_accept_cycle = now;
       pdu_accepts++;
     end
@@ -884,6 +956,7 @@ module srg_tb;
       if (row_count == 0) begin
         row_bearer = status_bearer;
         row_length = status_len;
+        first_row_cycle = now;
       end
       for (int k = 0; k < 32; k++) begin
         rows.push_back(status_data[8 * k +: 8]);
@@ -1194,13 +1267,13 @@ module srg_tb;
   endtask
 
   // IN-ORDER STREAMS
-  task automatic stream(int first_bearer, int bearer_count, int total);
+  task automatic stream(int first_bearer, int bearer_count, int total, int stride = 1);
     logic [17:0] next_sn [8];
     for (int k = 0; k < bearer_count; k++) begin
-      next_sn[k] = model.rx_next[first_bearer + k];
+      next_sn[k] = model.rx_next[first_bearer + k * stride];
     end
     for (int i = 0; i < total; i++) begin
-      send_desc(make_desc(first_bearer + i % bearer_count, next_sn[i % bearer_count]));
+      send_desc(make_desc(first_bearer + (i % bearer_count) * stride, next_sn[i % bearer_count]));
       next_sn[i % bearer_count]++;
     end
   endtask
@@ -1212,18 +1285,23 @@ module srg_tb;
     send_desc(make_desc(24, 18'd1));
     send_desc(make_desc(24, 18'd3));
     send_desc(make_desc(24, 18'd40));
+    send_desc(make_desc(26, 18'd5));
+    send_desc(make_desc(26, 18'd2, 2'b11, 100, 50));
 
     stream(1, 1, 4096);
     wait_cycles(QUIET_CYCLES);
     model_expect(1, 100, 18'd4096, 0);
     grant_and_wait(1, 100);
-
-    // Two and three bearers, each past one full window
-    stream(2, 2, 2060);
+    stream(385, 1, 1100);
     wait_cycles(QUIET_CYCLES);
-    model_expect(3, 100, 18'd1030, 0);
-    send_grant(2, 100);
-    send_grant(3, 100);
+    grant_and_wait(385, 100);
+
+    // Two bearers on slices 1 and 2, then three on slice 0, each past one full window
+    stream(130, 2, 2060, 128);
+    wait_cycles(QUIET_CYCLES);
+    model_expect(258, 100, 18'd1030, 0);
+    send_grant(130, 100);
+    send_grant(258, 100);
     wait_pdus();
 
     stream(5, 3, 3090);
@@ -1235,7 +1313,9 @@ module srg_tb;
     wait_pdus();
     wait_expiries();
 
-    // Eight in-order streams on slice 0 while bearer 24 is granted
+    // Eight in-order streams on slice 0 while bearers 24 and 26 are granted.
+    // The build of bearer 26 reads its segment entry in slots next to the streams' reads.
+    model_expect(26, 100, 18'd6, 4, 18'd0, 2);
     fork
       stream(16, 8, 800);
       begin
@@ -1244,6 +1324,10 @@ module srg_tb;
         granted = expected[expected.size() - 1].accept_cycle;
         wait_pdus();
         $display("FIGURE r11_latency_cycles %0d", last_pdu_done_cycle - granted);
+        for (int i = 0; i < 12; i++) begin
+          wait_cycles(i % 5);
+          grant_and_wait(26, 100);
+        end
       end
     join
     wait_cycles(QUIET_CYCLES);
@@ -1263,6 +1347,7 @@ module srg_tb;
     nack_entry_t entries[$];
     int length;
     int covered;
+    logic [17:0] find_base [4];
 
     // RX_Next 700 with scattered receptions
     init_bearer(40, 18'd700);
@@ -1282,8 +1367,8 @@ module srg_tb;
       end
     end
 
-    // Random windows with RX_Next[8:0] != 0 and 837 to 1,024 SNs
-    bearers = '{42, 43, 44, 45, 300};
+    // Random windows with RX_Next[8:0] != 0 and 837 to 1,024 SNs, on every slice
+    bearers = '{42, 170, 300, 430, 45};
     foreach (bearers[i]) begin
       base = int'($urandom % 262144);
       if (base % 512 == 0) begin
@@ -1292,6 +1377,31 @@ module srg_tb;
       span = 837 + int'($urandom % 188);
       init_bearer(bearers[i], 18'(base));
       plan_window(2 + i, bearers[i], 18'(base), span, 5 + int'($urandom % 25));
+
+      // Bearers 106 and 364 share every bitmap address bit with 42 and 300 but bearer bit 6
+      if (i == 0 || i == 2) begin
+        init_bearer(bearers[i] + 64, 18'(base));
+        plan_window(2 + i, bearers[i] + 64, 18'(base), span, 5 + int'($urandom % 25));
+      end
+
+      // A second bearer of the slice waits one SN short of a piece end, in the other lap parity
+      if (i < 4) begin
+        find_base[i] = 18'(base);
+        find_base[i][10] = ~find_base[i][10];
+        find_base[i][8:0] = 9'd500;
+        init_bearer(bearers[i] + 6, find_base[i]);
+        plans[7].push_back(make_desc(bearers[i] + 6, find_base[i] + 18'd600));
+        for (int sn = 1; sn < 12 + int'($urandom % 100); sn++) begin
+          plans[7].push_back(make_desc(bearers[i] + 6, find_base[i] + 18'(sn)));
+        end
+      end
+    end
+
+    // RX_Highest_Status in the other word of the next lap, on every slice
+    for (int k = 0; k < 4; k++) begin
+      init_bearer(49 + 128 * k, 18'd700);
+      plans[7].push_back(make_desc(49 + 128 * k, 18'd1100));
+      plans[7].push_back(make_desc(49 + 128 * k, 18'd1110));
     end
 
     // Fully missing windows, one segment of the last SN each
@@ -1322,11 +1432,46 @@ module srg_tb;
       fail($sformatf("model NACKs %0d SNs of the fully missing window", covered));
     end
     for (int b = 40; b <= 47; b++) begin
-      send_grant(b, 4095);
-      send_grant(b, 3 + int'($urandom % 60));
+      if (b < 42 || b > 45) begin
+        send_grant(b, 4095);
+        send_grant(b, 3 + int'($urandom % 60));
+      end
     end
-    send_grant(300, 4095);
-    send_grant(300, 3 + int'($urandom % 60));
+    foreach (bearers[i]) begin
+      send_grant(bearers[i], 4095);
+      send_grant(bearers[i], 3 + int'($urandom % 60));
+      if (i == 0 || i == 2) begin
+        send_grant(bearers[i] + 64, 4095);
+      end
+    end
+    wait_pdus();
+
+    // On each slice a find is offered while a build of up to three pieces runs
+    for (int i = 0; i < 4; i++) begin
+      send_grant(bearers[i], 4095);
+      send_desc(make_desc(bearers[i] + 6, find_base[i]));
+    end
+    wait_pdus();
+    wait_cycles(QUIET_CYCLES);
+    for (int i = 0; i < 4; i++) begin
+      send_grant(bearers[i] + 6, 4095);
+    end
+    wait_pdus();
+
+    // SN 1111 is RX_Highest_Status and joins 1112 and 1113
+    model_expect(49, 4095, 18'd1111, 3, 18'd700, 255);
+    for (int k = 0; k < 4; k++) begin
+      send_desc(make_desc(49 + 128 * k, 18'd1112));
+      send_desc(make_desc(49 + 128 * k, 18'd1113));
+    end
+    for (int k = 0; k < 4; k++) begin
+      send_desc(make_desc(49 + 128 * k, 18'd1111));
+    end
+    wait_cycles(QUIET_CYCLES);
+    model_expect(49, 4095, 18'd1114, 3, 18'd700, 255);
+    for (int k = 0; k < 4; k++) begin
+      send_grant(49 + 128 * k, 4095);
+    end
     wait_pdus();
 
     // Advance across pieces, then a run above 255 SNs
@@ -1396,46 +1541,97 @@ module srg_tb;
     model_expect(63, 100, 18'd6, 2, 18'd1, 2);
     grant_and_wait(63, 100);
     grant_and_wait(62, 100);
+
+    // An expiry find whose first piece is all received, on every slice
+    for (int k = 0; k < 4; k++) begin
+      send_desc(make_desc(50 + 128 * k, 18'd509));
+      send_desc(make_desc(50 + 128 * k, 18'd510));
+      send_desc(make_desc(50 + 128 * k, 18'd511));
+      send_desc(make_desc(50 + 128 * k, 18'd517));
+    end
+    for (int k = 0; k < 4; k++) begin
+      wait_status(50 + 128 * k, 18'd512);
+    end
+    wait_cycles(QUIET_CYCLES);
+    model_expect(50, 4095, 18'd512, 2, 18'd0, 255);
+    for (int k = 0; k < 4; k++) begin
+      send_grant(50 + 128 * k, 4095);
+    end
+    wait_pdus();
+
+    // Initialization drops queued requests but keeps the one already offered
+    request_stall_percent = 100;
+    for (int b = 64; b < 69; b++) begin
+      send_desc(make_desc(b, 18'd9000, 2'b00, 0, 100, 1));
+    end
+    wait_cycles(QUIET_CYCLES);
+    init_bearer(66, 18'd0);
+    init_bearer(65, 18'd0);
+    init_bearer(64, 18'd0);
+    request_stall_percent = 0;
+    wait_cycles(QUIET_CYCLES);
   endtask
 
   // SEGMENTS
+  // The same case on every slice, with byte offsets and lengths scaled by slice so that
+  // concurrent builds carry different segment ranges
+  task automatic send_each_slice(logic [63:0] desc);
+    logic [63:0] copy;
+    for (int k = 0; k < 4; k++) begin
+      copy = desc;
+      copy[8:0] = desc[8:0] + 9'(128 * k);
+      copy[44:29] = desc[44:29] * 16'(k + 1);
+      copy[60:45] = desc[60:45] * 16'(k + 1);
+      send_desc(copy);
+    end
+  endtask
+
+  task automatic grant_each_slice(int bearer, int bytes);
+    for (int k = 0; k < 4; k++) begin
+      send_grant(bearer + 128 * k, bytes);
+    end
+  endtask
+
   task automatic run_segments();
     // A segment, then the whole PDU, then a segmented SDU for the next SN
-    send_desc(make_desc(20, 18'd0, 2'b01, 0, 100));
-    send_desc(make_desc(20, 18'd0));
-    send_desc(make_desc(20, 18'd1, 2'b01, 0, 50));
-    send_desc(make_desc(20, 18'd1, 2'b11, 50, 70));
-    send_desc(make_desc(20, 18'd1, 2'b10, 120, 80));
+    send_each_slice(make_desc(20, 18'd0, 2'b01, 0, 100));
+    send_each_slice(make_desc(20, 18'd0));
+    send_each_slice(make_desc(20, 18'd1, 2'b01, 0, 50));
+    send_each_slice(make_desc(20, 18'd1, 2'b11, 50, 70));
+    send_each_slice(make_desc(20, 18'd1, 2'b10, 120, 80));
     wait_cycles(QUIET_CYCLES);
     model_expect(20, 100, 18'd2, 0);
-    grant_and_wait(20, 100);
+    grant_each_slice(20, 100);
+    wait_pdus();
 
     // SO NACKs: a middle segment, then a last segment of another SDU
     for (int sn = 0; sn < 5; sn++) begin
-      send_desc(make_desc(21, 18'(sn)));
+      send_each_slice(make_desc(21, 18'(sn)));
     end
-    send_desc(make_desc(21, 18'd5, 2'b11, 100, 100));
-    send_desc(make_desc(21, 18'd6));
-    send_desc(make_desc(25, 18'd0));
-    send_desc(make_desc(25, 18'd1, 2'b10, 300, 100));
-    send_desc(make_desc(25, 18'd3));
+    send_each_slice(make_desc(21, 18'd5, 2'b11, 100, 100));
+    send_each_slice(make_desc(21, 18'd6));
+    send_each_slice(make_desc(25, 18'd0));
+    send_each_slice(make_desc(25, 18'd1, 2'b10, 300, 100));
+    send_each_slice(make_desc(25, 18'd3));
 
     // Dropped segments: another SN while busy, and a range that does not touch
-    send_desc(make_desc(22, 18'd0));
-    send_desc(make_desc(22, 18'd1));
-    send_desc(make_desc(22, 18'd3, 2'b01, 0, 50));
-    send_desc(make_desc(22, 18'd2, 2'b01, 0, 50));
-    send_desc(make_desc(22, 18'd3, 2'b11, 80, 10));
-    send_desc(make_desc(22, 18'd3, 2'b11, 50, 10));
+    send_each_slice(make_desc(22, 18'd0));
+    send_each_slice(make_desc(22, 18'd1));
+    send_each_slice(make_desc(22, 18'd3, 2'b01, 0, 50));
+    send_each_slice(make_desc(22, 18'd2, 2'b01, 0, 50));
+    send_each_slice(make_desc(22, 18'd3, 2'b11, 80, 10));
+    send_each_slice(make_desc(22, 18'd3, 2'b11, 50, 10));
 
     // Busy test across the two bitmap words
-    init_bearer(23, 18'd50);
-    send_desc(make_desc(23, 18'd600, 2'b01, 0, 40));
-    send_desc(make_desc(23, 18'd600));
-    send_desc(make_desc(23, 18'd50, 2'b01, 0, 30));
-    send_desc(make_desc(23, 18'd50, 2'b10, 30, 30));
+    for (int k = 0; k < 4; k++) begin
+      init_bearer(23 + 128 * k, 18'd50);
+    end
+    send_each_slice(make_desc(23, 18'd600, 2'b01, 0, 40));
+    send_each_slice(make_desc(23, 18'd600));
+    send_each_slice(make_desc(23, 18'd50, 2'b01, 0, 30));
+    send_each_slice(make_desc(23, 18'd50, 2'b10, 30, 30));
     wait_cycles(QUIET_CYCLES);
-    if (model.count_segment_dropped != 2) begin
+    if (model.count_segment_dropped != 8) begin
       fail("model dropped the wrong segments");
     end
     check_counters();
@@ -1446,26 +1642,26 @@ module srg_tb;
     model_expect(25, 100, 18'd4, 2, 18'd1, 1);
     model_expect(23, 100, 18'd601, 3, 18'd51, 255);
     for (int bytes = 3; bytes <= 18; bytes++) begin
-      send_grant(21, bytes);
+      grant_each_slice(21, bytes);
     end
-    send_grant(25, 100);
-    send_grant(25, 9);
-    send_grant(22, 100);
-    send_grant(23, 100);
-    send_grant(20, 100);
+    grant_each_slice(25, 100);
+    grant_each_slice(25, 9);
+    grant_each_slice(22, 100);
+    grant_each_slice(23, 100);
+    grant_each_slice(20, 100);
     wait_pdus();
 
     // Complete the held SDUs and see the entries freed
-    send_desc(make_desc(21, 18'd5, 2'b01, 0, 100));
-    send_desc(make_desc(21, 18'd5, 2'b10, 200, 10));
-    send_desc(make_desc(22, 18'd3, 2'b10, 50, 20));
-    send_desc(make_desc(22, 18'd2));
-    send_desc(make_desc(25, 18'd1, 2'b01, 0, 300));
+    send_each_slice(make_desc(21, 18'd5, 2'b01, 0, 100));
+    send_each_slice(make_desc(21, 18'd5, 2'b10, 200, 10));
+    send_each_slice(make_desc(22, 18'd3, 2'b10, 50, 20));
+    send_each_slice(make_desc(22, 18'd2));
+    send_each_slice(make_desc(25, 18'd1, 2'b01, 0, 300));
     wait_cycles(QUIET_CYCLES);
     model_expect(21, 100, 18'd7, 0);
-    send_grant(21, 100);
-    send_grant(22, 100);
-    send_grant(25, 100);
+    grant_each_slice(21, 100);
+    grant_each_slice(22, 100);
+    grant_each_slice(25, 100);
     wait_pdus();
   endtask
 
@@ -1502,6 +1698,18 @@ module srg_tb;
     end
     wait_pdus();
 
+    // Re-initialization over received SNs in both words and a held segment
+    for (int sn = 0; sn < 10; sn++) begin
+      if (sn != 5) begin
+        send_desc(make_desc(51, 18'(sn)));
+      end
+    end
+    send_desc(make_desc(51, 18'd600));
+    send_desc(make_desc(51, 18'd700, 2'b11, 40, 30));
+    wait_cycles(QUIET_CYCLES);
+    init_bearer(51, 18'd0);
+    send_desc(make_desc(51, 18'd800));
+
     // Initialization during a long build
     send_grant(50, 4095, 0);
     init_bearer(50, 18'd3000);
@@ -1510,6 +1718,8 @@ module srg_tb;
     wait_expiries();
     model_expect(50, 100, 18'd3011, 1, 18'd3000, 10);
     grant_and_wait(50, 100);
+    model_expect(51, 4095, 18'd801, 4, 18'd0, 255);
+    grant_and_wait(51, 4095);
   endtask
 
   // GRANTS
@@ -1602,20 +1812,38 @@ module srg_tb;
   // LONE BUILD
   task automatic run_lone_build();
     longint granted;
-    int ranges;
+    longint full_latency;
+    longint reference_latency;
     set_timer(1);
     plan_window(0, 3, 18'd0, 1024, 0, 2);
+    plans[1].push_back(make_desc(4, 18'd1023));
+    for (int sn = 1; sn < 512; sn += 2) begin
+      plans[1].push_back(make_desc(4, 18'(sn)));
+    end
+    plans[1].push_back(make_desc(4, 18'd600));
+    plans[1].push_back(make_desc(4, 18'd700));
+    plans[1].push_back(make_desc(4, 18'd800));
     send_plans();
     wait_expiries();
     model_expect(3, 4095, 18'd1024, 512, 18'd0, 1);
-    ranges = 512;
+    model_expect(4, 4095, 18'd1024, 260, 18'd0, 1);
 
-    // Measured from the grant's acceptance to the last STATUS row of the PDU
+    // Range rate from two lone builds that differ only in the second piece: 256 runs against 4.
+    // The header row leaves after the last entry is packed, so grant to first row covers the whole
+    // emission, and the difference of the two latencies is the time of the 252 extra ranges.
+    send_grant(4, 4095);
+    granted = expected[0].accept_cycle;
+    wait_pdus();
+    reference_latency = first_row_cycle - granted;
+
     send_grant(3, 4095);
     granted = expected[0].accept_cycle;
     wait_pdus();
+    full_latency = first_row_cycle - granted;
+
     $display("FIGURE lone_build_cycles %0d", last_pdu_done_cycle - granted);
-    $display("FIGURE nack_ranges_per_cycle %0.3f", real'(ranges) / real'(last_pdu_done_cycle - granted));
+    $display("FIGURE lone_build_first_row_cycles %0d", full_latency);
+    $display("FIGURE nack_ranges_per_cycle %0.3f", 252.0 / real'(full_latency - reference_latency));
   endtask
 
   // RESETS
@@ -1756,6 +1984,11 @@ module srg_tb;
     if (model.timer_near(bearer, now)) begin
       return 0;
     end
+
+    // The expiry's find result sets the new trigger a few cycles after the request
+    if (now - model.expired_at[bearer] < QUIET_CYCLES) begin
+      return 0;
+    end
     choice = int'($urandom % 100);
     poll = ($urandom % 100) < 5;
     if (choice < 4) begin
@@ -1787,6 +2020,14 @@ module srg_tb;
       desc = make_desc(bearer, sn, 2'b00, 0, 100, poll);
     end
     return 1;
+  endfunction
+
+  // An expiry seen just before the grant, or one due while it queues, makes the build inexact.
+  function automatic bit grant_quiet(int bearer, longint now);
+    if (now - model.touched[bearer] < QUIET_CYCLES) begin
+      return 0;
+    end
+    return !model.timer_running[bearer] || now + 4 * QUIET_CYCLES < model.timer_earliest(bearer);
   endfunction
 
   task automatic run_random();
@@ -1834,7 +2075,7 @@ module srg_tb;
       wait_cycles(QUIET_CYCLES);
       for (int i = 0; i < 6; i++) begin
         bearer = random_bearers[$urandom % 16];
-        if (!model.timer_near(bearer, cycle)) begin
+        if (grant_quiet(bearer, cycle)) begin
           send_grant(bearer, 3 + int'($urandom % 400));
         end
       end
@@ -1868,7 +2109,7 @@ module srg_tb;
     repeat (2000) begin
       @(posedge test_clk0);
       #(0.5);
-      scan_in = {14'($urandom), 32'($urandom)};
+      scan_in = {16'($urandom), 32'($urandom)};
       if (cycles >= 1000 && $isunknown(scan_out)) begin
         fail("scan_out unknown after 1,000 shift cycles");
       end
