@@ -64,10 +64,12 @@ set_output_delay {*}$fabric -max [expr {0.50 * $fabric_period}] $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # TEST CONTROLS AND SCAN
-# test_mode and scan_en stay free and are timed against the core clock, so that synthesis and
-# placement repair the shift paths and give scan_en a buffer tree
+# scan_en and the scan inputs stay free and are timed against the core clock, so that synthesis
+# and placement repair the shift paths and give scan_en a buffer tree. Mission mode holds them
+# still, and shift and capture time them against the test clocks, so here they arrive at the
+# clock edge and only that tree and the hold repair matter.
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
-set_input_delay {*}$core -max [expr {0.40 * $core_period}] $test_inputs
+set_input_delay {*}$core -max 0 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 # Scan outputs carry nothing in mission mode; shift mode times them at 40% of its period.
 # Here they only keep their hold repair.
@@ -84,9 +86,11 @@ set_false_path -hold -from [get_ports hresetn]
 
 # CORE AND FABRIC CROSSINGS
 # Requests and acknowledges cross through srg_sync and the data they qualify is held meanwhile.
-# One period of the receiving clock bounds every path, so the data settles before its request
-# is seen after synchronization. Hold between the asynchronous clocks means nothing.
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# The data leaves no later than its request, which passes two synchronizer stages before the
+# receiving side captures the data one cycle later, so two periods of the receiving clock bound
+# every path into the core. One fabric period bounds the way back, the tighter of the two.
+# Hold between the asynchronous clocks means nothing.
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency $fabric_period -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

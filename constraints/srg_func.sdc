@@ -82,9 +82,11 @@ set_false_path -hold -from [get_ports hresetn]
 
 # CORE AND FABRIC CROSSINGS
 # Requests and acknowledges cross through srg_sync and the data they qualify is held meanwhile.
-# One period of the receiving clock bounds every path, so the data settles before its request
-# is seen after synchronization. Hold between the asynchronous clocks means nothing.
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# The data leaves no later than its request, which passes two synchronizer stages before the
+# receiving side captures the data one cycle later, so two periods of the receiving clock bound
+# every path into the core. One fabric period bounds the way back, the tighter of the two.
+# Hold between the asynchronous clocks means nothing.
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency $fabric_period -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

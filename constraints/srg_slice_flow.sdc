@@ -55,10 +55,12 @@ set_input_delay {*}$core -max $budget [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # TEST CONTROLS AND SCAN
-# test_mode and scan_en stay free and are timed against the core clock, so that synthesis and
-# placement repair the shift paths and give scan_en a buffer tree
+# scan_en and the scan inputs stay free and are timed against the core clock, so that synthesis
+# and placement repair the shift paths and give scan_en a buffer tree. Mission mode holds them
+# still, and shift and capture time them against the test clocks, so here they arrive at the
+# clock edge and only that tree and the hold repair matter.
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
-set_input_delay {*}$core -max [expr {0.40 * $core_period}] $test_inputs
+set_input_delay {*}$core -max 0 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 # Scan outputs carry nothing in mission mode; shift mode times them at 40% of its period.
 # Here they only keep their hold repair.
