@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
-.DEFAULT_GOAL := place-all
+.DEFAULT_GOAL := final-all
 
 include tools/tools.mk
 
@@ -9,6 +9,7 @@ LEVEL ?= srg_slice
 BUILD_ROOT ?= build
 LEVEL_DIR := $(BUILD_ROOT)/$(LEVEL)
 SLICE_DIR := $(BUILD_ROOT)/srg_slice
+LEVELS := srg_slice srg
 
 # Pinned so that every run repeats exactly
 THREADS := 8
@@ -23,7 +24,22 @@ MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # SOURCES
 RTL_FILES ?= rtl/srg_pkg.sv $(filter-out rtl/srg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW_SDC ?= constraints/$(LEVEL)_flow.sdc
+FLOW_SDC := constraints/$(LEVEL)_flow.sdc
+
+# SLICE VIEWS
+# The top reads the routed slice: its abstract, its timing view per corner
+# and, for the merge, its GDS.
+ifeq ($(LEVEL),srg)
+SLICE_VIEWS := $(SLICE_DIR)/srg_slice.lef $(foreach corner,slow fast typical,$(SLICE_DIR)/srg_slice_$(corner).lib)
+SLICE_LAYOUT := $(SLICE_DIR)/final.gds
+SLICE_BUILD := slice-views
+SLICE_GDS_BUILD := slice-gds
+else
+SLICE_VIEWS :=
+SLICE_LAYOUT :=
+SLICE_BUILD :=
+SLICE_GDS_BUILD :=
+endif
 
 # SYNTHESIS SETTINGS
 # Vt mix by library list; the share of SLVT cells is measured after synthesis.
@@ -35,12 +51,10 @@ SYNTH_DONT_USE := SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 SYNTH_PARAMETERS ?=
 ifeq ($(LEVEL),srg)
 SYNTH_BLACKBOX := srg_slice
-SLICE_VIEWS := $(SLICE_DIR)/srg_slice.lef $(SLICE_DIR)/srg_slice_slow.lib
 else
 SYNTH_BLACKBOX :=
-SLICE_VIEWS :=
 endif
-SYNTH_LIBS := $(MACRO_LIBS) $(filter %.lib,$(wildcard $(SLICE_VIEWS)))
+SYNTH_LIBS := $(MACRO_LIBS) $(filter %_slow.lib,$(SLICE_VIEWS))
 
 export LEVEL LEVEL_DIR SLICE_DIR THREADS PLATFORM_DIR ASAP7_LIB_DIR FLOW_SDC RTL_FILES
 export SYNTH_VT DONT_USE SYNTH_DONT_USE SYNTH_PARAMETERS SYNTH_BLACKBOX SYNTH_EFFORT
@@ -68,8 +82,8 @@ endef
 
 LEVEL_SETTINGS := flow/setup.tcl flow/$(LEVEL)/settings.tcl
 
-# STAGES
-synth: $(SLICE_VIEWS)
+# STAGES TO PLACEMENT
+synth: $(SLICE_BUILD)
 	$(call run_stage,synth,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl $(SYNTH_LIBS),$(RUN_SYNTH))
 
 floorplan: synth
@@ -79,73 +93,120 @@ floorplan: synth
 place: floorplan
 	$(call run_stage,place,$(LEVEL_DIR)/grid.odb $(FLOW_SDC) $(LEVEL_SETTINGS) flow/place.tcl flow/scan.tcl,$(RUN_LAYOUT) flow/place.tcl)
 
-picture: place
-	$(call run_stage,picture,$(LEVEL_DIR)/place.def flow/picture.tcl,$(RUN_OPENROAD) flow/picture.tcl)
+# The slice is taken through its views whenever the top needs them. Its
+# stages are stamped, so an unchanged slice costs only the digests.
+slice-views:
+	$(MAKE) LEVEL=srg_slice views
 
-# Views of the placed slice for the top, one session per corner
-abstract: place
-	$(call run_stage,abstract_slow,$(LEVEL_DIR)/place.odb $(FLOW_SDC) flow/setup.tcl flow/abstract.tcl,env CORNER=slow $(RUN_LAYOUT) flow/abstract.tcl)
-	$(call run_stage,abstract_fast,$(LEVEL_DIR)/place.odb $(FLOW_SDC) flow/setup.tcl flow/abstract.tcl,env CORNER=fast $(RUN_LAYOUT) flow/abstract.tcl)
-	$(call run_stage,abstract_typical,$(LEVEL_DIR)/place.odb $(FLOW_SDC) flow/setup.tcl flow/abstract.tcl,env CORNER=typical $(RUN_LAYOUT) flow/abstract.tcl)
+slice-gds:
+	$(MAKE) LEVEL=srg_slice gds
 
-$(SLICE_DIR)/srg_slice.lef $(SLICE_DIR)/srg_slice_slow.lib:
-	$(MAKE) LEVEL=srg_slice abstract
-
-# The checks always run. A constraint that matches nothing shows only as a
-# warning in the stage logs, so those are searched too.
-checks: place
-	@mkdir -p $(LEVEL_DIR)
-	$(RUN_LAYOUT) flow/checks.tcl > $(LEVEL_DIR)/checks.log 2>&1 || { grep FAIL $(LEVEL_DIR)/checks.log; exit 1; }
-	@if grep -E -h "$(UNMATCHED_CONSTRAINTS)" $(LEVEL_DIR)/floorplan.log $(LEVEL_DIR)/place.log $(LEVEL_DIR)/checks.log; then \
-	  echo "$(LEVEL): a constraint matches nothing"; exit 1; fi
-	@grep -h "passed" $(LEVEL_DIR)/checks.log
-
-# LATER STAGES AND OWN CHECKS
+# CLOCK TREE, ROUTING, FINISH AND VIEWS
 include flow/backend.mk
+
+# OWN SIMULATIONS AND LAYOUT CHECKS
 include tools/sim.mk
 include scripts/scan_sim/scan_sim.mk
 include scripts/reset_sim/reset_sim.mk
+include tools/checks.mk
+include scripts/checks.mk
+
+# PICTURE
+# The latest layout of the level, with the supply nets hidden
+PICTURE_STAGES := place cts groute route final
+picture:
+	@def=""; for stage in $(PICTURE_STAGES); do \
+	  [ -f $(LEVEL_DIR)/$$stage.def ] && def=$(LEVEL_DIR)/$$stage.def; done; \
+	[ -n "$$def" ] || { echo "$(LEVEL): no layout to draw"; exit 1; }; \
+	echo "$(LEVEL) picture of $$def"; \
+	env PICTURE_DEF=$$def $(RUN_OPENROAD) flow/picture.tcl > $(LEVEL_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LEVEL_DIR)/picture.log; exit 1; }
+
+# FLOW CHECKS
+# The checks judge the last stage that the level reached. A stage counts as
+# reached while its stamp is at least as new as that of the stage before it.
+# Global routing has no make stage of its own, and its figures serve as its
+# stamp. A constraint that matches nothing shows only as a warning in the
+# stage logs, so those are searched too.
+FLOW_STAGES := place.sha256 cts.sha256 groute_figures.txt route.sha256 eco.sha256 finish.sha256
+checks:
+	@mkdir -p $(LEVEL_DIR)
+	@reached=""; previous=""; \
+	for file in $(FLOW_STAGES); do \
+	  stamp=$(LEVEL_DIR)/$$file; stage=$${file%%[._]*}; \
+	  [ -f $$stamp ] || break; \
+	  [ -z "$$previous" ] || [ ! $$stamp -ot $$previous ] || break; \
+	  reached=$$stage; previous=$$stamp; \
+	done; \
+	[ -n "$$reached" ] || { echo "$(LEVEL): the flow did not reach placement"; exit 1; }; \
+	echo "$(LEVEL): checking the $$reached stage"; \
+	env REACHED=$$reached $(RUN_LAYOUT) flow/checks.tcl > $(LEVEL_DIR)/checks.log 2>&1 \
+	  || { grep -h FAIL $(LEVEL_DIR)/checks.log; exit 1; }
+	@if grep -E -h "$(UNMATCHED_CONSTRAINTS)" $(LEVEL_DIR)/*.log; then \
+	  echo "$(LEVEL): a constraint matches nothing"; exit 1; fi
+	@grep -h "passed" $(LEVEL_DIR)/checks.log
 
 # BOTH LEVELS
-place-all:
-	$(MAKE) LEVEL=srg_slice place abstract picture
-	$(MAKE) LEVEL=srg place picture
-
 synth-all:
 	$(MAKE) LEVEL=srg_slice synth
 	$(MAKE) LEVEL=srg synth
 
-# Both levels are placed before either is judged, so that one report covers both.
+place-all:
+	$(MAKE) LEVEL=srg_slice place picture
+	$(MAKE) LEVEL=srg place picture
+
+final-all:
+	$(MAKE) LEVEL=srg_slice gds views picture
+	$(MAKE) LEVEL=srg gds views picture
+
+# The slice must reach its views, since the top reads them. The top goes as
+# far as it can, and the checks then judge the stage it reached. Both levels
+# are checked before the target fails, so that one report covers both.
 ci-flow:
-	$(MAKE) LEVEL=srg_slice place abstract
-	$(MAKE) LEVEL=srg place
 	@status=0; \
+	$(MAKE) LEVEL=srg_slice gds views || status=1; \
+	if [ $$status -eq 0 ]; then \
+	  $(MAKE) LEVEL=srg gds || echo "srg: the flow stopped early, so the checks judge the last stage it reached"; \
+	fi; \
 	$(MAKE) LEVEL=srg_slice checks || status=1; \
 	$(MAKE) LEVEL=srg checks || status=1; \
 	exit $$status
 
 # FLOORPLAN AND SCAN CHECK
-floorplan-check: place
+floorplan-check:
 	env LEVEL=$(LEVEL) PLACED_DEF=$(LEVEL_DIR)/place.def SCAN_CHAINS=$(LEVEL_DIR)/scan_chains.txt \
 	  SETTINGS=flow/$(LEVEL)/settings.tcl PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_DIR)/srg_slice.lef \
 	  $(RUN_OPENROAD) scripts/check_floorplan.tcl
 
+# EQUIVALENCE
+# The last netlist that the flow wrote for the level against its RTL
+include tools/equivalence.mk
+
+equivalence-all:
+	@status=0; \
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level equivalence || status=1; done; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # Every step runs, and the target fails at the end if any of them failed.
+# Each sign-off run writes into its own folder.
+CI_SIGNOFF_DIR := $(BUILD_ROOT)/signoff-ci
 ci:
 	@status=0; \
-	for level in srg_slice srg; do \
-	  signoff run signoff/$$level.toml --only lock,design,bench || status=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench -j 4 --out $(CI_SIGNOFF_DIR)/$$level || status=1; \
 	done; \
 	$(MAKE) ci-flow || status=1; \
-	for level in srg_slice srg; do \
-	  signoff run signoff/$$level.toml --early $(BUILD_ROOT)/$$level/place.def || status=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --early $(BUILD_ROOT)/$$level/place.def -j 4 --out $(CI_SIGNOFF_DIR)/$$level-early || status=1; \
 	  $(MAKE) LEVEL=$$level floorplan-check || status=1; \
 	done; \
 	scripts/check_floorplan_case.sh || status=1; \
+	$(MAKE) equivalence-all || status=1; \
 	exit $$status
 
 clean-level:
 	rm -rf $(LEVEL_DIR)
 
-.PHONY: synth floorplan place picture abstract checks place-all synth-all ci-flow floorplan-check ci clean-level
+.PHONY: synth floorplan place slice-views slice-gds picture checks synth-all place-all final-all ci-flow
+.PHONY: floorplan-check equivalence-all ci clean-level

@@ -10,12 +10,7 @@ include tools/backend.mk
 # GDS MERGE
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 RUN_GDS = $(GDS_PYTHON) flow/gds.py
-BACKEND_SETTINGS := $(LEVEL_SETTINGS) flow/backend.mk tools/backend.mk
-ifeq ($(LEVEL),srg)
-SLICE_LAYOUT := $(SLICE_DIR)/final.gds
-else
-SLICE_LAYOUT :=
-endif
+BACKEND_SETTINGS := $(LEVEL_SETTINGS) $(SLICE_VIEWS) flow/backend.mk tools/backend.mk
 
 # STAGES
 cts: place
@@ -30,21 +25,14 @@ eco: route
 finish: eco
 	$(call run_stage,finish,$(LEVEL_DIR)/eco.odb $(BACKEND_SETTINGS) flow/finish.tcl,$(RUN_LAYOUT) flow/finish.tcl)
 
-gds: finish $(SLICE_LAYOUT)
+gds: finish $(SLICE_GDS_BUILD)
 	$(call run_stage,gds,$(LEVEL_DIR)/final.def $(SLICE_LAYOUT) $(SLICE_VIEWS) $(MACRO_LEFS) flow/gds.py,$(RUN_GDS))
 
-# Hand-off views, one session per corner
+# Hand-off views of the finished layout, one session per corner, so that no
+# view takes another corner's delays
 views: finish
-	$(call run_stage,views_slow,$(LEVEL_DIR)/final.odb $(FLOW_SDC) flow/setup.tcl flow/views.tcl,env CORNER=slow $(RUN_LAYOUT) flow/views.tcl)
-	$(call run_stage,views_fast,$(LEVEL_DIR)/final.odb $(FLOW_SDC) flow/setup.tcl flow/views.tcl,env CORNER=fast $(RUN_LAYOUT) flow/views.tcl)
-	$(call run_stage,views_typical,$(LEVEL_DIR)/final.odb $(FLOW_SDC) flow/setup.tcl flow/views.tcl,env CORNER=typical $(RUN_LAYOUT) flow/views.tcl)
+	$(call run_stage,views_slow,$(LEVEL_DIR)/final.odb $(FLOW_SDC) $(BACKEND_SETTINGS) flow/views.tcl,env CORNER=slow $(RUN_LAYOUT) flow/views.tcl)
+	$(call run_stage,views_fast,$(LEVEL_DIR)/final.odb $(FLOW_SDC) $(BACKEND_SETTINGS) flow/views.tcl,env CORNER=fast $(RUN_LAYOUT) flow/views.tcl)
+	$(call run_stage,views_typical,$(LEVEL_DIR)/final.odb $(FLOW_SDC) $(BACKEND_SETTINGS) flow/views.tcl,env CORNER=typical $(RUN_LAYOUT) flow/views.tcl)
 
-$(SLICE_DIR)/final.gds:
-	$(MAKE) LEVEL=srg_slice gds
-
-# BOTH LEVELS
-final-all:
-	$(MAKE) LEVEL=srg_slice gds views
-	$(MAKE) LEVEL=srg gds views
-
-.PHONY: cts route eco finish gds views final-all
+.PHONY: cts route eco finish gds views

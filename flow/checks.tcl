@@ -1,14 +1,55 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_stage place
+set reached $::env(REACHED)
+set stage_database [dict get {place place cts cts groute groute route route eco eco finish final} $reached]
+read_stage $stage_database
+if {$reached ne "place"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set failures {}
 
+# PENDING ROWS
+# A level that stops at placement or at its clock tree, or misses timing
+# there, may stand under flow_setup_<level>. From global routing on, what
+# keeps it from a clean detailed route stands under flow_route_<level>.
+set pending_text ""
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  set pending_text [read $pending]
+  close $pending
+}
+proc listed {key} {
+  regexp -line "^$key\\s" $::pending_text
+}
+set routed [expr {$reached in {route eco finish}}]
+set stage_key [expr {$reached in {place cts} ? "flow_setup_$level" : "flow_route_$level"}]
+
 # UNCONSTRAINED ENDPOINTS
+# Once the port budgets count from the built tree, the timer also lists
+# input ports that drive nothing (spare descriptor and write-data bits).
+# They end no path, so they are left out.
 check_setup -verbose -unconstrained_endpoints > $level_dir/checks_setup.rpt
 set report [open $level_dir/checks_setup.rpt]
 set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} [read $report] -> unconstrained
+set listing 0
+foreach line [split [read $report] "\n"] {
+  if {[regexp {unconstrained endpoints} $line]} {
+    set listing 1
+    continue
+  }
+  set name [string trim $line]
+  if {!$listing || $name eq ""} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+    continue
+  }
+  incr unconstrained
+}
 close $report
 if {$unconstrained > 0} {
   lappend failures "$unconstrained unconstrained endpoints: see checks_setup.rpt"
@@ -78,18 +119,63 @@ if {$slvt_share > 32.0} {
 }
 
 # SLACK
-# Negative setup slack fails unless signoff/pending lists it under
-# flow_setup_<level>.
-estimate_parasitics -placement
-set wns [expr {[sta::worst_slack -max] / 1000.0}]
-set listed 0
-if {[file exists signoff/pending]} {
-  set pending [open signoff/pending]
-  set listed [regexp -line "^flow_setup_$level\\s" [read $pending]]
-  close $pending
+# The figures of the stage itself, since each stage times its own wires: the
+# placement estimate, the tree, global routes or extracted routes.
+set figures_file [dict get {place place cts cts groute groute route route eco eco finish eco} $reached]_figures.txt
+set figures [dict create]
+set file [open $level_dir/$figures_file]
+foreach line [split [read $file] "\n"] {
+  if {[llength $line] == 2} {
+    dict set figures {*}$line
+  }
 }
-if {$wns < 0 && !$listed} {
-  lappend failures [format "setup slack %.3f ns at placement is not listed in signoff/pending as flow_setup_%s" $wns $level]
+close $file
+set slacks {}
+foreach name {wns_ns setup_wns_slow_ns setup_wns_fast_ns hold_wns_slow_ns hold_wns_fast_ns} {
+  if {[dict exists $figures $name]} {
+    set value [dict get $figures $name]
+    lappend slacks $name $value
+    if {$value < 0 && ![listed $stage_key]} {
+      lappend failures [format "%s %.3f ns after %s is not listed in signoff/pending as %s" $name $value $reached $stage_key]
+    }
+  }
+}
+
+# ROUTING
+# A level that stopped before detailed routing fails unless that is listed.
+# A routed one must have a wire on every net that joins two pins or more,
+# and no violation in the router's last report.
+set unrouted 0
+set violations 0
+if {!$routed} {
+  if {![listed $stage_key]} {
+    lappend failures "the flow stopped after $reached, before a detailed route, and signoff/pending lists no $stage_key"
+  }
+} else {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      incr unrouted
+      if {$unrouted <= 5} {
+        puts "unrouted net [$net getName]"
+      }
+    }
+  }
+  set drc_report [expr {$reached eq "route" ? "route_drc.rpt" : "eco_drc.rpt"}]
+  if {![file exists $level_dir/$drc_report]} {
+    set drc_report route_drc.rpt
+  }
+  set drc [open $level_dir/$drc_report]
+  set violations [regexp -all -line {^\s*violation type} [read $drc]]
+  close $drc
+  if {$unrouted > 0 && ![listed $stage_key]} {
+    lappend failures "$unrouted nets without wires"
+  }
+  if {$violations > 0 && ![listed $stage_key]} {
+    lappend failures "$violations router violations in $drc_report"
+  }
 }
 
 # VERDICT
@@ -97,9 +183,14 @@ set verdict [open $level_dir/checks.rpt w]
 foreach failure $failures {
   puts $verdict "FAIL $failure"
 }
-puts $verdict [format "wns_ns %.4f" $wns]
+puts $verdict "stage $reached"
+foreach {name value} $slacks {
+  puts $verdict [format "%s %.4f" $name $value]
+}
 puts $verdict [format "slvt_share_pct %.1f" $slvt_share]
 puts $verdict "unconstrained_endpoints $unconstrained"
+puts $verdict "unrouted_nets $unrouted"
+puts $verdict "router_violations $violations"
 close $verdict
 foreach failure $failures {
   puts "FAIL $failure"
@@ -107,4 +198,4 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
   error "$level: [llength $failures] flow checks failed"
 }
-puts "$level: flow checks passed"
+puts "$level: flow checks passed after $reached"

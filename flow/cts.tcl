@@ -1,19 +1,6 @@
-# LIBRARIES
-# Both corners are loaded, because hold is repaired at the fast one. The
-# setup script reads the slow libraries, so its reads are collected here and
-# repeated for each corner.
-rename read_liberty read_liberty_now
-proc read_liberty {file} {
-  lappend ::slow_libraries $file
-}
+# Hold is repaired at the fast corner, so both are loaded
+set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-rename read_liberty {}
-rename read_liberty_now read_liberty
-define_corners slow fast
-foreach file $slow_libraries {
-  read_liberty -corner slow $file
-  read_liberty -corner fast [string map {_SS_ _FF_ _slow.lib _fast.lib} $file]
-}
 read_stage place
 
 set block [ord::get_db_block]

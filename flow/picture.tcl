@@ -13,7 +13,7 @@ foreach lef $::env(MACRO_LEFS) {
 if {$level eq "srg"} {
   read_lef $::env(SLICE_DIR)/srg_slice.lef
 }
-read_def $level_dir/place.def
+read_def $::env(PICTURE_DEF)
 
 # IMAGE
 # Cells and macros without the supply nets, which would hide the placement.

@@ -28,6 +28,87 @@ if {[llength [$block getRegions]] > 0} {
 # SCAN CHAINS
 source $flow_dir/scan.tcl
 
+# PORT BUFFERS
+# Sign-off wants a buffer at every port that switches. buffer_ports leaves
+# out the inputs held by case analysis, so each of those that drives logic
+# gets one here.
+buffer_ports -inputs -outputs
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set held_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name port_buffer_$held_ports -net_name port_buffer_net_$held_ports
+  incr held_ports
+}
+puts "port buffers: $held_ports inputs under case analysis buffered by hand"
+
+# WIRES OVER THE SLICES
+# A net from one edge channel to the other crosses a hardened block on M7,
+# where no buffer can stand. Repair would put its buffers in the nearest
+# channel and send the net there and back along the crowded channels, so
+# such a net gets one strong driver and is left alone. The placement
+# estimate prices it at the average wire resistance, about three times that
+# of M7, so its slew is judged only on the routed wires.
+set crossings 0
+if {[info exists over_block_masters]} {
+  set row_bottom {}
+  set row_top {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $over_block_masters} {
+      set box [$inst getBBox]
+      set row_bottom [expr {$row_bottom eq "" ? [$box yMin] : min($row_bottom, [$box yMin])}]
+      set row_top [expr {$row_top eq "" ? [$box yMax] : max($row_top, [$box yMax])}]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 4 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set below 0
+    set above 0
+    set driver {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if {$y < $row_bottom} {
+        set below 1
+      } elseif {$y > $row_top} {
+        set above 1
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {!$below || !$above || $driver eq ""} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(INV|BUF)x([0-9]+)[a-z]*_(ASAP7_75t_[A-Z]+)$} $master -> kind size suffix] && $size < 4} {
+      replace_cell [$driver getName] [expr {$kind eq "INV" ? "INVx4" : "BUFx4f"}]_$suffix
+    } elseif {[regexp {^SDFHx([0-9])_(ASAP7_75t_[A-Z]+)$} $master -> size suffix] && $size < 4} {
+      replace_cell [$driver getName] SDFHx4_$suffix
+    }
+    $net setDoNotTouch 1
+    incr crossings
+  }
+}
+puts "wires over the slices: $crossings nets kept from repair"
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
@@ -70,10 +151,6 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu) / $dbu}]
 }
-
-# CONGESTION
-# A short trial global route on a copy; the crowded places go to the report.
-set routable [check_routability -allow_congestion -congestion_iterations 5 -report_file $level_dir/place_congestion.rpt]
 
 # EARLY IR DROP
 # Static drop at the slow corner with the default activity, so leakage counts
@@ -134,21 +211,12 @@ puts $figures "scan_chains [llength $chains]"
 puts $figures "scan_longest_chain $longest_chain"
 puts $figures [format "row_area_um2 %.1f" $row_area]
 puts $figures [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $row_area}]]
-puts $figures "routable $routable"
 puts $figures [format "power_mw %.2f" [expr {1000.0 * [lindex $power 3]}]]
 puts $figures [format "ir_load_mw %.2f" $ir_load_mw]
 foreach {net worst} $drops {
   puts $figures [format "ir_drop_%s_mv %.2f" $net [expr {1000.0 * $worst}]]
   puts $figures [format "ir_drop_%s_pct %.3f" $net [expr {100.0 * $worst / 0.63}]]
 }
-set markers 0
-if {[file exists $level_dir/place_congestion.rpt]} {
-  set congestion [open $level_dir/place_congestion.rpt]
-  set markers [regexp -all -line {^violation type} [read $congestion]]
-  close $congestion
-}
-puts $figures "congestion_markers $markers"
 close $figures
 
 save_stage place
-write_verilog $level_dir/place.v

@@ -1,19 +1,6 @@
-# LIBRARIES
-# Both corners are loaded, because hold is repaired at the fast one. The
-# setup script reads the slow libraries, so its reads are collected here and
-# repeated for each corner.
-rename read_liberty read_liberty_now
-proc read_liberty {file} {
-  lappend ::slow_libraries $file
-}
+# Hold is repaired at the fast corner, so both are loaded
+set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-rename read_liberty {}
-rename read_liberty_now read_liberty
-define_corners slow fast
-foreach file $slow_libraries {
-  read_liberty -corner slow $file
-  read_liberty -corner fast [string map {_SS_ _FF_ _slow.lib _fast.lib} $file]
-}
 read_stage cts
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -27,29 +14,66 @@ set top_layer [lindex [split $signal_layers -] 1]
 # M1 carries only the cells' own pins and M8 and M9 only power. Clocks keep
 # to M4 and above, away from the crowded pin layers.
 set_routing_layers -signal $signal_layers -clock M4-$top_layer
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-$top_layer 0.15
+routing_adjustments
+
+# CONGESTION
+# Places over the layers' adjusted capacity, as counted in the router's
+# report. Some of them still have free tracks, so only an error of the
+# router means overflow.
+proc congestion_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set report [open $file]
+  set markers [regexp -all -line {^violation type} [read $report]]
+  close $report
+  return $markers
+}
 
 # GLOBAL ROUTE
-# An overflow stops the stage here, with the crowded places in the report.
-global_route -congestion_report_file $level_dir/groute_congestion.rpt
+# A route with overflow stops the stage before repair, but its report,
+# figures and database are kept so that the crowded places can be studied.
+file delete $level_dir/groute_congestion.rpt
+set overflow [catch {global_route -congestion_report_file $level_dir/groute_congestion.rpt} message]
 
 # REPAIR ON GLOBAL ROUTES
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $level_dir/groute_congestion.rpt
-estimate_parasitics -global_routing
+if {!$overflow} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  set overflow [catch {global_route -end_incremental -congestion_report_file $level_dir/groute_congestion.rpt} message]
+}
+if {$overflow} {
+  puts "route: $message"
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
+set markers [congestion_markers $level_dir/groute_congestion.rpt]
 
 set report $level_dir/groute_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 save_stage groute
+
+set figures [open $level_dir/groute_figures.txt w]
+puts $figures "level $level"
+foreach corner {slow fast} {
+  puts $figures [format "setup_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -max -scene $corner] / 1000.0}]]
+  puts $figures [format "hold_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -min -scene $corner] / 1000.0}]]
+}
+puts $figures [format "setup_tns_ns %.4f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
+puts $figures "overflow $overflow"
+puts $figures "congestion_markers $markers"
+close $figures
+
+if {$overflow} {
+  error "route: global routing overflows in $markers places, see groute_congestion.rpt"
+}
 
 # A detailed route costs many times a global one, so it starts only where
 # setup is within 3% of the core period, which the router and one ECO can

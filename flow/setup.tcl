@@ -8,24 +8,34 @@ set flow_dir [file dirname [info script]]
 set_thread_count $::env(THREADS)
 source $flow_dir/$level/settings.tcl
 
+# CORNERS
+# A stage names its corners in the variable corners before it sources this
+# file. One corner comes from CORNER, slow by default. Macro views are
+# typical only and serve every corner.
+if {![info exists corners]} {
+  set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+}
+set corner [lindex $corners 0]
+set several_corners [expr {[llength $corners] > 1}]
+if {$several_corners} {
+  define_corners {*}$corners
+}
+
 # LIBRARIES
-# Macro views are typical only and serve every corner.
-if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
-} else {
-  set corner slow
-}
-set corner_code [dict get {slow SS fast FF typical TT} $corner]
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz SIMPLE_*_211120.lib.gz SEQ_*_220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_[string map [list * ${vt}_${corner_code}_nldm] $group]
+foreach corner_name $corners {
+  set corner_option [expr {$several_corners ? [list -corner $corner_name] : {}}]
+  set corner_code [dict get {slow SS fast FF typical TT} $corner_name]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz SIMPLE_*_211120.lib.gz SEQ_*_220123.lib} {
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_[string map [list * ${vt}_${corner_code}_nldm] $group]
+    }
   }
-}
-foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
-  read_liberty $lib_dir/$macro.lib
-}
-if {$level eq "srg"} {
-  read_liberty $slice_dir/srg_slice_$corner.lib
+  foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
+  if {$level eq "srg"} {
+    read_liberty {*}$corner_option $slice_dir/srg_slice_$corner_name.lib
+  }
 }
 
 set cell_lefs {}
@@ -44,7 +54,14 @@ proc read_stage {name} {
   set_dont_use $::env(DONT_USE)
 }
 
+proc routing_adjustments {} {
+  foreach {layers share} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layers $share
+  }
+}
+
 proc save_stage {name} {
   write_db $::level_dir/$name.odb
   write_def $::level_dir/$name.def
+  write_verilog $::level_dir/$name.v
 }

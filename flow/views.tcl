@@ -28,9 +28,9 @@ read_spef $level_dir/${level}_$corner.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $level_dir/${level}_$corner.lib
 
 # LAYOUT VIEWS
-# These do not change with the corner, so the slow session writes them.
+# These do not change with the corner, so the slow session writes them. The
+# finish stage has written the netlist.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $level_dir/$level.lef
-  write_verilog $level_dir/final.v
   write_sdc $level_dir/final.sdc
 }

@@ -2,8 +2,13 @@
 # Synthesis names registers and instantiated cells by their module path, but
 # not the gates between them. Each gate therefore joins the group of the
 # nearest named cell, found by a breadth-first walk over nets of up to 64
-# pins. Named cells of no other group belong to the east region.
-set groups [dict create west $west_pattern pass_stage1 {^u_pass_stage1\.} pass_stage2 {^u_pass_stage2\.}]
+# pins. The pass-through stages and the core reset synchronizer take only
+# the gates next to their named cells, such as the inverters behind the
+# scan flops' QN. Their nets reach deep into the east logic, and gates pulled
+# from there into a channel cost a cycle of wire. Named cells of no other
+# group belong to the east region.
+set groups [dict create west $west_pattern reset {^u_core_reset_sync\.} pass_stage1 {^u_pass_stage1\.} pass_stage2 {^u_pass_stage2\.}]
+set spreading {east west}
 set group_of [dict create]
 set frontier {}
 foreach inst [$block getInsts] {
@@ -21,10 +26,14 @@ foreach inst [$block getInsts] {
   dict set group_of $name $group
   lappend frontier $inst
 }
+set depth 0
 while {[llength $frontier] > 0} {
   set next {}
   foreach inst $frontier {
     set group [dict get $group_of [$inst getName]]
+    if {$depth > 0 && $group ni $spreading} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 64} {
@@ -42,6 +51,7 @@ while {[llength $frontier] > 0} {
     }
   }
   set frontier $next
+  incr depth
 }
 set members [dict create]
 dict for {name group} $group_of {
@@ -126,12 +136,14 @@ foreach name [lsort -dictionary $window_state] y $window_y {
 # PINS
 # Pass-through: the two pins of each bit face each other across the die, half
 # of the bits on each side of clk, which enters at the middle of the south edge.
+# The pins end short of the channel mouths, which are kept free of cells.
 set pass_in [concat {pt_in_valid} [ports_matching {^pt_in_tag}] [ports_matching {^pt_in_data}]]
 set pass_out [concat {pt_out_valid} [ports_matching {^pt_out_tag}] [ports_matching {^pt_out_data}]]
 set half [expr {([llength $pass_in] + 1) / 2}]
 set middle [expr {$die_width / 2}]
+set mouth_start [expr {$east_start - $east_channel - $mouth_length}]
 set span_first $west_region
-set span_last $east_start
+set span_last $mouth_start
 edge_pins [lrange $pass_in 0 [expr {$half - 1}]] south $span_first [expr {$middle - 0.5}] $pin_layer_vertical
 edge_pins [lrange $pass_in $half end] south [expr {$middle + 0.5}] $span_last $pin_layer_vertical
 edge_pins [lrange $pass_out 0 [expr {$half - 1}]] north $span_first [expr {$middle - 0.5}] $pin_layer_vertical
@@ -153,16 +165,21 @@ edge_pins $east_pins east $edge_channel [expr {$die_height - $edge_channel}] $pi
 # REGIONS
 # Pass-through stage 1 stays in the south channel and stage 2 in the north
 # channel, so the one cycle between them crosses the slices on M7. The window
-# state and STATUS builder stay in the east region. Both register blocks and
-# the fabric reset synchronizer stay in the west region, which keeps the
-# crossings between the fabric and core registers short. Other cells may
-# share all of them.
-proc region {name x0 y0 x1 y1} {
+# state and STATUS builder stay in the east region. The fabric register block
+# and its reset synchronizer stay in the west region. The core half of the
+# registers joins the east region, beside the units whose events it counts:
+# its counters missed the cycle when stretched along the 12 um west strip, and
+# the crossings between the halves are bounded at a full period. Other cells
+# may share all of them.
+proc region {name boxes} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
   set group [odb::dbGroup_create $region $name]
   set count 0
   if {[dict exists $::members $name]} {
@@ -173,7 +190,47 @@ proc region {name x0 y0 x1 y1} {
   }
   puts "region $name: $count cells"
 }
-region pass_stage1 0 0 $east_start $edge_channel
-region pass_stage2 0 [expr {$die_height - $edge_channel}] $east_start $die_height
-region east $east_start 0 $die_width $die_height
-region west 0 0 $west_region $die_height
+
+# The core reset enters on the west edge and its synchronizer feeds the whole
+# die within one cycle, so it stands in the middle of the south channel beside
+# the clock pin.
+set reset_west [expr {$middle - $reset_span / 2}]
+set reset_east [expr {$middle + $reset_span / 2}]
+set north_channel [expr {$die_height - $edge_channel}]
+region pass_stage1 [list [list 0 0 $reset_west $edge_channel] [list $reset_east 0 $mouth_start $edge_channel]]
+region pass_stage2 [list [list 0 $north_channel $mouth_start $die_height]]
+region reset [list [list $reset_west 0 $reset_east $edge_channel]]
+region east [list [list $east_start 0 $die_width $die_height]]
+region west [list [list 0 0 $west_region $die_height]]
+
+# CHANNEL MOUTHS
+# Every bus between the east region and the slices funnels into the north and
+# south channels above and below the last slice. The rows along the last
+# stretch of each channel and at both ends of the east channel are cut, so
+# that no cell, tap or M2 rail takes the layers that these buses need.
+set mouth_x0 [expr {round($mouth_start * $dbu)}]
+set mouth_x1 [expr {round($east_start * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set in_channel [expr {[$box yMax] <= round($edge_channel * $dbu) || [$box yMin] >= round($north_channel * $dbu)}]
+  if {!$in_channel || [$box xMax] <= $mouth_x0 || [$box xMin] >= $mouth_x1} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set pitch [$row getSpacing]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($mouth_x0 - $x0) / $pitch}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $west_sites $pitch
+  }
+  set east_first [expr {$x0 + $pitch * (($mouth_x1 - $x0 + $pitch - 1) / $pitch)}]
+  set east_sites [expr {($x1 - $east_first) / $pitch}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_first $y $orient HORIZONTAL $east_sites $pitch
+  }
+}

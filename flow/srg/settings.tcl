@@ -12,7 +12,9 @@ set east_region 60.048
 set core_margin 0
 set placed_area_factor 1.15
 set east_utilization 0.45
-set west_pattern {^u_(regs_fabric|regs_core|fabric_reset_sync)\.}
+set west_pattern {^u_(regs_fabric|fabric_reset_sync)\.}
+set reset_span 20.0
+set mouth_length 30.0
 set macro_halo 1.08
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
@@ -24,11 +26,17 @@ set bump_offset 25.0
 set bump_size 16.0
 
 # SCAN
-set scan_ports {32 33 34 35 36 37 38 39 40 41 42 43 44 45}
+set scan_ports {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47}
 set scan_max_flops 1000
 
 # ROUTING
+# Over the slices only M7 is free, so M2 to M6 serve the channels and the two
+# regions alone. The channels carry straight buses and few cells, which the
+# router fills nearly to the last track, so every layer keeps only a small
+# reserve.
 set signal_layers M2-M7
+set layer_adjustments {M2 0.10 M3 0.25 M4-M7 0.05}
 
 # PLACEMENT
 set placement_density 0.60
+set over_block_masters {srg_slice}

@@ -15,6 +15,7 @@ set scan_max_flops 1000
 
 # ROUTING
 set signal_layers M2-M6
+set layer_adjustments {M2 0.35 M3 0.25 M4-M6 0.15}
 
 # PLACEMENT
 set placement_density 0.68
