@@ -7,8 +7,9 @@ RUN_SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 LAYOUT_TOOL := laypnr
 RUN_LAYOUT = $(LAYOUT_TOOL) -exit
 
-# Warnings of the layout tool for SDC objects that match nothing
-UNMATCHED_CONSTRAINTS := STA-036[3-8]|STA-0473
+# Warnings of the layout tool for SDC objects that match nothing, and for
+# constraints left with nothing to act on
+UNMATCHED_CONSTRAINTS := STA-036[3-8]|STA-0471|STA-0473|STA-9730
 
 # OPENROAD
 # The layout tool draws nothing and its database is its own, so pictures and
