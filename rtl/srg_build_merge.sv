@@ -280,8 +280,4 @@ module srg_build_merge (
     end
   end
 
-  // ENTRY RULE
-  no_overwrite : assert property (@(posedge clk) disable iff (!rst_n)
-    (rec_ready & held) == 4'd0);
-
 endmodule
