@@ -59,3 +59,9 @@ model = ["macros/fakeram7_64x256.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan flops are swapped in and stitched into chains after the floorplan"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["arr_rx_next[11]", "arr_rx_next[12]", "arr_rx_next[13]", "arr_rx_next[14]", "arr_rx_next[15]", "arr_rx_next[16]", "arr_rx_next[17]", "req_rx_next[11]", "req_rx_next[12]", "req_rx_next[13]", "req_rx_next[14]", "req_rx_next[15]", "req_rx_next[16]", "req_rx_next[17]", "cfg_init_rx_next[11]", "cfg_init_rx_next[12]", "cfg_init_rx_next[13]", "cfg_init_rx_next[14]", "cfg_init_rx_next[15]", "cfg_init_rx_next[16]", "cfg_init_rx_next[17]", "test_mode"]
+reason = "the lap parity and every bitmap position depend only on bits 10 to 0 of a window base, and the slice has no test mux of its own; the ports keep the full SN and the common test controls so that all four slices share one interface"
