@@ -194,7 +194,7 @@ CI_SIGNOFF_DIR := $(BUILD_ROOT)/signoff-ci
 ci:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench -j 4 --out $(CI_SIGNOFF_DIR)/$$level || status=1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j 8 --out $(CI_SIGNOFF_DIR)/$$level || status=1; \
 	done; \
 	$(MAKE) ci-flow || status=1; \
 	for level in $(LEVELS); do \
@@ -203,10 +203,28 @@ ci:
 	done; \
 	scripts/check_floorplan_case.sh || status=1; \
 	$(MAKE) equivalence-all || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	exit $$status
+
+# SIGN-OFF
+# Every level from a clean checkout through its last stage, the sign-off command at each level
+# (the slice first), then the project's own checks. Failures here are the next work.
+signoff:
+	@status=0; \
+	$(MAKE) ci-flow || status=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 8 --out $(BUILD_ROOT)/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) reset-sim || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	for level in $(LEVELS); do \
+	  $(MAKE) LEVEL=$$level check-targets || status=1; \
+	done; \
 	exit $$status
 
 clean-level:
 	rm -rf $(LEVEL_DIR)
 
 .PHONY: synth floorplan place slice-views slice-gds picture checks synth-all place-all final-all ci-flow
-.PHONY: floorplan-check equivalence-all ci clean-level
+.PHONY: floorplan-check equivalence-all ci signoff clean-level
