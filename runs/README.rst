@@ -66,3 +66,43 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      - 0
      - 0
      - 6,490 placed
+   * - :doc:`04_top_timing`
+     - srg
+     - window rounds on 4742932 and later
+     - placement
+     - -276 to -557
+     - -13.0 ns to -96.9 ns
+     -
+     -
+     -
+     -
+   * - :doc:`05_top_route`
+     - srg
+     - 26fa808, main build
+     - global route (overflow)
+     - -218 placed, -188 after the tree
+     - -4.7 ns after the tree
+     - +3.8
+     - 8,913 places, about 4%
+     -
+     - 10,264 placed
+   * - :doc:`05_top_route`
+     - srg_slice
+     - 26fa808, main build
+     - finish, GDS, views
+     - +28.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 5,718 / 6,426 / 6,638
+   * - :doc:`06_slice_signoff`
+     - srg_slice
+     - 03eb19e, main build
+     - whole sign-off run
+     - +24.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 6,673 routed
