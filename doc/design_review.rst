@@ -1,104 +1,123 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, each working concrete cases through it. Findings R1 to R12 come from that round and were fixed in the plan. Findings S1 to S6 come from a second reading of the plan and the requirements. The last column names the test or run that covers each finding. Its result is in the README's results table and in runs/.
+The plan was reviewed before design work by reviewers who had no part in it, each working concrete cases through it. Findings R1 to R12 come from that round and were fixed in the plan. Findings S1 to S6 come from a second reading of the plan and the requirements. The last two columns name the test or run that covers each finding and its result on the RTL of commit 03eb19e and the layouts in runs/.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 27
+   :widths: 5 26 7 26 20 16
 
    * - No.
      - Failing case
      - Severity
      - Fix, or reason for none
      - Test or run
+     - Result
    * - R1
      - RX_Next 1300 and RX_Next_Highest 2100: scanning the start word once emits SN 2058 before SN 1324, so 1324 is never NACKed.
      - high
      - Scan up to three pieces in SN order, holding the start word for the third. Join runs across piece boundaries.
      - Bench run ``windows`` (RX_Next 700 and 1300, random windows with RX_Next[8:0] != 0).
+     - Passes (bench, all runs).
    * - R2
      - In-order SNs one every four cycles: the advance for n returns after n+1 and n+2 compared against a stale RX_Next, so RX_Next freezes.
      - high
      - Each arrival returns the run around its SN from its own merged word; the top moves RX_Next forward only when the run contains it, and writes the arrival and its advance in one read-modify-write.
      - Bench run ``inorder`` (4,096 in-order SNs on one, two and three bearers).
+     - Passes. The message model fails the plan's original advance in 1,213 states.
    * - R3
      - SNs 100 to 104 and 106 received, 105 late: scanning to RX_Next_Highest NACKs 105 during normal reordering.
      - high
      - Keep RX_Highest_Status, RX_Next_Status_Trigger and a t-Reassembly start time per bearer; builds scan to RX_Highest_Status.
      - Bench run ``reorder``, before and after expiry.
+     - Passes.
    * - R4
      - A gap-filled window has 512 runs; a recirculating cascade emits about one range per cycle.
      - high
      - Rank a piece's runs once with chunked prefix counts; stage k selects run STAGES x p + k.
      - Bench run ``lone_build`` (``nack_ranges_per_cycle``); first synthesis with timing at 709 ps.
+     - Passes: 4.0 ranges per cycle. The routed slice meets 709 ps by 24.7 ps.
    * - R5
      - A bearer initialized while one of its descriptors or its build is in flight gets a late write.
      - high
      - Initialization is a barrier that waits until nothing is in flight anywhere, then writes bitmap, segment entry and window word.
      - Bench run ``init`` (initialization at cycles 0 to 7 after a descriptor, and mid-build).
+     - Passes.
    * - R6
      - SRAMs power up random; a stale busy segment entry blocks every later segmented SDU.
      - high
      - Initialize every bearer after a core reset before raising the readies; the entry's valid flag is the busy test.
      - Bench run ``segments``; gate-level runs from random and all-ones starts (sign-off gatesim).
+     - Bench passes. Gate-level runs stopped on an assertion before reset; to be repeated.
    * - R7
      - A 4,095-byte grant reserving its full size is never admitted.
      - medium
      - Reserve min(grant, 49 rows); admit in order while the reservation fits.
      - Bench run ``grants`` (one 4,095-byte grant per slice); ``peak_builds`` from the workload.
+     - Passes; four builds in flight.
    * - R8
      - ``scan_en`` falling 2.0 ns after the phase-0 edge, with shift clocks running, captures slices 2 and 3 early.
      - medium
      - All test clocks stop for a shift period around capture; ``scan_en`` changes only while stopped; capture times ``scan_en``.
      - Scan shift simulation on the final netlists with ``scan_en`` switching at 0 and 2.0 ns.
+     - Passes on placed netlists (one top seed did not finish, another passed); not yet on routed ones.
    * - R9
      - A 1.6% top and 0.8% slice split of the IR budget does not match the expected drops.
      - medium
      - Split top 1.8% and slice 0.6%; wide M8/M9 straps; early grid analysis at the top floorplan.
      - Early ``analyze_power_grid`` of the top floorplan; sign-off ir in both power modes at both levels.
+     - Open: slice 0.669% against 0.6%; top 3.9% in the early estimate against 1.8%.
    * - R10
      - Die width summed wrongly, and a slice sized on synthesized area sits near 70% once placed.
      - medium
      - Size slices on the placed area (about 132 um, die about 636 x 204 um); measure 63% on the routed layout.
      - Floorplan check in CI on the placed slice; runs table with synthesized, placed and routed area.
+     - Slice at 60.5% on the routed layout; the floorplan check passes.
    * - R11
      - Advance scans of eight in-order bearers take every scan slot and starve a ninth bearer's build.
      - medium
      - Answered by the R2 fix: an advance needs a bitmap read only when a run reaches a piece end.
      - Bench run ``inorder`` (ninth-bearer grant latency, ``r11_latency_cycles``); RTL assertion on bitmap port use.
+     - Ninth-bearer latency 42 cycles; the assertion holds in every run.
    * - R12
      - A 150,000-cell slice passes the size ceiling and then exhausts the machine in sign-off.
      - high
      - No change to the ceiling; STAGES is set at the first synthesis, below its range if a slice exceeds about 110,000 cells.
      - First-synthesis record in runs/.
+     - 45,587 cells at STAGES = 4, the nearest to 70,000 (runs/01).
    * - S1
      - A fully missing 1,024-SN window joins two 512-SN runs into one of 1,024, which a 10-bit length wraps to 0, so 1,023 lost SDUs are acknowledged.
      - high
      - Run lengths are 11 bits from the join through the packer.
      - Bench run ``windows`` (one segment of SN 1023, then expiry and a grant).
+     - Passes.
    * - S2
      - The segment entry's busy test needed the bitmap bit of its SN, which can lie in the word the arrival does not read.
      - high
      - The entry has a valid flag, cleared when its SN completes whole or by segments; valid alone is the busy test.
      - Bench run ``segments`` (RX_Next 50, entry on SN 600, SN 600 resent whole, then SN 50 in segments).
+     - Passes on all four slices.
    * - S3
      - In-order traffic on one window bank used every bank slot (read, write, and a second read-modify-write for the advance), starving grants and the timer sweep.
      - high
      - An arrival and its advance share one read-modify-write; grants, finds, sweep and initialization share the two free slots in round robin.
      - Bench run ``inorder`` with a grant and a running timer in the loaded bank.
+     - Passes.
    * - S4
      - A poll for an SN at or above RX_Highest_Status has no storage, so its report is never triggered.
      - medium
      - A pending-poll flag in the window word; the report is raised when RX_Highest_Status reaches RX_Next_Highest or at the next expiry. This can be later than TS 38.322 section 5.3.4 asks, because the polled SN itself has no room in the word; it is listed as open.
      - Bench run ``grants`` (delayed poll).
+     - Open, as the fix column says.
    * - S5
      - SN equal to RX_Highest_Status arriving above a gap does not move RX_Highest_Status, so ACK_SN lags.
      - high
      - The arrival's run moves RX_Highest_Status as it moves RX_Next, continuing by a find at a piece end.
      - Bench run ``reorder``.
+     - Passes.
    * - S6
      - In capture the top and slice 3 run on separate test clocks, so a 40 ps offset between them breaks hold on paths that signed off.
      - medium
      - In capture every slice is clocked by ``test_clk0``, selected by ``scan_en``, which changes only while the clocks are stopped.
      - Capture-mode timing at both levels; scan shift simulation.
+     - Capture timing of the routed slice passes; the top is not routed yet.
