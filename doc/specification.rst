@@ -212,14 +212,16 @@ A fabric read of a counter while the fabric sees the core in reset completes at 
 Floorplan
 ---------
 
-The die is about 636 x 204 um (3.1:1), long east-west. Four slices stand in one row, west to east in bearer order, with 12 um channels between them and along the north and south edges. A 60 um east region holds the descriptor, grant and STATUS logic, the two window SRAMs, the output buffer, the merge and the packer. A 12 um west region holds the AHB slave, test control and reset synchronizers.
+The die is 577.6 x 203.9 um (2.8:1), long east-west. Four slices stand in one row, west to east in bearer order, with 11.664 um channels between them and between the last slice and the east region, and 11.88 um channels along the north and south edges. The east region holds the descriptor, grant and STATUS logic, the two window SRAMs, the output buffer, the merge, the packer and the core half of the register block. An 11.664 um west region holds the AHB slave with the fabric registers, and the fabric reset synchronizer.
 
-* Slice: the eight bitmap SRAMs (16.72 x 42 um each) stand in two columns of four, along the west edge (mirrored) and the east edge, with their pins facing the cascade in the middle. The segment SRAM sits near the south edge beside the arrival logic. Four macros and their gaps set the height near 180 um.
-* Slice width: the placed area is the synthesized area plus scan, the clock tree and repair, about 1.15 times. At 63% utilization of the rows outside the macros and halos, and with about 6,000 um2 of macros, 9,100 um2 of synthesized logic needs a slice about 132 um wide. It is resized after the first placement, and utilization is measured on the routed layout (review finding R10).
-* Die: 4 x 132 + 3 x 12 + 60 + 12 = 636 um wide and 180 + 2 x 12 = 204 um high.
-* Slice pins sit on the north edge (records) and the south edge (arrivals, requests, clock, test), since the west and east edges hold macros.
-* East-west wiring runs only in the north and south channels, on M2, M4 and M6. Over a slice the top has only M7, which runs north-south.
-* Pass-through: each bit's input pin on the south edge faces its output pin on the north edge. Stage 1 sits in the south channel and stage 2 in the north channel, so the cycle between them crosses a slice on M7.
+* Slice: the eight bitmap SRAMs (16.72 x 42 um each) stand in two columns of four, along the west edge (mirrored) and the east edge, with their pins facing the cascade in the middle. The segment SRAM sits near the south edge beside the arrival logic. Four macros and their gaps set the height at 180.09 um.
+* Slice width: the placed area is the synthesized area plus scan, the clock tree and repair, about 1.15 times. At 63% utilization of the rows outside the macros and halos, and with about 6,000 um2 of macros, the first synthesis (5,718 um2 of cells) gives a slice 101.952 um wide, a multiple of 0.432 um so that its M5 pins land on the top's tracks. The plan's first estimate of 132 um assumed 9,100 um2. Utilization is measured on the routed layout (review finding R10): 60.5%.
+* East region: sized from the area of its logic at 45% utilization, 111.5 um wide.
+* Die: 11.664 + 4 x 101.952 + 4 x 11.664 + 111.51 = 577.6 um wide, and 180.09 + 2 x 11.88 = 203.85 um high.
+* Slice pins sit on the north edge (records) and the south edge (arrivals, requests, clock, test), since the west and east edges hold macros. The slice routes M1 to M6 with its pins on M5.
+* East-west wiring runs only in the channels, on M2, M4 and M6. Over a slice the top has only M7, which runs north-south. The last 30 um of the north and south channels before the east region, and both ends of the east channel, hold no rows, so the buses that funnel there keep their pin layers. Global routing reserves 10% of M2, 25% of M3 and 5% of M4 to M7 at the top, and 35%, 25% and 15% in the slice.
+* Pass-through: each bit's input pin on the south edge faces its output pin on the north edge. Stage 1 sits in the south channel and stage 2 in the north channel, so the cycle between them crosses a slice on M7. The wires over the slices are left unbuffered with a x4 driver, because repair otherwise sent them into the channels and back.
+* The core reset synchronizer stands in a 20 um region in the middle of the south channel, beside the clock pin, so its reset reaches both ends of the die within a cycle.
 
 Clocks and test
 ---------------
