@@ -403,6 +403,13 @@ module srg_slice #(
   assert property (@(posedge clk) disable iff (!rst_n)
     arr_keep_valid == arrival_write_slot);
 
+  // Each ready falls in the cycle after its transfer; the top's registered inputs rely on it
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (req_valid && req_ready) |=> !req_ready);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (cfg_init_valid && cfg_init_ready) |=> !cfg_init_ready);
+
   // An arrival of a bearer under initialization waits two cycles after the command.
   // Both initialization writes then land before the arrival's own write.
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -927,17 +927,6 @@ module srg_window
     assign build_launch[k] = channel_open && build_candidate && (!find_candidate || build_turn[k]);
     assign find_launch[k] = channel_open && find_candidate && !build_launch[k];
 
-    property request_ready_falls;
-      @(posedge clk) disable iff (!local_rst_n) (req_valid[k] && req_ready[k]) |=> !req_ready[k];
-    endproperty
-    assert property (request_ready_falls);
-
-    property config_ready_falls;
-      @(posedge clk) disable iff (!local_rst_n)
-        (cfg_init_valid[k] && cfg_init_ready[k]) |=> !cfg_init_ready[k];
-    endproperty
-    assert property (config_ready_falls);
-
     always_ff @(posedge clk) begin
       if (!local_rst_n) begin
         req_valid[k] <= 1'b0;

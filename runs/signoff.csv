@@ -1,0 +1,22 @@
+name,figure,value
+srg_slice-func,bench_burst_end_ns,10089
+srg_slice-func,bench_burst_start_ns,7778
+srg_slice-func,bench_cycles,15883
+srg_slice-func,bench_cycles_per_arrival,4
+srg_slice-func,bench_lone_build_cycles,233
+srg_slice-func,bench_lone_build_first_row_cycles,173
+srg_slice-func,bench_nack_ranges_per_cycle,4
+srg_slice-func,bench_peak_builds,4
+srg_slice-func,bench_r11_latency_cycles,42
+srg_slice-func,cell_area_um2,6638.22
+srg_slice-func,core_area_um2,17606.3
+srg_slice-func,die_area_um2,18360.5
+srg_slice-func,excepted_endpoints,8
+srg_slice-func,exceptions,5
+srg_slice-func,hold_slack_ns,0.009344
+srg_slice-func,period_ns,0.709
+srg_slice-func,power_mw,78.563
+srg_slice-func,setup_slack_ns,0.031095
+srg_slice-func,synth_cells,45514
+srg_slice-func,timed_endpoints,47575
+srg_slice-func,wire_length_um,434532
