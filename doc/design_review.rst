@@ -36,7 +36,7 @@ The plan was reviewed before design work by reviewers who had no part in it, eac
      - high
      - Rank a piece's runs once with chunked prefix counts; stage k selects run STAGES x p + k.
      - Bench run ``lone_build`` (``nack_ranges_per_cycle``); first synthesis with timing at 709 ps.
-     - Passes: 4.0 ranges per cycle. The routed slice meets 709 ps by 24.7 ps.
+     - Passes: 4.0 ranges per cycle. The routed slice meets 709 ps by 31.1 ps.
    * - R5
      - A bearer initialized while one of its descriptors or its build is in flight gets a late write.
      - high
@@ -48,7 +48,7 @@ The plan was reviewed before design work by reviewers who had no part in it, eac
      - high
      - Initialize every bearer after a core reset before raising the readies; the entry's valid flag is the busy test.
      - Bench run ``segments``; gate-level runs from random and all-ones starts (sign-off gatesim).
-     - Bench passes. Gate-level runs stopped on an assertion before reset; to be repeated.
+     - Bench passes. Gate-level runs from random and all-ones starts: 23 of 24 pass on the slice; the shift run stopped on an assertion since moved.
    * - R7
      - A 4,095-byte grant reserving its full size is never admitted.
      - medium
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had no part in it, eac
      - medium
      - Split top 1.8% and slice 0.6%; wide M8/M9 straps; early grid analysis at the top floorplan.
      - Early ``analyze_power_grid`` of the top floorplan; sign-off ir in both power modes at both levels.
-     - Open: slice 0.669% against 0.6%; top 3.9% in the early estimate against 1.8%.
+     - Open: slice 0.664% against 0.6%; top 3.9% in the early estimate against 1.8%.
    * - R10
      - Die width summed wrongly, and a slice sized on synthesized area sits near 70% once placed.
      - medium
