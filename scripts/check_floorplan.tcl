@@ -30,18 +30,7 @@ read_def $def_file
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set passed 0
-set failed 0
-
-proc result {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-    incr ::passed
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failed
-  }
-}
+source [file join [file dirname [info script]] check_result.tcl]
 
 proc um {value} {
   expr {$value / double($::dbu)}

@@ -8,17 +8,7 @@ foreach file [list $::env(DEF) $::env(SLICE_LEF)] {
   }
 }
 
-set passed 0
-set failed 0
-proc result {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-    incr ::passed
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failed
-  }
-}
+source [file join [file dirname [info script]] check_result.tcl]
 
 # LAYOUT
 set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]

@@ -12,17 +12,7 @@ foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC} {
   }
 }
 
-set passed 0
-set failed 0
-proc result {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-    incr ::passed
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failed
-  }
-}
+source [file join [file dirname [info script]] check_result.tcl]
 
 # LIBRARIES
 # One corner per session, as sign-off times them. The macro views are
