@@ -25,7 +25,7 @@ Top-level ports
      - in
      - 1
      - async
-     - west
+     - south
      - Core reset, active low
    * - ``hclk``
      - in
@@ -325,7 +325,7 @@ With window base ``B = arr_rx_next``, the bit at 10-bit position ``p = {word, bi
 Requests
 ~~~~~~~~
 
-A slice serves one request at a time, in order. ``req_ready`` is high when it can take one, and low in the cycle after each transfer. ``cfg_init_ready`` is low in the cycle after each transfer too.
+A slice serves one request at a time, in order. The top drives the same request fields to all four slices and raises ``req_valid`` for one slice at a time. ``req_ready`` is high when it can take one, and low in the cycle after each transfer. ``cfg_init_ready`` is low in the cycle after each transfer too.
 
 * A find (``req_kind`` = 0) returns on ``rec_find_*`` the first SN in ``[req_from, req_to)`` that reads missing, or ``req_to`` if none does. ``req_to - req_from`` is 1 to 1,024.
 * A build (``req_kind`` = 1) scans ``[req_from, req_to)`` and sends a header record and then range records, all with ``req_tag``. ``req_from`` equals the window base, and an empty range (``req_to = req_from``) sends the header alone with ``rec_last`` set.

@@ -206,12 +206,12 @@ module srg (
   logic [3:0]   arr_done_hi_open;
   logic [3:0]   req_valid;
   logic [3:0]   req_ready;
-  logic [3:0]   req_kind;
-  logic [27:0]  req_bearer;
-  logic [71:0]  req_from;
-  logic [71:0]  req_to;
-  logic [71:0]  req_rx_next;
-  logic [7:0]   req_tag;
+  logic         req_kind;
+  logic [6:0]   req_bearer;
+  logic [17:0]  req_from;
+  logic [17:0]  req_to;
+  logic [17:0]  req_rx_next;
+  logic [1:0]   req_tag;
   logic [3:0]   rec_find_valid;
   logic [27:0]  rec_find_bearer;
   logic [7:0]   rec_find_tag;
@@ -258,12 +258,12 @@ module srg (
     .arr_done_hi_open  (arr_done_hi_open[0]),
     .req_valid         (req_valid[0]),
     .req_ready         (req_ready[0]),
-    .req_kind          (req_kind[0]),
-    .req_bearer        (req_bearer[6:0]),
-    .req_from          (req_from[17:0]),
-    .req_to            (req_to[17:0]),
-    .req_rx_next       (req_rx_next[17:0]),
-    .req_tag           (req_tag[1:0]),
+    .req_kind          (req_kind),
+    .req_bearer        (req_bearer),
+    .req_from          (req_from),
+    .req_to            (req_to),
+    .req_rx_next       (req_rx_next),
+    .req_tag           (req_tag),
     .rec_find_valid    (rec_find_valid[0]),
     .rec_find_bearer   (rec_find_bearer[6:0]),
     .rec_find_tag      (rec_find_tag[1:0]),
@@ -310,12 +310,12 @@ module srg (
     .arr_done_hi_open  (arr_done_hi_open[1]),
     .req_valid         (req_valid[1]),
     .req_ready         (req_ready[1]),
-    .req_kind          (req_kind[1]),
-    .req_bearer        (req_bearer[13:7]),
-    .req_from          (req_from[35:18]),
-    .req_to            (req_to[35:18]),
-    .req_rx_next       (req_rx_next[35:18]),
-    .req_tag           (req_tag[3:2]),
+    .req_kind          (req_kind),
+    .req_bearer        (req_bearer),
+    .req_from          (req_from),
+    .req_to            (req_to),
+    .req_rx_next       (req_rx_next),
+    .req_tag           (req_tag),
     .rec_find_valid    (rec_find_valid[1]),
     .rec_find_bearer   (rec_find_bearer[13:7]),
     .rec_find_tag      (rec_find_tag[3:2]),
@@ -362,12 +362,12 @@ module srg (
     .arr_done_hi_open  (arr_done_hi_open[2]),
     .req_valid         (req_valid[2]),
     .req_ready         (req_ready[2]),
-    .req_kind          (req_kind[2]),
-    .req_bearer        (req_bearer[20:14]),
-    .req_from          (req_from[53:36]),
-    .req_to            (req_to[53:36]),
-    .req_rx_next       (req_rx_next[53:36]),
-    .req_tag           (req_tag[5:4]),
+    .req_kind          (req_kind),
+    .req_bearer        (req_bearer),
+    .req_from          (req_from),
+    .req_to            (req_to),
+    .req_rx_next       (req_rx_next),
+    .req_tag           (req_tag),
     .rec_find_valid    (rec_find_valid[2]),
     .rec_find_bearer   (rec_find_bearer[20:14]),
     .rec_find_tag      (rec_find_tag[5:4]),
@@ -414,12 +414,12 @@ module srg (
     .arr_done_hi_open  (arr_done_hi_open[3]),
     .req_valid         (req_valid[3]),
     .req_ready         (req_ready[3]),
-    .req_kind          (req_kind[3]),
-    .req_bearer        (req_bearer[27:21]),
-    .req_from          (req_from[71:54]),
-    .req_to            (req_to[71:54]),
-    .req_rx_next       (req_rx_next[71:54]),
-    .req_tag           (req_tag[7:6]),
+    .req_kind          (req_kind),
+    .req_bearer        (req_bearer),
+    .req_from          (req_from),
+    .req_to            (req_to),
+    .req_rx_next       (req_rx_next),
+    .req_tag           (req_tag),
     .rec_find_valid    (rec_find_valid[3]),
     .rec_find_bearer   (rec_find_bearer[27:21]),
     .rec_find_tag      (rec_find_tag[7:6]),

@@ -34,12 +34,12 @@ module srg_window
   // slice requests
   output logic [3:0]    req_valid,
   input  logic [3:0]    req_ready,
-  output logic [3:0]    req_kind,
-  output logic [27:0]   req_bearer,
-  output logic [71:0]   req_from,
-  output logic [71:0]   req_to,
-  output logic [71:0]   req_rx_next,
-  output logic [7:0]    req_tag,
+  output logic          req_kind,
+  output logic [6:0]    req_bearer,
+  output logic [17:0]   req_from,
+  output logic [17:0]   req_to,
+  output logic [17:0]   req_rx_next,
+  output logic [1:0]    req_tag,
   input  logic [3:0]    rec_find_valid,
   input  logic [27:0]   rec_find_bearer,
   input  logic [7:0]    rec_find_tag,
@@ -883,7 +883,7 @@ module srg_window
           end
         end
         default: begin
-          if (|(req_transfer & req_kind)) begin
+          if (|req_transfer && (req_kind == REQ_BUILD)) begin
             build_state <= BUILD_IDLE;
           end
         end
@@ -903,29 +903,55 @@ module srg_window
     end
   end
 
-  assign bld_info_valid = |(req_transfer & req_kind);
+  assign bld_info_valid = |req_transfer && (req_kind == REQ_BUILD);
   assign bld_info_tag = build_tag;
   assign bld_info_rx_next = build_rx_next;
   assign bld_info_highest_status = build_highest_status;
 
-  // SLICE REQUEST CHANNELS
+  // SLICE REQUEST BUS
+  // One set of request fields serves the four slices, each with its own valid. A request
+  // is loaded only for a slice that showed ready at the last edge without a transfer, so
+  // it transfers at the next edge and never holds the bus while another slice waits.
   logic [3:0] build_turn;
+  logic [3:0] find_candidate;
+  logic [3:0] build_candidate;
+  logic [3:0] request_candidate;
+  logic [1:0] request_turn;                // slice looked at first
+  logic [1:0] request_slice;
+  logic       request_found;
+  logic       bus_open;
 
   // transfer at the last edge
   assign req_transfer = request_shown & request_ready;
+  assign bus_open = (req_valid & ~req_transfer) == 4'd0;
+
+  for (genvar k = 0; k < 4; k++) begin : g_candidate
+    assign find_candidate[k] = (queue_count[k] != 2'd0) && (find_state[k] == FIND_IDLE);
+    assign build_candidate[k] = (build_state == BUILD_READY) && (build_bearer[8:7] == 2'(k));
+    assign request_candidate[k] = (find_candidate[k] || build_candidate[k]) &&
+                                  request_ready[k] && !req_transfer[k];
+  end
+
+  // round robin from request_turn
+  always_comb begin
+    request_found = 1'b0;
+    request_slice = request_turn;
+    for (int step = 0; step < 4; step++) begin
+      if (!request_found && request_candidate[request_turn + 2'(step)]) begin
+        request_found = 1'b1;
+        request_slice = request_turn + 2'(step);
+      end
+    end
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_channel
-    logic find_candidate;
-    logic build_candidate;
-    logic channel_open;
+    logic picked;
 
-    assign find_candidate = (queue_count[k] != 2'd0) && (find_state[k] == FIND_IDLE);
-    assign build_candidate = (build_state == BUILD_READY) && (build_bearer[8:7] == 2'(k));
-    assign channel_open = !req_valid[k] || req_transfer[k];
+    assign picked = bus_open && request_found && (request_slice == 2'(k));
 
     // Finds go first, but a build never waits behind more than one find.
-    assign build_launch[k] = channel_open && build_candidate && (!find_candidate || build_turn[k]);
-    assign find_launch[k] = channel_open && find_candidate && !build_launch[k];
+    assign build_launch[k] = picked && build_candidate[k] && (!find_candidate[k] || build_turn[k]);
+    assign find_launch[k] = picked && find_candidate[k] && !build_launch[k];
 
     always_ff @(posedge clk) begin
       if (!local_rst_n) begin
@@ -939,28 +965,36 @@ module srg_window
         end
         if (build_launch[k]) begin
           build_turn[k] <= 1'b0;
-        end else if (find_launch[k] && build_candidate) begin
+        end else if (find_launch[k] && build_candidate[k]) begin
           build_turn[k] <= 1'b1;
         end
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (build_launch[k]) begin
-        req_kind[k] <= REQ_BUILD;
-        req_bearer[7*k +: 7] <= build_bearer[6:0];
-        req_from[18*k +: 18] <= build_rx_next;
-        req_to[18*k +: 18] <= build_highest_status;
-        req_rx_next[18*k +: 18] <= build_rx_next;
-        req_tag[2*k +: 2] <= build_tag;
-      end else if (find_launch[k]) begin
-        req_kind[k] <= REQ_FIND;
-        req_bearer[7*k +: 7] <= queue_bearer[k][0];
-        req_from[18*k +: 18] <= queue_from[k][0];
-        req_to[18*k +: 18] <= queue_to[k][0];
-        req_rx_next[18*k +: 18] <= queue_rx_next[k][0];
-        req_tag[2*k +: 2] <= {1'b0, queue_expiry[k][0]};
-      end
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      request_turn <= 2'd0;
+    end else if (bus_open && request_found) begin
+      request_turn <= request_slice + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|build_launch) begin
+      req_kind <= REQ_BUILD;
+      req_bearer <= build_bearer[6:0];
+      req_from <= build_rx_next;
+      req_to <= build_highest_status;
+      req_rx_next <= build_rx_next;
+      req_tag <= build_tag;
+    end else if (|find_launch) begin
+      req_kind <= REQ_FIND;
+      req_bearer <= queue_bearer[request_slice][0];
+      req_from <= queue_from[request_slice][0];
+      req_to <= queue_to[request_slice][0];
+      req_rx_next <= queue_rx_next[request_slice][0];
+      req_tag <= {1'b0, queue_expiry[request_slice][0]};
     end
   end
 
