@@ -58,6 +58,8 @@ module srg_build_admit
   logic [11:0] budget;
   logic [6:0] rows_after_release;
   logic [6:0] rows_after_admit;
+  logic [6:0] rows_after_both;
+  logic [6:0] rows_kept;
 
   // GRANT QUEUE
   // Reserved rows are min(ceil(max(bytes, 3) / 32), 49)
@@ -211,15 +213,23 @@ module srg_build_admit
   end
 
   // RING SPACE
-  assign rows_after_release = free_rows + (release_valid ? {1'b0, release_rows} : 7'd0);
-  assign rows_after_admit = rows_after_release - {1'b0, head_rows};
+  // release_valid follows status_ready within the cycle, so it only selects
+  // among sums that are formed without it.
+  assign rows_after_release = free_rows + {1'b0, release_rows};
+  assign rows_after_admit = free_rows - {1'b0, head_rows};
+  assign rows_after_both = rows_after_release - {1'b0, head_rows};
+  assign rows_kept = admit ? rows_after_admit : free_rows;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_rows <= 7'(OUT_ROWS);
       next_base <= 6'd0;
     end else begin
-      free_rows <= admit ? rows_after_admit : rows_after_release;
+      if (release_valid) begin
+        free_rows <= admit ? rows_after_both : rows_after_release;
+      end else begin
+        free_rows <= rows_kept;
+      end
       if (admit) begin
         next_base <= next_base + head_rows;
       end

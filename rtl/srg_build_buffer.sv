@@ -269,7 +269,7 @@ module srg_build_buffer (
 
   assign out_push = read_flight[2] && read_is_status[2];
 
-  srg_build_queue #(.WIDTH(OUT_W), .DEPTH(OUT_DEPTH)) u_out (
+  srg_build_out_queue #(.WIDTH(OUT_W), .DEPTH(OUT_DEPTH)) u_out (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (out_push),

@@ -13,31 +13,53 @@ module srg_build_queue #(
   output logic [COUNT_W-1:0] count
 );
 
-  logic [DEPTH-1:0][WIDTH-1:0] entry;
-  logic [COUNT_W-1:0] kept;
+  // The entries behind the head form a ring that only push writes, so pop, which can
+  // follow a port's ready late in the cycle, only selects the head's next value.
+  localparam int RING = DEPTH - 1;
+  localparam int POINTER_W = (RING > 1) ? $clog2(RING) : 1;
 
-  // Entries that stay after this cycle's pop
-  assign kept = pop ? count - COUNT_W'(1) : count;
+  logic [RING-1:0][WIDTH-1:0] ring;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W-1:0] write_pointer;
+  logic ring_write;
+  logic read_advance;
+  logic head_fill;
+  logic [WIDTH-1:0] head_next;
+
+  // A push beside a pop of the last entry goes to the head, and its ring copy is skipped
+  assign ring_write = push && (count != '0);
+  assign read_advance = pop && ((count != COUNT_W'(1)) || push);
+  assign head_fill = push && (count == '0);
+  assign head_next = (count > COUNT_W'(1)) ? ring[read_pointer] : push_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      read_pointer <= '0;
+      write_pointer <= '0;
     end else begin
-      count <= kept + COUNT_W'(push);
-    end
-  end
-
-  // Data shifts toward entry 0 on a pop, and a push lands behind the kept entries
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && kept == COUNT_W'(i)) begin
-        entry[i] <= push_data;
-      end else if (pop && i + 1 < DEPTH) begin
-        entry[i] <= entry[(i + 1) % DEPTH];
+      count <= count - COUNT_W'(pop) + COUNT_W'(push);
+      if (read_advance) begin
+        read_pointer <= (read_pointer == POINTER_W'(RING - 1)) ? '0 : read_pointer + POINTER_W'(1);
+      end
+      if (ring_write) begin
+        write_pointer <= (write_pointer == POINTER_W'(RING - 1)) ? '0 : write_pointer + POINTER_W'(1);
       end
     end
   end
 
-  assign head = entry[0];
+  always_ff @(posedge clk) begin
+    if (ring_write) begin
+      ring[write_pointer] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head <= head_next;
+    end else if (head_fill) begin
+      head <= push_data;
+    end
+  end
 
 endmodule

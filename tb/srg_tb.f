@@ -15,6 +15,7 @@ rtl/srg_build_fit.sv
 rtl/srg_build_format.sv
 rtl/srg_build_join.sv
 rtl/srg_build_merge.sv
+rtl/srg_build_out_queue.sv
 rtl/srg_build_queue.sv
 rtl/srg_build_rows.sv
 rtl/srg_cascade.sv
