@@ -68,20 +68,21 @@ module srg_regs_core (
 
   // CONFIGURATION COPY
   logic config_take;
+  logic config_held;                       // value taken, until the request falls
 
-  assign config_take = config_request_sync && !config_acknowledge;
+  assign config_take = config_request_sync && !config_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      config_acknowledge <= 1'b0;
+      config_held <= 1'b0;
       cfg_t_reassembly <= T_REASSEMBLY_RESET;
       cfg_tick_div <= TICK_DIV_RESET;
     end else if (config_take) begin
-      config_acknowledge <= 1'b1;
+      config_held <= 1'b1;
       cfg_t_reassembly <= config_t_reassembly;
       cfg_tick_div <= config_tick_div;
     end else if (!config_request_sync) begin
-      config_acknowledge <= 1'b0;
+      config_held <= 1'b0;
     end
   end
 
@@ -109,9 +110,10 @@ module srg_regs_core (
 
   // COUNTER READ
   logic count_take;
+  logic count_held;                        // value taken, until the request falls
   logic [31:0] count_selected;
 
-  assign count_take = count_request_sync && !count_acknowledge;
+  assign count_take = count_request_sync && !count_held;
 
   always_comb begin
     case (count_index)
@@ -126,11 +128,11 @@ module srg_regs_core (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count_acknowledge <= 1'b0;
+      count_held <= 1'b0;
     end else if (count_take) begin
-      count_acknowledge <= 1'b1;
+      count_held <= 1'b1;
     end else if (!count_request_sync) begin
-      count_acknowledge <= 1'b0;
+      count_held <= 1'b0;
     end
   end
 
@@ -145,13 +147,14 @@ module srg_regs_core (
   // The acknowledge stays high until the command is done and the request has fallen, so the
   // fabric sees completion as the falling acknowledge, also after its own reset.
   logic init_take;
+  logic init_held;                         // command taken, until done and the request falls
 
-  assign init_take = init_request_sync && !init_acknowledge;
+  assign init_take = init_request_sync && !init_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_cmd_valid <= 1'b0;
-      init_acknowledge <= 1'b0;
+      init_held <= 1'b0;
     end else begin
       if (init_take) begin
         init_cmd_valid <= 1'b1;
@@ -159,9 +162,9 @@ module srg_regs_core (
         init_cmd_valid <= 1'b0;
       end
       if (init_take) begin
-        init_acknowledge <= 1'b1;
+        init_held <= 1'b1;
       end else if (!init_request_sync && !init_cmd_valid) begin
-        init_acknowledge <= 1'b0;
+        init_held <= 1'b0;
       end
     end
   end
@@ -179,6 +182,21 @@ module srg_regs_core (
       core_ready_registered <= 1'b0;
     end else begin
       core_ready_registered <= core_ready;
+    end
+  end
+
+  // ACKNOWLEDGES
+  // Each acknowledge to the fabric leaves from a register of its own, a cycle after the
+  // state it copies, so its long wire to the west region loads none of the logic here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_acknowledge <= 1'b0;
+      count_acknowledge <= 1'b0;
+      init_acknowledge <= 1'b0;
+    end else begin
+      config_acknowledge <= config_held;
+      count_acknowledge <= count_held;
+      init_acknowledge <= init_held;
     end
   end
 
