@@ -80,7 +80,7 @@ define run_stage
 	fi
 endef
 
-LEVEL_SETTINGS := flow/setup.tcl flow/$(LEVEL)/settings.tcl
+LEVEL_SETTINGS := flow/setup.tcl flow/$(LEVEL)/settings.tcl $(LAYOUT_PROCS)
 
 # STAGES TO PLACEMENT
 synth: $(SLICE_BUILD)

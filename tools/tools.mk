@@ -6,6 +6,9 @@ RUN_SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 # PLACE AND ROUTE
 LAYOUT_TOOL := laypnr
 RUN_LAYOUT = $(LAYOUT_TOOL) -exit
+# Procedures that the layout scripts call for the tool's own commands
+LAYOUT_PROCS := tools/layout.tcl
+export LAYOUT_PROCS
 
 # Warnings of the layout tool for SDC objects that match nothing, and for
 # constraints left with nothing to act on
