@@ -7,6 +7,7 @@ set flow_dir [file dirname [info script]]
 
 set_thread_count $::env(THREADS)
 source $flow_dir/$level/settings.tcl
+source $::env(LAYOUT_PROCS)
 
 # CORNERS
 # A stage names its corners in the variable corners before it sources this
@@ -49,9 +50,13 @@ if {$level eq "srg"} {
 
 proc read_stage {name} {
   read_db $::level_dir/$name.odb
+  layout_tool_settings
   read_sdc $::env(FLOW_SDC)
   source $::platform_dir/setRC.tcl
   set_dont_use $::env(DONT_USE)
+  # The kit's delay cells fall under the bar on small cells, but hold repair needs them:
+  # with buffers alone each pass-through input took six to eight.
+  unset_dont_use [get_lib_cells */HB*]
 }
 
 proc routing_adjustments {} {
