@@ -64,17 +64,20 @@ set_output_delay {*}$fabric -max [expr {0.50 * $fabric_period}] $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # TEST CONTROLS AND SCAN
-# scan_en and the scan inputs stay free and are timed against the core clock, so that synthesis
-# and placement repair the shift paths and give scan_en a buffer tree. Mission mode holds them
-# still, and shift and capture time them against the test clocks, so here they arrive at the
-# clock edge and only that tree and the hold repair matter.
+# scan_en and the scan inputs stay free and are timed against the core clock, so that the shift
+# paths get hold repair and scan_en a buffer tree. Mission mode holds them still, and shift and
+# capture time them against the 5 ns test clocks with 40% outside, which leaves 3 ns to the
+# flops and from the last flop of each chain to its scan output. The ports sit on the west edge
+# and the top's flops reach 560 um east, which one core period does not cover, so these paths
+# get that 3 ns bound here. Their hold checks stay as they are.
+set test_budget [expr {0.60 * 5000}]
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set_input_delay {*}$core -max 0 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-# Scan outputs carry nothing in mission mode; shift mode times them at 40% of its period.
-# Here they only keep their hold repair.
 set_output_delay {*}$core -max 0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_max_delay $test_budget -from [get_ports {scan_en scan_in*}]
+set_max_delay $test_budget -to [get_ports scan_out*]
 
 # RESETS
 # Both resets assert asynchronously and release through a two-flop synchronizer, so the

@@ -153,7 +153,8 @@ Window state (``srg_window``):
 * The window SRAM address, enable and write pins pass a registered-select 2:1 mux after their registers: the descriptor register in an arrival's cycle, the port register otherwise. This takes ``pdu_valid`` off the long paths, and it is the one place where a macro input does not come straight from a register.
 * RX_Next and RX_Highest_Status move to a run's end when the run contains them, forward only. A run that ends below RX_Next is ignored.
 * An advance that reaches a piece end sends a find over ``[run_hi, RX_Next + 1024)`` when ``run_hi`` is below RX_Next_Highest. Expiry has two phases: the sweep stops the timer, raises the grant request, counts the expiry and sends a find over ``[trigger, RX_Next_Highest)``; the find result moves RX_Highest_Status and restarts the timer when RX_Next_Highest is above RX_Highest_Status + 1.
-* A slice has one find in flight. Finds go first on the request channel, but a build never waits behind more than one find.
+* The four slices share one set of request registers, each with its own ``req_valid``, which takes about 130 nets out of the south channel over the last slice. A request is loaded only for a slice that showed ``req_ready`` at the last edge with no transfer, so it transfers at the next edge and never holds the bus while another slice waits. Slices take turns in round robin, so the bus carries one request every two cycles.
+* A slice has one find in flight. Within a slice finds go first, but a build never waits behind more than one find.
 * ``pdu_ready`` is also low while the arrival tracker or a bank table is full.
 * Every input from a slice passes a plain register before any logic, and every output to a slice comes straight from a register, because slice 0 sits about 480 um from the east region. The verdict still reaches the slice in its cycle 3. An arrival result reaches the window table at edge 14 for an arrival accepted at edge 0, so the third later descriptor of the same bearer sees its advance, with no cycle to spare.
 * The window unit takes the core reset through one more register, so it enters and leaves reset one cycle after the rest of the core. During the reset sweep each bank takes an initialization write at most every second cycle.
@@ -222,6 +223,7 @@ The die is 577.6 x 203.9 um (2.8:1), long east-west. Four slices stand in one ro
 * East-west wiring runs only in the channels, on M2, M4 and M6. Over a slice the top has only M7, which runs north-south. The last 30 um of the north and south channels before the east region, and both ends of the east channel, hold no rows, so the buses that funnel there keep their pin layers. Global routing reserves 10% of M2, 25% of M3 and 5% of M4 to M7 at the top, and 35%, 25% and 15% in the slice.
 * Pass-through: each bit's input pin on the south edge faces its output pin on the north edge. Stage 1 sits in the south channel and stage 2 in the north channel, so the cycle between them crosses a slice on M7. The wires over the slices are left unbuffered with a x4 driver, because repair otherwise sent them into the channels and back.
 * The core reset synchronizer stands in a 20 um region in the middle of the south channel, beside the clock pin, so its reset reaches both ends of the die within a cycle.
+* ``rst_n`` enters on the south edge under the east region, beside the four east handshakes that it gates within the cycle. From the west edge, the wire across the die alone took about 460 ps of the 354 ps that the port budgets leave (placed timing of the top). Its way back to the synchronizer is bounded by a whole period.
 
 Clocks and test
 ---------------

@@ -5,13 +5,13 @@ import klayout.db as db
 
 level = os.environ["LEVEL"]
 level_dir = os.environ["LEVEL_DIR"]
-slice_dir = os.environ["SLICE_DIR"]
+slice_dir = os.path.abspath(os.environ["SLICE_DIR"])
 platform_dir = os.environ["PLATFORM_DIR"]
 
 # LAYOUT SOURCES
 # The technology file names its LEF relative to the DEF's folder, and a DEF
 # read from elsewhere then loses its vias with only a warning. Every LEF and
-# GDS is named here by its full path instead.
+# GDS is named here by its full path instead, the slice's too.
 lefs = [f"{platform_dir}/lef/asap7_tech_1x_201209.lef"]
 lefs += [f"{platform_dir}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
 lefs += os.environ["MACRO_LEFS"].split()

@@ -35,6 +35,10 @@ proc congestion_markers {file} {
 # figures and database are kept so that the crowded places can be studied.
 file delete $level_dir/groute_congestion.rpt
 set overflow [catch {global_route -congestion_report_file $level_dir/groute_congestion.rpt} message]
+if {!$overflow} {
+  estimate_parasitics -global_routing
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $level_dir/groute_before_repair.rpt
+}
 
 # REPAIR ON GLOBAL ROUTES
 if {!$overflow} {
@@ -76,10 +80,13 @@ if {$overflow} {
 }
 
 # A detailed route costs many times a global one, so it starts only where
-# setup is within 3% of the core period, which the router and one ECO can
-# still recover.
+# setup is within the level's route_start_slack of the period (3% for the
+# slice, which the router and one ECO can still recover).
 set worst [sta::worst_slack -max]
-if {$worst < -21.0} {
+if {![info exists route_start_slack]} {
+  set route_start_slack -21.0
+}
+if {$worst < $route_start_slack} {
   error "route: setup misses by [format %.1f $worst] ps on global routes, so detailed routing is not started"
 }
 

@@ -207,9 +207,9 @@ if {$level eq "srg"} {
 # PIN SIDES
 if {$level eq "srg"} {
   set sides {
-    {^pt_in_} south {^clk$} south {^pt_out_} north
+    {^pt_in_} south {^(clk|rst_n)$} south {^pt_out_} north
     {^(pdu|grant|status)_} east
-    {^(ahb_|hclk$|hresetn$|rst_n$|test_|scan_)} west
+    {^(ahb_|hclk$|hresetn$|test_|scan_)} west
   }
 } else {
   set sides {

@@ -1,12 +1,17 @@
 # REGION MEMBERS
 # Synthesis names registers and instantiated cells by their module path, but
-# not the gates between them. Each gate therefore joins the group of the
-# nearest named cell, found by a breadth-first walk over nets of up to 64
-# pins. The pass-through stages and the core reset synchronizer take only
-# the gates next to their named cells, such as the inverters behind the
-# scan flops' QN. Their nets reach deep into the east logic, and gates pulled
-# from there into a channel cost a cycle of wire. Named cells of no other
-# group belong to the east region.
+# not the gates between them. In the east and west regions each gate joins
+# the group of the nearest named cell that it feeds, found by a breadth-first
+# walk backwards over nets of up to 64 pins, so that the gates in front of a
+# register stay with it. The crossing from the fabric registers to the core
+# registers is the case that needs this: its select gates belong beside the
+# core registers. The gates that drive the east and west output ports seed
+# their regions too. The pass-through stages and the core reset synchronizer
+# take only the gates next to their named cells, on either side, such as the
+# inverters behind the scan flops' QN. Their nets reach deep into the east
+# logic, and gates pulled from there into a channel cost a cycle of wire.
+# Named cells of no other group belong to the east region, and gates that
+# feed no named cell belong to none.
 set groups [dict create west $west_pattern reset {^u_core_reset_sync\.} pass_stage1 {^u_pass_stage1\.} pass_stage2 {^u_pass_stage2\.}]
 set spreading {east west}
 set group_of [dict create]
@@ -23,9 +28,33 @@ foreach inst [$block getInsts] {
       break
     }
   }
+  if {[regexp {^u_pass_stage([12])\.g_lane\\?\[([0-9]+)\\?\]} $name -> stage lane]} {
+    set group pass_stage${stage}_lane$lane
+  } elseif {[regexp {^u_pass_stage([12])\.} $name -> stage]} {
+    set group pass_stage${stage}_head
+  }
   dict set group_of $name $group
   lappend frontier $inst
 }
+# Port drivers take their neighbours first, so that the gates that the core
+# reset port shares between the east handshakes and its synchronizer stand
+# at the east edge.
+set seeded {}
+foreach {pattern group} {{^(pdu|grant|status)_} east {^ahb_} west} {
+  foreach bterm [$block getBTerms] {
+    if {![regexp $pattern [$bterm getName]] || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![$inst isBlock] && ![dict exists $group_of [$inst getName]]} {
+        dict set group_of [$inst getName] $group
+        lappend seeded $inst
+      }
+    }
+  }
+}
+set frontier [concat $seeded $frontier]
 set depth 0
 while {[llength $frontier] > 0} {
   set next {}
@@ -34,15 +63,22 @@ while {[llength $frontier] > 0} {
     if {$depth > 0 && $group ni $spreading} {
       continue
     }
+    set backwards [expr {$group in $spreading}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 64} {
+        continue
+      }
+      if {$backwards && ![$iterm isInputSignal]} {
         continue
       }
       foreach neighbour [$net getITerms] {
         set other [$neighbour getInst]
         set other_name [$other getName]
         if {[$other isBlock] || [dict exists $group_of $other_name]} {
+          continue
+        }
+        if {$backwards && ![$neighbour isOutputSignal]} {
           continue
         }
         dict set group_of $other_name $group
@@ -134,16 +170,16 @@ foreach name [lsort -dictionary $window_state] y $window_y {
 }
 
 # PINS
-# Pass-through: the two pins of each bit face each other across the die, half
-# of the bits on each side of clk, which enters at the middle of the south edge.
-# The pins end short of the channel mouths, which are kept free of cells.
+# Pass-through: the two pins of each bit face each other across the die, on
+# both sides of clk, which enters at the middle of the south edge. The pins
+# end at the last slice, where the channels are kept free of cells (below).
 set pass_in [concat {pt_in_valid} [ports_matching {^pt_in_tag}] [ports_matching {^pt_in_data}]]
 set pass_out [concat {pt_out_valid} [ports_matching {^pt_out_tag}] [ports_matching {^pt_out_data}]]
-set half [expr {([llength $pass_in] + 1) / 2}]
 set middle [expr {$die_width / 2}]
-set mouth_start [expr {$east_start - $east_channel - $mouth_length}]
+set mouth_start [expr {$east_start - $east_channel - $slice_width}]
 set span_first $west_region
 set span_last $mouth_start
+set half [expr {round([llength $pass_in] * ($middle - 0.5 - $span_first) / ($span_last - $span_first - 1.0))}]
 edge_pins [lrange $pass_in 0 [expr {$half - 1}]] south $span_first [expr {$middle - 0.5}] $pin_layer_vertical
 edge_pins [lrange $pass_in $half end] south [expr {$middle + 0.5}] $span_last $pin_layer_vertical
 edge_pins [lrange $pass_out 0 [expr {$half - 1}]] north $span_first [expr {$middle - 0.5}] $pin_layer_vertical
@@ -151,9 +187,16 @@ edge_pins [lrange $pass_out $half end] north [expr {$middle + 0.5}] $span_last $
 place_pin -pin_name clk -layer $pin_layer_vertical \
   -location [list [expr {0.012 + 0.048 * round(($middle - 0.012) / 0.048)}] 0] -force_to_die_boundary
 
-# Test, reset and fabric pins on the west edge, test at the south end.
+# The core reset enters on the south edge under the east region. Its port gates
+# the east handshakes within the cycle, and from the west edge that wire alone
+# took half the period; the synchronizer in the middle of the south channel is
+# bounded by a whole period and has room for the way back.
+place_pin -pin_name rst_n -layer $pin_layer_vertical \
+  -location [list [expr {0.012 + 0.048 * round(($east_start + 4.0 - 0.012) / 0.048)}] 0] -force_to_die_boundary
+
+# Test and fabric pins on the west edge, test at the south end.
 set west_pins [concat \
-  [ports_matching {^(rst_n|test_mode|scan_en)$}] [ports_matching {^test_clk}] \
+  [ports_matching {^(test_mode|scan_en)$}] [ports_matching {^test_clk}] \
   [ports_matching {^scan_in}] [ports_matching {^scan_out}] \
   [ports_matching {^(hclk|hresetn)$}] [ports_matching {^ahb_}]]
 edge_pins $west_pins west $edge_channel [expr {$die_height - $edge_channel}] $pin_layer_horizontal
@@ -164,7 +207,11 @@ edge_pins $east_pins east $edge_channel [expr {$die_height - $edge_channel}] $pi
 
 # REGIONS
 # Pass-through stage 1 stays in the south channel and stage 2 in the north
-# channel, so the one cycle between them crosses the slices on M7. The window
+# channel, so the one cycle between them crosses the slices on M7. Each stage
+# is held in one region per lane of 64 bits, over the lane's pins. With the
+# whole channel open to them, routability-driven placement moved the stage 2
+# flops up to 170 um sideways, towards the gaps between the slices, and their
+# wires then ran along the north channel. The window
 # state and STATUS builder stay in the east region. The fabric register block
 # and its reset synchronizer stay in the west region. The core half of the
 # registers joins the east region, beside the units whose events it counts:
@@ -191,23 +238,59 @@ proc region {name boxes} {
   puts "region $name: $count cells"
 }
 
-# The core reset enters on the west edge and its synchronizer feeds the whole
-# die within one cycle, so it stands in the middle of the south channel beside
-# the clock pin.
+# The core reset synchronizer feeds the whole die within one cycle, so it
+# stands in the middle of the south channel beside the clock pin.
 set reset_west [expr {$middle - $reset_span / 2}]
 set reset_east [expr {$middle + $reset_span / 2}]
 set north_channel [expr {$die_height - $edge_channel}]
-region pass_stage1 [list [list 0 0 $reset_west $edge_channel] [list $reset_east 0 $mouth_start $edge_channel]]
-region pass_stage2 [list [list 0 $north_channel $mouth_start $die_height]]
 region reset [list [list $reset_west 0 $reset_east $edge_channel]]
+
+# The lanes' extents come from their pins, with a margin for the clock gate.
+proc pin_span {names} {
+  set low {}
+  set high {}
+  foreach name $names {
+    foreach bpin [[[ord::get_db_block] findBTerm $name] getBPins] {
+      set box [$bpin getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDefUnits]}]
+      set low [expr {$low eq "" ? $x : min($low, $x)}]
+      set high [expr {$high eq "" ? $x : max($high, $x)}]
+    }
+  }
+  return [list $low $high]
+}
+set lane_margin 3.0
+set lanes [list head [concat {pt_in_valid} [ports_matching {^pt_in_tag}]]]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set names {}
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lappend names "pt_in_data\[[expr {64 * $lane + $bit}]\]"
+  }
+  lappend lanes lane$lane $names
+}
+foreach {lane names} $lanes {
+  lassign [pin_span $names] low high
+  set x0 [expr {max(0.0, $low - $lane_margin)}]
+  set x1 [expr {min($mouth_start, $high + $lane_margin)}]
+  set south {}
+  if {$x0 < $reset_west} {
+    lappend south [list $x0 0 [expr {min($x1, $reset_west)}] $edge_channel]
+  }
+  if {$x1 > $reset_east} {
+    lappend south [list [expr {max($x0, $reset_east)}] 0 $x1 $edge_channel]
+  }
+  region pass_stage1_$lane $south
+  region pass_stage2_$lane [list [list $x0 $north_channel $x1 $die_height]]
+}
 region east [list [list $east_start 0 $die_width $die_height]]
 region west [list [list 0 0 $west_region $die_height]]
 
 # CHANNEL MOUTHS
 # Every bus between the east region and the slices funnels into the north and
-# south channels above and below the last slice. The rows along the last
-# stretch of each channel and at both ends of the east channel are cut, so
-# that no cell, tap or M2 rail takes the layers that these buses need.
+# south channels above and below the last slice, where the last slice's own
+# pins join them. The rows of both channels along the last slice and at both
+# ends of the east channel are cut, so that no cell, tap or M2 rail takes the
+# layers that these buses need.
 set mouth_x0 [expr {round($mouth_start * $dbu)}]
 set mouth_x1 [expr {round($east_start * $dbu)}]
 foreach row [$block getRows] {

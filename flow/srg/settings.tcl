@@ -14,7 +14,6 @@ set placed_area_factor 1.15
 set east_utilization 0.45
 set west_pattern {^u_(regs_fabric|fabric_reset_sync)\.}
 set reset_span 20.0
-set mouth_length 30.0
 set macro_halo 1.08
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
@@ -36,6 +35,10 @@ set scan_max_flops 1000
 # reserve.
 set signal_layers M2-M7
 set layer_adjustments {M2 0.10 M3 0.25 M4-M7 0.05}
+# Global routes of the top read 100 to 130 ps worse than the routed and
+# extracted layout after its ECO (-159 ps against -31 ps), so its detailed
+# route starts within 200 ps.
+set route_start_slack -200.0
 
 # PLACEMENT
 set placement_density 0.60
