@@ -396,23 +396,24 @@ module srg_slice #(
   );
 
   // CONTRACT CHECKS
+  // In test mode the top's scan chains drive these inputs at will, so the checks rest.
   // Arrivals come at least four cycles apart, and the verdict three cycles after each
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     arr_valid |-> !$past(arr_valid) && !$past(arr_valid, 2) && !$past(arr_valid, 3));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     arr_keep_valid == arrival_write_slot);
 
   // Each ready falls in the cycle after its transfer; the top's registered inputs rely on it
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     (req_valid && req_ready) |=> !req_ready);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     (cfg_init_valid && cfg_init_ready) |=> !cfg_init_ready);
 
   // An arrival of a bearer under initialization waits two cycles after the command.
   // Both initialization writes then land before the arrival's own write.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     arr_valid |-> !(init_accept && arr_bearer == cfg_init_bearer) && !($past(init_accept) && arr_bearer == $past(cfg_init_bearer)));
 
 endmodule
