@@ -8,6 +8,7 @@
     "rtl/srg_clock_gate.sv",
     "rtl/srg_clock_mux.sv",
     "rtl/srg_sync.sv",
+    "rtl/srg_scan_stage.sv",
     "rtl/srg_test_mux.sv",
     "rtl/srg_reset_sync.sv",
     "rtl/srg_cascade_chunk.sv",

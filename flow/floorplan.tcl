@@ -63,7 +63,9 @@ tapcell -distance 25 \
 
 # SCAN FLOPS
 # Every DFFHQN becomes its SDFH twin with SE on scan_en, except the synchronizer
-# flops, which stay off the chains. SI is joined when the chains are stitched.
+# flops, which stay off the chains, and the stages in front of a hardened block's
+# chains, which are part of those chains already. SI is joined when the chains
+# are stitched.
 # The masters differ in pin count, so each flop is made anew under its name
 # and in its placement group.
 set scan_enable [$block findNet scan_en]
@@ -74,7 +76,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFFHQN(x[123])_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
     continue
   }
-  if {[regexp {(^|\.)(first|second)_stage} [$inst getName]]} {
+  if {[regexp {(^|\.)(first_stage|second_stage|scan_stage)} [$inst getName]]} {
     incr kept
     continue
   }
@@ -97,7 +99,7 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 }
-puts "scan flops: $swapped swapped, $kept synchronizer flops kept plain"
+puts "scan flops: $swapped swapped, $kept synchronizer and scan stage flops kept plain"
 
 # AREA
 report_design_area

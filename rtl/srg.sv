@@ -229,13 +229,40 @@ module srg (
   logic [6:0]   cfg_init_bearer;
   logic [17:0]  cfg_init_rx_next;
 
+  // SLICE SCAN INPUTS
+  logic [31:0] slice_scan_in;
+
+  srg_scan_stage u_slice0_scan_stage (
+    .clk        (slice0_clock),
+    .scan_in    (scan_in[7:0]),
+    .scan_stage (slice_scan_in[7:0])
+  );
+
+  srg_scan_stage u_slice1_scan_stage (
+    .clk        (slice1_clock),
+    .scan_in    (scan_in[15:8]),
+    .scan_stage (slice_scan_in[15:8])
+  );
+
+  srg_scan_stage u_slice2_scan_stage (
+    .clk        (slice2_clock),
+    .scan_in    (scan_in[23:16]),
+    .scan_stage (slice_scan_in[23:16])
+  );
+
+  srg_scan_stage u_slice3_scan_stage (
+    .clk        (slice3_clock),
+    .scan_in    (scan_in[31:24]),
+    .scan_stage (slice_scan_in[31:24])
+  );
+
   // SLICES
   srg_slice u_slice0 (
     .clk               (slice0_clock),
     .rst_n             (core_reset_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[7:0]),
+    .scan_in           (slice_scan_in[7:0]),
     .scan_out          (scan_out[7:0]),
     .arr_valid         (arr_valid[0]),
     .arr_bearer        (arr_bearer),
@@ -287,7 +314,7 @@ module srg (
     .rst_n             (core_reset_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[15:8]),
+    .scan_in           (slice_scan_in[15:8]),
     .scan_out          (scan_out[15:8]),
     .arr_valid         (arr_valid[1]),
     .arr_bearer        (arr_bearer),
@@ -339,7 +366,7 @@ module srg (
     .rst_n             (core_reset_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[23:16]),
+    .scan_in           (slice_scan_in[23:16]),
     .scan_out          (scan_out[23:16]),
     .arr_valid         (arr_valid[2]),
     .arr_bearer        (arr_bearer),
@@ -391,7 +418,7 @@ module srg (
     .rst_n             (core_reset_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[31:24]),
+    .scan_in           (slice_scan_in[31:24]),
     .scan_out          (scan_out[31:24]),
     .arr_valid         (arr_valid[3]),
     .arr_bearer        (arr_bearer),

@@ -39,6 +39,7 @@ rtl/srg_slice_scan.sv
 rtl/srg_slice_segment.sv
 rtl/srg_slice_thermometer.sv
 rtl/srg_sync.sv
+rtl/srg_scan_stage.sv
 rtl/srg_window.sv
 rtl/srg_window_bank.sv
 rtl/srg_window_grant.sv

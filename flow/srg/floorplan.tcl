@@ -10,9 +10,11 @@
 # take only the gates next to their named cells, on either side, such as the
 # inverters behind the scan flops' QN. Their nets reach deep into the east
 # logic, and gates pulled from there into a channel cost a cycle of wire.
-# Named cells of no other group belong to the east region, and gates that
-# feed no named cell belong to none.
-set groups [dict create west $west_pattern reset {^u_core_reset_sync\.} pass_stage1 {^u_pass_stage1\.} pass_stage2 {^u_pass_stage2\.}]
+# The scan stages in front of the slices have no region, so that they stand
+# beside the slices' clock pins. Named cells of no other group belong to the
+# east region, and gates that feed no named cell belong to none.
+set groups [dict create west $west_pattern reset {^u_core_reset_sync\.} pass_stage1 {^u_pass_stage1\.} pass_stage2 {^u_pass_stage2\.} \
+  scan_stage {^u_slice[0-9]_scan_stage\.}]
 set spreading {east west}
 set group_of [dict create]
 set frontier {}
