@@ -46,7 +46,7 @@ if {[llength $misses] > 0} {
   # REPAIR
   global_route -start_incremental
   repair_timing -setup -setup_margin 2
-  repair_timing -hold -hold_margin 5
+  repair_hold 5
 
   # Only new and resized cells may move; the rest are locked meanwhile and
   # given back their placed status after legalization.

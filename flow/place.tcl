@@ -64,7 +64,10 @@ puts "port buffers: $held_ports inputs under case analysis buffered by hand"
 # channel and send the net there and back along the crowded channels, so
 # such a net gets one strong driver and is left alone. The placement
 # estimate prices it at the average wire resistance, about three times that
-# of M7, so its slew is judged only on the routed wires.
+# of M7, so its slew is judged only on the routed wires. Scan chains that
+# jump from one channel to the other are repaired as usual: a flop's output
+# alone left a 0.68 ns slew at the far end, and shift timing has room for
+# the detour.
 set crossings 0
 if {[info exists over_block_masters]} {
   set row_bottom {}
@@ -83,7 +86,11 @@ if {[info exists over_block_masters]} {
     set below 0
     set above 0
     set driver {}
+    set scan 0
     foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set scan 1
+      }
       lassign [[$iterm getInst] getLocation] x y
       if {$y < $row_bottom} {
         set below 1
@@ -94,7 +101,7 @@ if {[info exists over_block_masters]} {
         set driver [$iterm getInst]
       }
     }
-    if {!$below || !$above || $driver eq ""} {
+    if {!$below || !$above || $driver eq "" || $scan} {
       continue
     }
     set master [[$driver getMaster] getName]

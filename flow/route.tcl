@@ -46,7 +46,7 @@ if {!$overflow} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 10
+  repair_hold 10
   detailed_placement
   set overflow [catch {global_route -end_incremental -congestion_report_file $level_dir/groute_congestion.rpt} message]
 }

@@ -54,9 +54,15 @@ proc read_stage {name} {
   read_sdc $::env(FLOW_SDC)
   source $::platform_dir/setRC.tcl
   set_dont_use $::env(DONT_USE)
-  # The kit's delay cells fall under the bar on small cells, but hold repair needs them:
-  # with buffers alone each pass-through input took six to eight.
+}
+
+# The kit's delay cells fall under the bar on small cells. Hold repair alone takes
+# them: with buffers alone each pass-through input took six to eight, and with the
+# cells free for every repair, slew repair put them on the test clock routes.
+proc repair_hold {margin} {
   unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use [get_lib_cells */HB*]
 }
 
 proc routing_adjustments {} {
