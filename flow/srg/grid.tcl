@@ -26,9 +26,11 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# The M6 pairs stand 0.11 um clear of the slices' edges. At an offset of 0.513
-# one pair ended 0.039 um below them and broke the spacing rule at a corner.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.441
+# The M6 pairs stand 0.25 um clear of the slices' edges, room for a few
+# tracks. At an offset of 0.513 one pair ended 0.039 um below a slice and broke
+# the corner spacing there, and at 0.441 the router filled the 0.11 um left
+# with wires that broke the spacing to both.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
 
 # M9 straps run through each rail's bump columns. M8 straps cross them twice
