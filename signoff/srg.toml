@@ -75,6 +75,13 @@ from = ["u_regs_core*config_acknowledge", "u_regs_core*count_acknowledge", "u_re
 reason = "acknowledges, the ready flag and the core reset seen from the fabric side"
 
 [[crossing]]
+scheme = "other"
+from = ["u_regs_fabric*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "the fabric registers' scan chain ends on a scan output, which nothing samples in mission mode, where scan_en is held low"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs_fabric*config_t_reassembly*", "u_regs_fabric*config_tick_div*", "u_regs_fabric*count_index*",
         "u_regs_fabric*init_bearer*", "u_regs_fabric*init_sn*"]
@@ -89,3 +96,14 @@ reason = "held by the core while its acknowledge is up and taken by the fabric a
 [[rebuilt]]
 committed = "signoff/srg_power_sources.toml"
 built = "build/srg/power_sources.toml"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "pdu_desc[62]", "pdu_desc[63]"]
+reason = "the slave answers NONSEQ and SEQ alike, so only htrans[1] matters; no register holds bits 30 to 24 (TICK_DIV is 24 bits, INIT_CMD reads bit 31 and its bearer); descriptor bits 63 and 62 are spare in the interface"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "every access completes with OKAY: reads of unused addresses return zero and writes to them are ignored, as the interface's register map states"
