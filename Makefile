@@ -189,12 +189,13 @@ equivalence-all:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the target fails at the end if any of them failed.
-# Each sign-off run writes into its own folder.
+# Each sign-off run writes into its own folder. Coverage runs from the RTL
+# freeze on.
 CI_SIGNOFF_DIR := $(BUILD_ROOT)/signoff-ci
 ci:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j 8 --out $(CI_SIGNOFF_DIR)/$$level || status=1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_SIGNOFF_DIR)/$$level || status=1; \
 	done; \
 	$(MAKE) ci-flow || status=1; \
 	for level in $(LEVELS); do \
