@@ -105,6 +105,26 @@ def write_includes(folder, level, chains, scan_ports):
     add('int chain_port [CHAINS] = \'{' + ', '.join(str(chain['port']) for chain in chains) + '};')
     add('int chain_length [CHAINS] = \'{' + ', '.join(str(len(chain['flops'])) for chain in chains) + '};')
     add('int chain_phase [CHAINS] = \'{' + ', '.join(str(chain['phase']) for chain in chains) + '};')
+    # Inversions between scan_in and each flop, and between each flop and scan_out. Every
+    # link from a flop's QN to the next SI inverts, and so does the last QN; the link
+    # from a scan stage of the top into a slice does not.
+    load_rows = []
+    unload_rows = []
+    for chain in chains:
+        count = len(chain['flops'])
+        plain = chain.get('plain_links', set())
+        before = [0] * count
+        for i in range(1, count):
+            before[i] = before[i - 1] + (0 if i - 1 in plain else 1)
+        after = [0] * count
+        after[count - 1] = 1
+        for i in range(count - 2, -1, -1):
+            after[i] = after[i + 1] + (0 if i in plain else 1)
+        padding = [0] * (longest - count)
+        load_rows.append('\'{' + ', '.join(str(v % 2) for v in before + padding) + '}')
+        unload_rows.append('\'{' + ', '.join(str(v % 2) for v in after + padding) + '}')
+    add('bit chain_load_parity [CHAINS][LONGEST] = \'{' + ', '.join(load_rows) + '};')
+    add('bit chain_unload_parity [CHAINS][LONGEST] = \'{' + ', '.join(unload_rows) + '};')
     gated = ', '.join('\'{%d, %d}' % (bool(chain['gates'][0]), bool(chain['gates'][-1])) for chain in chains)
     add(f'bit edge_gated [CHAINS][2] = \'{{{gated}}};')
     with open(f'{folder}/scan_sim_sizes.svh', 'w') as include:
@@ -115,14 +135,14 @@ def write_includes(folder, level, chains, scan_ports):
     add('task automatic force_state();')
     for c, chain in enumerate(chains):
         for i, flop in enumerate(chain['flops']):
-            add(f'  force {reference(chain["scope"], flop)}.QN = ~state[{c}][{i}];')
+            add(f'  force {reference(chain["scopes"][i], flop)}.QN = ~state[{c}][{i}];')
     add('endtask')
     add('')
 
     add('task automatic release_state();')
     for c, chain in enumerate(chains):
         for i, flop in enumerate(chain['flops']):
-            add(f'  release {reference(chain["scope"], flop)}.QN;')
+            add(f'  release {reference(chain["scopes"][i], flop)}.QN;')
     add('endtask')
     add('')
 
@@ -131,9 +151,9 @@ def write_includes(folder, level, chains, scan_ports):
     for c, chain in enumerate(chains):
         for i, flop in enumerate(chain['flops']):
             gates = chain['gates'][i]
-            enable = ' & '.join(f'({reference(chain["scope"], gate)}.ENA | {reference(chain["scope"], gate)}.SE)'
+            enable = ' & '.join(f'({reference(chain["scopes"][i], gate)}.ENA | {reference(chain["scopes"][i], gate)}.SE)'
                                 for gate in gates) or "1'b1"
-            add(f'  capture_data[pattern][{c}][{i}] = {reference(chain["scope"], flop)}.D;')
+            add(f'  capture_data[pattern][{c}][{i}] = {reference(chain["scopes"][i], flop)}.D;')
             add(f'  capture_enable[pattern][{c}][{i}] = {enable};')
     add('endtask')
     add('')
@@ -141,16 +161,16 @@ def write_includes(folder, level, chains, scan_ports):
     add('task automatic check_state(string step);')
     for c, chain in enumerate(chains):
         for i, flop in enumerate(chain['flops']):
-            add(f'  if ({reference(chain["scope"], flop)}.QN !== ~state[{c}][{i}]) '
-                f'report_state(step, {c}, {i}, "{chain["scope"]}.{flop}");')
+            add(f'  if ({reference(chain["scopes"][i], flop)}.QN !== ~state[{c}][{i}]) '
+                f'report_state(step, {c}, {i}, "{chain["scopes"][i]}.{flop}");')
     add('endtask')
     add('')
 
     for c, chain in enumerate(chains):
         first = chain['flops'][0]
         last = chain['flops'][-1]
-        add(f'always @(posedge {reference(chain["scope"], first)}.CLK) note_edge({c}, 0);')
-        add(f'always @(posedge {reference(chain["scope"], last)}.CLK) note_edge({c}, 1);')
+        add(f'always @(posedge {reference(chain["scopes"][0], first)}.CLK) note_edge({c}, 0);')
+        add(f'always @(posedge {reference(chain["scopes"][-1], last)}.CLK) note_edge({c}, 1);')
 
     with open(f'{folder}/scan_sim_hooks.svh', 'w') as include:
         include.write('\n'.join(lines) + '\n')
@@ -170,7 +190,7 @@ def main():
     own = read_chains(arguments.chains)
     problems = check_level(own, cells, arguments.level)
     for chain in own:
-        chain['scope'] = 'dut'
+        chain['scopes'] = ['dut'] * len(chain['flops'])
         chain['phase'] = 0
         chain['gates'] = []
         for flop in chain['flops']:
@@ -186,14 +206,22 @@ def main():
         slice_chains = read_chains(arguments.slice_chains)
         problems += check_level(slice_chains, slice_cells, 'srg_slice')
         ports_per_slice = len(slice_chains)
+        # Each slice chain starts in the top's scan stage register on the slice's clock.
         for index in range(4):
             for chain in slice_chains:
+                stage_pattern = re.compile(rf'^u_slice{index}_scan_stage\.scan_stage\[{chain["port"]}\]')
+                stages = [name for name in cells if stage_pattern.match(name)]
+                if len(stages) != 1:
+                    problems.append(f'slice {index} chain {chain["port"]}: {len(stages)} scan stage registers at the top')
+                    continue
                 chains.append({
                     'port': ports_per_slice * index + chain['port'],
-                    'flops': chain['flops'],
-                    'scope': f'dut.u_slice{index}',
+                    'flops': stages + chain['flops'],
+                    'scopes': ['dut'] + [f'dut.u_slice{index}'] * len(chain['flops']),
+                    'plain_links': {0},
                     'phase': index,
-                    'gates': [clock_path(slice_cells, slice_drivers, flop)[0] if flop in slice_cells else []
+                    'gates': [clock_path(cells, drivers, stages[0])[0]] +
+                             [clock_path(slice_cells, slice_drivers, flop)[0] if flop in slice_cells else []
                               for flop in chain['flops']],
                 })
         scan_ports = 4 * ports_per_slice + len(own)

@@ -103,7 +103,7 @@ module scan_sim_tb;
         if ($urandom_range(7) == 0) begin
           run = ~run;
         end
-        state[c][i] = kind == "quiet" ? i[0] : run ^ i[0];
+        state[c][i] = kind == "quiet" ? chain_load_parity[c][i] : run ^ chain_load_parity[c][i];
       end
     end
   endfunction
@@ -197,16 +197,16 @@ module scan_sim_tb;
               masked++;
             end else begin
               compared++;
-              if (scan_out[chain_port[c]] !== ~(value ^ n[0])) begin
+              if (scan_out[chain_port[c]] !== (value ^ chain_unload_parity[c][length - 1 - n])) begin
                 unload_errors++;
                 if (unload_errors <= REPORT_LIMIT) begin
                   $display("SCAN SIM unload after %s: chain %0d bit %0d (position %0d) is %b, expected %b",
-                           step, chain_port[c], n, length - 1 - n, scan_out[chain_port[c]], ~(value ^ n[0]));
+                           step, chain_port[c], n, length - 1 - n, scan_out[chain_port[c]], value ^ chain_unload_parity[c][length - 1 - n]);
                 end
               end
             end
           end
-          scan_in[chain_port[c]] = position < length ? state[c][position] ^ position[0] : 1'b0;
+          scan_in[chain_port[c]] = position < length ? state[c][position] ^ chain_load_parity[c][position] : 1'b0;
         end
         wait_until(edge_time);
         test_clock[(phase + 2) % 4] = 1'b0;
@@ -229,6 +229,8 @@ module scan_sim_tb;
     realtime stop = next_cycle;
     wait_until(stop);
     in_capture = 1'b1;
+    // The scan stages in front of the slices capture the scan inputs themselves.
+    scan_in = '0;
     test_clock[2] = 1'b0;
     if (scan_en_offset == 0.0) begin
       scan_en = 1'b0;
@@ -283,6 +285,7 @@ module scan_sim_tb;
     // Expected capture: the netlist evaluated with the flops forced to each capture pattern,
     // scan_en low and every clock stopped. Unforced state (synchronizers, SRAM outputs) is
     // still unknown here, so whatever depends on it is masked.
+    scan_in = '0;
     for (int pattern = 0; pattern < 2; pattern++) begin
       fill_state("runs");
       capture_pattern[pattern] = state;
