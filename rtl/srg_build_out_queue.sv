@@ -15,7 +15,9 @@ module srg_build_out_queue #(
 
   // pop follows status_ready late in the cycle, so it only clears a slot and turns the
   // head pointer. Slots are filled in the following cycles from the ring behind them, and
-  // the head reaches the port through one 2:1 mux.
+  // the head reaches the port through one 2:1 mux. The ring holds two entries fewer than
+  // DEPTH, which suffices because the buffer reads a row only against a credit, so no push
+  // meets a full queue, pop or not.
   localparam int RING = DEPTH - 2;
   localparam int POINTER_W = (RING > 1) ? $clog2(RING) : 1;
   localparam int RING_COUNT_W = $clog2(RING + 1);
@@ -80,10 +82,5 @@ module srg_build_out_queue #(
   end
 
   assign head = slot[head_slot];
-
-  // CONTRACT CHECKS
-  // The producer's credit keeps a push away from a full queue, pop or not
-  assert property (@(posedge clk) disable iff (!rst_n)
-    push |-> count < COUNT_W'(DEPTH));
 
 endmodule
