@@ -104,7 +104,7 @@ Top-level ports
      - 76
      - test
      - west
-     - Scan chains: 8 for each slice (slice k owns bits 8k to 8k+7), 16 for the top (bits 32 to 47)
+     - Scan chains: 8 for each slice (slice k owns bits 8k to 8k+7, each starting in one register of the top on the slice's clock), 16 for the top (bits 32 to 47)
    * - ``test_clk0`` to ``test_clk3``
      - in
      - 4

@@ -106,3 +106,23 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      - 0
      - 0
      - 6,673 routed
+   * - :doc:`07_top_route`
+     - srg
+     - working tree on 80cb03f to 0f2e567, main build
+     - finish, GDS, views (run 11)
+     - -155 placed, -83.5 after the ECO
+     - -11.0 ns after the ECO
+     - +3.2
+     - 0
+     - 0
+     - 10,040 placed
+   * - :doc:`07_top_route`
+     - srg
+     - tree of abce8a9, main build
+     - finish, GDS, views
+     - +20.4 placed, -5.1 after the ECO
+     -
+     - +4.6
+     - 0
+     - 0
+     -
