@@ -175,7 +175,10 @@ repair_design
 # amount everywhere. So the slices keep their tester phases in shift, and in
 # capture the slices and the top keep the functional balance. Timing is at
 # the slow corner with temporary clocks on the test ports, and the routes are
-# kept from later repairs.
+# kept from later repairs. The walk from a port passes the inverter pairs that
+# placement's repairs may leave on a route as it passes buffers: stopping at
+# them had padded the routes up to the first inverter, and left slices 1 to 3
+# shifting up to 1.1 ns off their phase.
 proc test_clock_ports {} {
   set ports {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -196,7 +199,7 @@ proc test_clock_sinks {net port sinks_name nets_name} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
       test_clock_sinks [[$inst findITerm Y] getNet] $port sinks nets
     } else {
       dict lappend sinks [list $port [$inst getName]] [$iterm getMTerm]
@@ -266,6 +269,9 @@ set test_sinks [dict create]
 set test_clock_nets {}
 foreach bterm [test_clock_ports] {
   test_clock_sinks [$bterm getNet] [$bterm getName] test_sinks test_clock_nets
+}
+foreach name $test_clock_nets {
+  unset_dont_touch [get_nets $name]
 }
 
 # Rebuffering

@@ -58,6 +58,30 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: $held_ports inputs under case analysis buffered by hand"
 
+# TEST CLOCK ROUTES
+# The flow times no test clock, so placement's repairs would buffer a test
+# clock route as slow data, with chains of small inverters whose delay the
+# clock tree stage cannot predict once the wires are routed. The route from
+# each test clock's port buffer is left alone here and buffered as a clock net
+# after the tree.
+set test_routes 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^test_clk[0-9]+$} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      set_dont_touch [get_nets [[$output getNet] getName]]
+      incr test_routes
+    }
+  }
+}
+puts "test clock routes kept from repair: $test_routes"
+
 # WIRES OVER THE SLICES
 # A net from one edge channel to the other crosses a hardened block on M7,
 # where no buffer can stand. Repair would put its buffers in the nearest
