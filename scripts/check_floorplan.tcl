@@ -320,7 +320,7 @@ proc scan_source {net} {
       return {}
     }
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       return [$inst getName]
     }
     set net [[$inst findITerm A] getNet]
