@@ -60,13 +60,13 @@ The plan was reviewed before design work by reviewers who had no part in it, eac
      - medium
      - All test clocks stop for a shift period around capture; ``scan_en`` changes only while stopped; capture times ``scan_en``.
      - Scan shift simulation on the final netlists with ``scan_en`` switching at 0 and 2.0 ns.
-     - Passes on placed netlists (one top seed did not finish, another passed); not yet on routed ones.
+     - Passes on the stitched netlists of both levels (flush, ``scan_en`` at 0 and at 2.0 ns); the simulation shows each slice shifting on its own phase. Flat timing of the routed levels puts slices 1 to 3 up to 223 ps after their phases (open).
    * - R9
      - A 1.6% top and 0.8% slice split of the IR budget does not match the expected drops.
      - medium
      - Split top 1.8% and slice 0.6%; wide M8/M9 straps; early grid analysis at the top floorplan.
      - Early ``analyze_power_grid`` of the top floorplan; sign-off ir in both power modes at both levels.
-     - Open: slice 0.664% against 0.6%; top 3.9% in the early estimate against 1.8%.
+     - Slice passes at 0.389% (workload) and 0.078% (shift) after its grid change. Open: the top's recorded run reads 4.01% (VDD) and 6.86% (VSS) against 1.8%.
    * - R10
      - Die width summed wrongly, and a slice sized on synthesized area sits near 70% once placed.
      - medium
@@ -120,4 +120,4 @@ The plan was reviewed before design work by reviewers who had no part in it, eac
      - medium
      - In capture every slice is clocked by ``test_clk0``, selected by ``scan_en``, which changes only while the clocks are stopped.
      - Capture-mode timing at both levels; scan shift simulation.
-     - Capture timing of the routed slice passes; the top is not routed yet.
+     - Capture timing of the routed slice passes. The routed top meets capture setup; capture hold misses by 64 ps at sign-off, because the flow repairs hold in mission mode only (open).

@@ -271,7 +271,7 @@ The phase at the flops must lie within 125 ps (10%) of k x 1.25 ns at every corn
 Power
 -----
 
-M8 and M9 carry power only, with wide straps. Bumps sit on M9 at a 50 um pitch for each rail, and the VDD and VSS arrays are offset by 25 um. The top's M7 straps land on each slice's M6 power pins. Slice grids use M1/M2 rails and M5/M6 straps, and M5 crosses the SRAMs' M4 power pins.
+M8 and M9 carry power only, with wide straps. Bumps sit on M9 at a 50 um pitch for each rail, and the VDD and VSS arrays are offset by 25 um. The top's M7 straps land on each slice's M6 power pins. Slice grids use M1/M2 rails and M5/M6 straps, and M5 crosses the SRAMs' M4 power pins. In the slice the M5 straps are centred between the two macro columns, so that the SRAM clock buffers at the row ends sit near a strap, a strap pair stands just inside the rows on both sides of the segment SRAM, and that SRAM has M5 straps of its own at half the pitch. With the first grid the slice's drop was 0.664% against its 0.6% share, and it is 0.389% on the recorded sign-off run. The top's M6 straps keep 0.25 um clear of the slices' edges.
 
 The static drop limit is 3% at 1.25 times the load, so 2.4% at the simulated load. The drops of the two levels add, and we share the budget as 1.8% for the top (bumps to slice pins and top cells) and 0.6% for a slice (slice pins to cells). The top gets the larger share because its M8 and M9 can be widened (review finding R9). Each level is analyzed at two loads:
 

@@ -126,3 +126,23 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      - 0
      - 0
      -
+   * - :doc:`08_signoff_both_levels`
+     - srg_slice
+     - tree of 7d06956, main build
+     - whole sign-off run, recorded (SIGNOFF PASS)
+     - +33.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 6,583 routed
+   * - :doc:`08_signoff_both_levels`
+     - srg
+     - tree of 7d06956, main build
+     - whole sign-off run, recorded (FAIL)
+     - -12.5
+     - -84 ps over 12 endpoints
+     - -64.2 (test modes), +3.6 (func)
+     - 0
+     - 0
+     - 10,687 routed

@@ -1,22 +1,44 @@
 name,figure,value
+srg-func,bench_burst_end_ns,10089
+srg-func,bench_burst_start_ns,7778
+srg-func,bench_cycles,15890
+srg-func,bench_cycles_per_arrival,4
+srg-func,bench_lone_build_cycles,233
+srg-func,bench_lone_build_first_row_cycles,173
+srg-func,bench_nack_ranges_per_cycle,4
+srg-func,bench_peak_builds,4
+srg-func,bench_r11_latency_cycles,42
+srg-func,cell_area_um2,10687.5
+srg-func,core_area_um2,117873
+srg-func,die_area_um2,117873
+srg-func,excepted_endpoints,3307
+srg-func,exceptions,22
+srg-func,hold_slack_ns,-0.064174
+srg-func,max_delays_ns,4.627
+srg-func,period_ns,0.709
+srg-func,power_mw,378.448
+srg-func,setup_slack_ns,-0.012459
+srg-func,synth_cells,56484
+srg-func,timed_endpoints,88153
+srg-func,wire_length_um,899956
 srg_slice-func,bench_burst_end_ns,10089
 srg_slice-func,bench_burst_start_ns,7778
-srg_slice-func,bench_cycles,15883
+srg_slice-func,bench_cycles,15890
 srg_slice-func,bench_cycles_per_arrival,4
 srg_slice-func,bench_lone_build_cycles,233
 srg_slice-func,bench_lone_build_first_row_cycles,173
 srg_slice-func,bench_nack_ranges_per_cycle,4
 srg_slice-func,bench_peak_builds,4
 srg_slice-func,bench_r11_latency_cycles,42
-srg_slice-func,cell_area_um2,6638.22
+srg_slice-func,cell_area_um2,6582.51
 srg_slice-func,core_area_um2,17606.3
 srg_slice-func,die_area_um2,18360.5
 srg_slice-func,excepted_endpoints,8
 srg_slice-func,exceptions,5
-srg_slice-func,hold_slack_ns,0.009344
+srg_slice-func,hold_slack_ns,0.005064
 srg_slice-func,period_ns,0.709
-srg_slice-func,power_mw,78.563
-srg_slice-func,setup_slack_ns,0.031095
+srg_slice-func,power_mw,78.4572
+srg_slice-func,setup_slack_ns,0.033306
 srg_slice-func,synth_cells,45514
 srg_slice-func,timed_endpoints,47575
-srg_slice-func,wire_length_um,434532
+srg_slice-func,wire_length_um,440777
