@@ -96,6 +96,6 @@ The run took about 80 minutes while CI shared the machine.
 
 Causes, where known. The test-mode hold misses come from the test clocks reaching the top's registers up to about 125 ps apart while the flow repairs hold only against its mission-mode constraints. The setup miss sits on slice 1's record outputs into the merge's capture registers. The slew misses are long channel nets after repair. The IR figures rose from 3.60% (VSS only, east region) on the first run to 4.01% and 6.86% at the centres of slices 2 and 0; we have not analysed why. The gate-level shift run stopped on an internal assertion of the slice, which the top's scan chains violate at will, as the slice's contract checks did on the first run.
 
-Not run: the shift-power variant of the top. The slice's shift variant passes ir at 0.078%.
+The shift-power variant of the top ran its ir check alone and could not compute a drop: its shift workload on the final netlist stopped on the same slice assertion. The slice's shift variant passes ir at 0.078%.
 
 The layout pictures of both routed levels are doc/images/srg_routed.png and doc/images/srg_slice_routed.png.
