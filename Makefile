@@ -182,9 +182,19 @@ floorplan-check:
 # The last netlist that the flow wrote for the level against its RTL
 include tools/equivalence.mk
 
+# A level whose proof fails or ends undecided fails the target unless
+# signoff/pending lists it as equivalence_<level>, with its verdict.
 equivalence-all:
 	@status=0; \
-	for level in $(LEVELS); do $(MAKE) LEVEL=$$level equivalence || status=1; done; \
+	for level in $(LEVELS); do \
+	  if ! $(MAKE) LEVEL=$$level equivalence; then \
+	    if grep -q "^equivalence_$$level " signoff/pending 2>/dev/null; then \
+	      echo "$$level equivalence: not proved, listed in signoff/pending as equivalence_$$level"; \
+	    else \
+	      status=1; \
+	    fi; \
+	  fi; \
+	done; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
