@@ -35,14 +35,12 @@ proc congestion_markers {file} {
 # figures and database are kept so that the crowded places can be studied.
 file delete $level_dir/groute_congestion.rpt
 set overflow [catch {global_route -congestion_report_file $level_dir/groute_congestion.rpt} message]
+
+# REPAIR ON GLOBAL ROUTES
+# The paths as global routing left them are kept beside those after repair.
 if {!$overflow} {
   estimate_parasitics -global_routing
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $level_dir/groute_before_repair.rpt
-}
-
-# REPAIR ON GLOBAL ROUTES
-if {!$overflow} {
-  estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 5
