@@ -5,7 +5,9 @@ haboob-srg records which RLC AM sequence numbers have arrived on 512 uplink bear
 
 The ports, registers and transfer rules are in the interface document (doc/interface.rst). This document covers how the block works inside, its floorplan, clocks, test and power, and the sizes behind them.
 
-The RTL is frozen at commit 77027fa. A later change to it needs a reason from a report, a review or a failing test, and names it.
+The RTL is frozen at commit 77027fa. A later change to it needs a reason from a report, a review or a failing test, and names it. Changes since the freeze:
+
+* The slice's bitmap port and run cascade take ``test_mode``, and their internal assertions rest in test mode, as the slice's contract checks already did. Reason: the top's gate-level shift run on the recorded sign-off run (build of 7d06956) stopped on the bitmap port's slot assertion, because the top's scan chains drive the slice's inputs at will while it shifts. The slice's netlist is unchanged.
 
 Function
 --------

@@ -274,6 +274,7 @@ module srg_slice #(
   srg_slice_port u_port (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .test_mode             (test_mode),
     .arrival_read          (arrival_read),
     .arrival_read_address  (arrival_read_address),
     .arrival_write_soon    (arrival_write_soon),
@@ -351,6 +352,7 @@ module srg_slice #(
   ) u_cascade (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .piece_valid   (cascade_valid),
     .piece_ready   (cascade_ready),
     .piece_missing (missing),

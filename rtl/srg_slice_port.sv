@@ -2,6 +2,7 @@
 module srg_slice_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,           // the checks below rest in test mode
 
   // ARRIVAL
   input  logic         arrival_read,        // arrival in its cycle 0
@@ -200,18 +201,18 @@ module srg_slice_port (
   assign arrival_use = arrival_read || arrival_write_slot;
   assign other_use = init_grant || scan_grant;
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     $onehot0({arrival_read, take_arrival_write, init_grant, scan_grant}));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     arrival_use |-> !other_use);
 
   // Within any four cycles an arrival holds at most its read and its write slot
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     3'(arrival_use) + 3'($past(arrival_use)) + 3'($past(arrival_use, 2)) + 3'($past(arrival_use, 3)) <= 3'd2);
 
   // Two writes never sit in adjacent cycles
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     next_write |-> !write_now);
 
 endmodule
