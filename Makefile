@@ -200,7 +200,7 @@ equivalence-all:
 # CONTINUOUS INTEGRATION
 # Every step runs, and the target fails at the end if any of them failed.
 # Each sign-off run writes into its own folder. Coverage runs from the RTL
-# freeze on.
+# freeze on. The top's equivalence proof must also refuse a faulted netlist.
 CI_SIGNOFF_DIR := $(BUILD_ROOT)/signoff-ci
 ci:
 	@status=0; \
@@ -214,6 +214,7 @@ ci:
 	done; \
 	scripts/check_floorplan_case.sh || status=1; \
 	$(MAKE) equivalence-all || status=1; \
+	$(MAKE) LEVEL=srg equivalence-fault || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	exit $$status
 
