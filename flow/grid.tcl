@@ -14,9 +14,9 @@ source $flow_dir/$level/grid.tcl
 pdngen
 
 # BUMPS
-# Each bump is written as a 3 x 3 set of feed points on its M9 strap under
-# the pad for sign-off, and as one source of the pad's size for the early
-# analysis. Every feed point must lie on an M9 strap of its net.
+# Each bump is written for sign-off as a 3 x 3 set of feed points on every
+# M9 strap of its net that lies wholly under its pad, and as one source of
+# the pad's size for the early analysis. A bump must land on some strap.
 if {[info exists bump_pitch]} {
   set bump_count 0
   set sources [open $level_dir/power_sources.toml w]
@@ -33,26 +33,31 @@ if {[info exists bump_pitch]} {
     }
     set points {}
     set vsrc [open $level_dir/bumps_$net.vsrc w]
+    set half_pad [expr {round($bump_size / 2.0 * $dbu)}]
     foreach x [dict get $bump_columns $net] {
       foreach y [dict get $bump_rows $net] {
         puts $vsrc [format "%.3f, %.3f, %.1f, %.2f" $x $y $bump_size $volts]
-        foreach dx {-0.6 0 0.6} {
-          foreach dy {-6 0 6} {
-            set px [expr {round(($x + $dx) * $dbu)}]
-            set py [expr {round(($y + $dy) * $dbu)}]
-            set on_strap 0
-            foreach box $straps {
-              lassign $box x0 y0 x1 y1
-              if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
-                set on_strap 1
-                break
-              }
-            }
-            if {!$on_strap} {
-              error "bump feed point ($px, $py) of $net lies on no M9 strap"
-            }
-            lappend points [format {["M9", %.3f, %.3f]} [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+        set bump_x [expr {round($x * $dbu)}]
+        set bump_y [expr {round($y * $dbu)}]
+        set landed 0
+        foreach box [lsort -unique $straps] {
+          lassign $box x0 y0 x1 y1
+          if {$x0 < $bump_x - $half_pad || $x1 > $bump_x + $half_pad ||
+              $y0 > $bump_y - $half_pad || $y1 < $bump_y + $half_pad} {
+            continue
           }
+          set centre [expr {($x0 + $x1) / 2}]
+          foreach dx {-0.6 0 0.6} {
+            foreach dy {-6 0 6} {
+              set px [expr {$centre + round($dx * $dbu)}]
+              set py [expr {$bump_y + round($dy * $dbu)}]
+              lappend points [format {["M9", %.3f, %.3f]} [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+            }
+          }
+          incr landed
+        }
+        if {$landed == 0} {
+          error "bump of $net at ($x, $y) lands on no M9 strap"
         }
         incr bump_count
       }

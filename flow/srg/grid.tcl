@@ -33,19 +33,23 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
 
-# M9 straps run through each rail's bump columns. M8 straps cross them twice
-# per bump pitch, so that M7 carries a slice's current for 6 um at most.
-# Both are 2 um wide, the most that these layers allow. pdngen takes a
+# M8 and M9 carry power only, in straps of 2 um, the widest that the deck
+# allows. One strap per bump column and two M8 straps per bump pitch left
+# 4% of drop at the top, almost all of it along M8 and M9. M9 now runs a
+# group of seven straps through each bump column, so that a bump's pad lands
+# on five of them, and M8 alternates VDD and VSS every 3 um, so that every
+# M9 group and every M7 strap meets both nets every 6 um. pdngen takes a
 # strap's offset at its centre line.
+set m9_straps 7
+set m9_spacing 1.25
+set m9_span [expr {$m9_straps * $strap_width + ($m9_straps - 1) * $m9_spacing}]
 foreach net {VDD VSS} {
-  add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $bump_pitch -nets $net \
-    -offset [lindex [dict get $bump_columns $net] 0] -extend_to_boundary
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $m9_spacing -pitch $bump_pitch \
+    -nets [lrepeat $m9_straps $net] -extend_to_boundary \
+    -offset [expr {[lindex [dict get $bump_columns $net] 0] - ($m9_span - $strap_width) / 2.0}]
 }
-set m8_first [lindex [dict get $bump_rows VDD] 0]
-add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $bump_offset -nets VDD \
-  -offset $m8_first -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $bump_offset -nets VSS \
-  -offset [expr {$m8_first + $bump_offset / 2}] -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing 1.0 -pitch 6.0 -offset 2.0 \
+  -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
