@@ -19,8 +19,15 @@ cts: place
 route: cts
 	$(call run_stage,route,$(LEVEL_DIR)/cts.odb $(FLOW_SDC) $(BACKEND_SETTINGS) flow/route.tcl,$(RUN_LAYOUT) flow/route.tcl)
 
-eco: route
-	$(call run_stage,eco,$(LEVEL_DIR)/route.odb $(FLOW_SDC) $(BACKEND_SETTINGS) flow/eco.tcl,$(RUN_LAYOUT) flow/eco.tcl)
+# The ECO times the routed layout with OpenROAD's extraction, which sign-off
+# uses too. The layout tool's own extraction put clock arrivals up to 12 ps
+# from it, enough to show a test-mode hold path 12 ps inside its limit that
+# sign-off failed by as much.
+route-extract: route
+	$(call run_stage,route_extract,$(LEVEL_DIR)/route.def $(SLICE_VIEWS) $(MACRO_LEFS) flow/extract.tcl,env EXTRACT_DEF=$(LEVEL_DIR)/route.def EXTRACT_SPEF=$(LEVEL_DIR)/route_rcx.spef $(RUN_OPENROAD) flow/extract.tcl)
+
+eco: route-extract
+	$(call run_stage,eco,$(LEVEL_DIR)/route.odb $(LEVEL_DIR)/route_rcx.spef $(FLOW_SDC) $(BACKEND_SETTINGS) flow/eco.tcl,$(RUN_LAYOUT) flow/eco.tcl)
 
 finish: eco
 	$(call run_stage,finish,$(LEVEL_DIR)/eco.odb $(BACKEND_SETTINGS) flow/finish.tcl,$(RUN_LAYOUT) flow/finish.tcl)
@@ -35,4 +42,4 @@ views: finish
 	$(call run_stage,views_fast,$(LEVEL_DIR)/final.odb $(FLOW_SDC) $(BACKEND_SETTINGS) flow/views.tcl,env CORNER=fast $(RUN_LAYOUT) flow/views.tcl)
 	$(call run_stage,views_typical,$(LEVEL_DIR)/final.odb $(FLOW_SDC) $(BACKEND_SETTINGS) flow/views.tcl,env CORNER=typical $(RUN_LAYOUT) flow/views.tcl)
 
-.PHONY: cts route eco finish gds views
+.PHONY: cts route route-extract eco finish gds views

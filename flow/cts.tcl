@@ -275,6 +275,13 @@ foreach name $test_clock_nets {
 }
 
 # Rebuffering
+# The repeaters of the test routes all take the strongest clock buffer. As
+# the repair sized them, for slew alone, a route took about 2 ps per um at
+# the slow corner, every test clock was padded to match the slowest route,
+# and the derates on that latency cost 60 ps of hold in the test modes. The
+# repair's spacing stays its own: it spaces every clock net alike, and at
+# 80 um it made the pass-through lanes' clocks up to 114 ps late.
+set test_route_buffer BUFx12f_ASAP7_75t_R
 set route_buffers {}
 foreach name $test_clock_nets {
   foreach iterm [[$block findNet $name] getITerms] {
@@ -294,7 +301,119 @@ if {[llength $route_buffers] > 0} {
       test_clock_sinks [$bterm getNet] [$bterm getName] test_sinks test_clock_nets
     }
   }
+  foreach name $test_clock_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        replace_cell [get_cells [$inst getName]] $test_route_buffer
+      }
+    }
+  }
 }
+
+# Repeaters
+# The repair left stretches of up to 174 um, and one such stretch to the
+# muxes beside the clk pin took 140 ps at the slow corner. So each route,
+# and each net from a shift mux to its slice's clock mux, which placement
+# had buffered as slow data, gets a repeater 60 um towards its farthest load
+# while that load is more than 90 um away. The loads that the repeater
+# brings nearer move behind it. On the placement estimate this moved the
+# routes' delays by under 15 ps either way: what the routes cost is mostly
+# the 290 um from the west edge to the muxes.
+set test_route_span 60.0
+proc pin_xy {object} {
+  if {[string match *BTerm* $object]} {
+    set box [[lindex [$object getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [$object getAvgXY] found x y
+  return [list $x $y]
+}
+proc span {from to} {
+  expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / double([[ord::get_db_block] getDefUnits])}
+}
+proc repeat_route {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set names {}
+  set work [list $name]
+  while {[llength $work] > 0} {
+    set work [lassign $work name]
+    lappend names $name
+    set net [$block findNet $name]
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [pin_xy $iterm]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set driver [pin_xy $bterm]
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    set farthest {}
+    set far_span 0.0
+    foreach load $loads {
+      set distance [span $driver [pin_xy $load]]
+      if {$distance > $far_span} {
+        set farthest [pin_xy $load]
+        set far_span $distance
+      }
+    }
+    if {$far_span <= 1.5 * $::test_route_span} {
+      continue
+    }
+    set share [expr {$::test_route_span / $far_span}]
+    set place [list [expr {round([lindex $driver 0] + ([lindex $farthest 0] - [lindex $driver 0]) * $share)}] \
+      [expr {round([lindex $driver 1] + ([lindex $farthest 1] - [lindex $driver 1]) * $share)}]]
+    set moved {}
+    foreach load $loads {
+      if {[span $place [pin_xy $load]] < [span $driver [pin_xy $load]]} {
+        lappend moved [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    set index [llength [$block getInsts]]
+    set buffer [insert_buffer -load_pins $moved -buffer_cell $::test_route_buffer \
+      -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]] \
+      -buffer_name test_route_repeater_$index -net_name test_route_net_$index]
+    lappend work [[[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] getName] $name
+  }
+  return [lsort -unique $names]
+}
+set route_nets {}
+foreach name $test_clock_nets {
+  lappend route_nets {*}[repeat_route $name]
+}
+set shift_muxes [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {_shift_clock_mux\.u_cell$}]
+foreach name $shift_muxes {
+  set inst [$block findInst $name]
+  set net [[$inst findITerm Y] getNet]
+  set slow_buffers {}
+  while 1 {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    lappend slow_buffers [get_cells [$next getName]]
+    set net [[$next findITerm Y] getNet]
+  }
+  if {[llength $slow_buffers] > 0} {
+    remove_buffers {*}$slow_buffers
+  }
+  lappend route_nets {*}[repeat_route [[[$inst findITerm Y] getNet] getName]]
+}
+puts "test clocks: [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] test_route_repeater_*]] route repeaters"
+set test_clock_nets [lsort -unique [concat $test_clock_nets $route_nets]]
 
 # Endpoints and their functional arrival. Registers are sampled, and are
 # held to the mean of the clock with the latest registers, so that in the
@@ -405,7 +524,9 @@ if {[dict size $test_sinks] > 0} {
 
 # TIMING REPAIR
 # Hold is aimed 10 ps past zero, which covers the 4 to 6 ps by which a
-# slice's hold reads worse in flat timing.
+# slice's hold reads worse in flat timing. The test modes join here, once
+# the test clocks have their final routes.
+read_test_modes
 repair_timing -setup -setup_margin 5
 set before [dict create]
 foreach inst [$block getInsts] {

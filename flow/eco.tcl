@@ -5,6 +5,7 @@ read_stage route
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+read_test_modes
 
 set block [ord::get_db_block]
 set top_layer [lindex [split $signal_layers -] 1]
@@ -13,18 +14,14 @@ set_routing_layers -signal $signal_layers -clock M4-$top_layer
 file delete $level_dir/eco_drc.rpt $level_dir/eco_antenna.rpt
 
 # TIMING ON EXTRACTED WIRES
-# The kit has one set of extraction rules, which serves both corners.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/eco_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $level_dir/eco_before.spef
-}
+# The routed layout as OpenROAD's extraction reads it (route_rcx.spef)
+read_parasitics $level_dir/route_rcx.spef
 set misses {}
-foreach corner {slow fast} {
+foreach scene [sta::scenes] {
   foreach side {max min} {
-    set slack [sta::worst_slack -$side -scene $corner]
+    set slack [sta::worst_slack -$side -scene [$scene name]]
     if {$slack < 0} {
-      lappend misses "$side $corner [format %.1f $slack] ps"
+      lappend misses "$side [$scene name] [format %.1f $slack] ps"
     }
   }
 }
@@ -43,8 +40,25 @@ if {[llength $misses] > 0} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
   }
 
+  # HOLD BUFFERS ON LATE PATHS
+  # Hold repair before routing padded some port stems that routing then made
+  # late: grant_bytes fed the whole grant queue through 70 ps of them. Those
+  # on paths that miss setup come out, and hold is repaired again on the
+  # routed wires, where the setup guard can see what the path has left.
+  with_output_to_variable late_paths {
+    report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format full
+  }
+  set late_holds [lsort -unique [regexp -all -inline {\mhold[0-9]+(?=/Y)} $late_paths]]
+  puts "eco: [llength $late_holds] hold buffers on paths that miss setup taken out"
+
   # REPAIR
   global_route -start_incremental
+  if {[llength $late_holds] > 0} {
+    remove_buffers {*}[get_cells $late_holds]
+  }
+  # Area is cheap this late, and a higher price of period lets the repair
+  # also move clock arrivals for misses of up to 8% of the period.
+  set_opt_config -area_per_period 10
   repair_timing -setup -setup_margin 2
   repair_hold 5
 
@@ -115,9 +129,7 @@ save_stage eco
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $level_dir/eco.spef
-}
+read_parasitics $level_dir/eco.spef
 set report $level_dir/eco_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
@@ -137,6 +149,11 @@ puts $figures "level $level"
 foreach corner {slow fast} {
   puts $figures [format "setup_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -max -scene $corner] / 1000.0}]]
   puts $figures [format "hold_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -min -scene $corner] / 1000.0}]]
+}
+foreach scene [sta::scenes] {
+  if {[$scene name] ni {slow fast}} {
+    puts $figures [format "hold_wns_%s_ns %.4f" [$scene name] [expr {[sta::worst_slack -min -scene [$scene name]] / 1000.0}]]
+  }
 }
 puts $figures [format "setup_tns_ns %.4f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
 puts $figures [format "hold_tns_ns %.4f" [expr {[sta::total_negative_slack -min] / 1000.0}]]

@@ -5,6 +5,7 @@ read_stage cts
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+read_test_modes
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
@@ -43,6 +44,9 @@ if {!$overflow} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $level_dir/groute_before_repair.rpt
   global_route -start_incremental
   repair_design
+  if {[info exists wide_late_nets]} {
+    set_opt_config -wide_late_nets $wide_late_nets
+  }
   repair_timing -setup -setup_margin 5
   repair_hold 10
   detailed_placement
@@ -67,6 +71,11 @@ puts $figures "level $level"
 foreach corner {slow fast} {
   puts $figures [format "setup_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -max -scene $corner] / 1000.0}]]
   puts $figures [format "hold_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -min -scene $corner] / 1000.0}]]
+}
+foreach scene [sta::scenes] {
+  if {[$scene name] ni {slow fast}} {
+    puts $figures [format "hold_wns_%s_ns %.4f" [$scene name] [expr {[sta::worst_slack -min -scene [$scene name]] / 1000.0}]]
+  }
 }
 puts $figures [format "setup_tns_ns %.4f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
 puts $figures "overflow $overflow"
@@ -101,12 +110,10 @@ check_antennas -report_file $level_dir/route_antenna.rpt
 save_stage route
 
 # TIMING ON EXTRACTED WIRES
-# The kit has one set of extraction rules, which serves both corners.
+# The kit has one set of extraction rules, which serves every corner.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $level_dir/route.spef
-}
+read_parasitics $level_dir/route.spef
 set report $level_dir/route_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
@@ -135,6 +142,11 @@ puts $figures "level $level"
 foreach corner {slow fast} {
   puts $figures [format "setup_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -max -scene $corner] / 1000.0}]]
   puts $figures [format "hold_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -min -scene $corner] / 1000.0}]]
+}
+foreach scene [sta::scenes] {
+  if {[$scene name] ni {slow fast}} {
+    puts $figures [format "hold_wns_%s_ns %.4f" [$scene name] [expr {[sta::worst_slack -min -scene [$scene name]] / 1000.0}]]
+  }
 }
 puts $figures [format "setup_tns_ns %.4f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
 puts $figures [format "hold_tns_ns %.4f" [expr {[sta::total_negative_slack -min] / 1000.0}]]

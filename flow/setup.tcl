@@ -51,6 +51,7 @@ if {$level eq "srg"} {
 proc read_stage {name} {
   read_db $::level_dir/$name.odb
   layout_tool_settings
+  set_mode func
   read_sdc $::env(FLOW_SDC)
   source $::platform_dir/setRC.tcl
   set_dont_use $::env(DONT_USE)
@@ -59,10 +60,49 @@ proc read_stage {name} {
 # The kit's delay cells fall under the bar on small cells. Hold repair alone takes
 # them: with buffers alone each pass-through input took six to eight, and with the
 # cells free for every repair, slew repair put them on the test clock routes.
+# A level may keep setup slack from hold repair (hold_setup_guard, ps).
 proc repair_hold {margin} {
+  set guard [expr {[info exists ::hold_setup_guard] ? $::hold_setup_guard : 0}]
   unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin -setup_margin $guard
   set_dont_use [get_lib_cells */HB*]
+}
+
+# TEST MODES
+# The test clocks reach the registers along routes of their own, so a level
+# that lists test_modes in its settings also times the sign-off constraints
+# of those modes, at the stage's corners, and hold repair then serves every
+# mode at once. The flow's own constraints stay the mode func.
+proc read_test_modes {} {
+  if {![info exists ::test_modes]} {
+    return
+  }
+  set files [dict create]
+  foreach lib [get_libs *] {
+    set file [get_property $lib filename]
+    foreach corner $::corners {
+      set code [dict get {slow SS fast FF typical TT} $corner]
+      if {[regexp "_${code}_|_$corner\\.lib" $file] || ![regexp {_(SS|FF|TT)_|_(slow|fast|typical)\.lib} $file]} {
+        dict lappend files $corner $file
+      }
+    }
+  }
+  foreach mode $::test_modes {
+    set_mode $mode
+    foreach corner $::corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [lsort -unique [dict get $files $corner]]
+    }
+    read_sdc [file join $::flow_dir .. constraints ${::level}_$mode.sdc]
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+# Extracted parasitics for every scene, each read on its own
+proc read_parasitics {file} {
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $file
+  }
 }
 
 proc routing_adjustments {} {

@@ -11,7 +11,8 @@
 # inverters behind the scan flops' QN. Their nets reach deep into the east
 # logic, and gates pulled from there into a channel cost a cycle of wire.
 # The scan stages in front of the slices have no region, so that they stand
-# beside the slices' clock pins. Named cells of no other group belong to the
+# beside the slices' clock pins. The clock muxes have small regions of their
+# own, below. Named cells of no other group belong to the
 # east region, and gates that feed no named cell belong to none.
 set groups [dict create west $west_pattern reset {^u_core_reset_sync\.} pass_stage1 {^u_pass_stage1\.} pass_stage2 {^u_pass_stage2\.} \
   scan_stage {^u_slice[0-9]_scan_stage\.}]
@@ -30,7 +31,11 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  if {[regexp {^u_pass_stage([12])\.g_lane\\?\[([0-9]+)\\?\]} $name -> stage lane]} {
+  if {[regexp {^u_(slice[0-9]|core)(_shift)?_clock_mux\.} $name]} {
+    set group clock_mux_core
+  } elseif {[regexp {^u_fabric_clock_mux\.} $name]} {
+    set group clock_mux_fabric
+  } elseif {[regexp {^u_pass_stage([12])\.g_lane\\?\[([0-9]+)\\?\]} $name -> stage lane]} {
     set group pass_stage${stage}_lane$lane
   } elseif {[regexp {^u_pass_stage([12])\.} $name -> stage]} {
     set group pass_stage${stage}_head
@@ -286,6 +291,24 @@ foreach {lane names} $lanes {
 }
 region east [list [list $east_start 0 $die_width $die_height]]
 region west [list [list 0 0 $west_region $die_height]]
+
+# The clock muxes of the core and the slices stand together beside the clk
+# pin, and the fabric's beside the hclk pin, so that the functional clock
+# reaches every mux at once and the tree builder balances the slices behind
+# their muxes against the core registers. As named cells of no group they
+# had joined the east region, and the test clocks then ran to its edge and
+# back, up to 0.9 ns at the slow corner. Each under its own slice, they were
+# fed by a trunk that ran over 100 ps slower once routed than estimated, and
+# the slices were clocked that much after the core registers.
+set mux_reach 6.0
+foreach {owner port} {core clk fabric hclk} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set x0 [expr {max(0.0, $x - $mux_reach)}]
+  set y0 [expr {max(0.0, $y - $mux_reach)}]
+  region clock_mux_$owner [list [list $x0 $y0 [expr {$x0 + 2 * $mux_reach}] [expr {$y0 + 2 * $mux_reach}]]]
+}
 
 # CHANNEL MOUTHS
 # Every bus between the east region and the slices funnels into the north and

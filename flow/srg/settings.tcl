@@ -39,7 +39,21 @@ set layer_adjustments {M2 0.10 M3 0.25 M4-M7 0.05}
 # extracted layout after its ECO (-159 ps against -31 ps), so its detailed
 # route starts within 200 ps.
 set route_start_slack -200.0
+# Long late nets, such as the slices' records to the merge 400 um away, get a
+# rule in repair on global routes that keeps their neighbouring tracks free.
+set wide_late_nets 1
 
 # PLACEMENT
 set placement_density 0.60
 set over_block_masters {srg_slice}
+
+# TEST MODES
+# The test clocks run on routes of their own, so hold is repaired in the
+# sign-off's shift and capture modes too. Their latency lies about 300 ps
+# over the functional one at the slow corner, since they enter at the west
+# edge and the functional clock in the middle of the south edge, so hold in
+# these modes asks for delay on port paths that mission mode needs short.
+# Hold repair keeps 15 ps of setup slack: without it, its buffers at
+# grant_bytes left setup 68 ps short in mission mode.
+set test_modes {shift capture}
+set hold_setup_guard 15
