@@ -48,7 +48,13 @@ if {[llength $misses] > 0} {
   with_output_to_variable late_paths {
     report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format full
   }
-  set late_holds [lsort -unique [regexp -all -inline {\mhold[0-9]+(?=/Y)} $late_paths]]
+  set late_holds {}
+  foreach name [lsort -unique [regexp -all -inline {\mhold[0-9]+(?=/Y)} $late_paths]] {
+    # One that a port drives stays, or the logic behind it would hang on the port
+    if {[llength [[[[$block findInst $name] findITerm A] getNet] getBTerms]] == 0} {
+      lappend late_holds $name
+    }
+  }
   puts "eco: [llength $late_holds] hold buffers on paths that miss setup taken out"
 
   # REPAIR
