@@ -10,10 +10,11 @@ set_clock_uncertainty -hold 8 [get_clocks capture_clk]
 set_case_analysis 1 [get_ports test_mode]
 # scan_en also selects each slice's shift clock. It changes only while every test clock is
 # stopped for a shift period and is low for the capture pulse, so the muxes hold their
-# capture select here and meet no clock gating check against capture_clk.
+# capture select here and meet no clock gating check against capture_clk. The values sit
+# on the mux cells' own select pins, since placement may merge the three select inverters.
 foreach slice {1 2 3} {
-  set_case_analysis 0 [get_pins u_slice${slice}_shift_clock_mux.u_select_inverter/A]
   set_case_analysis 0 [get_pins u_slice${slice}_shift_clock_mux.u_cell/A2]
+  set_case_analysis 1 [get_pins u_slice${slice}_shift_clock_mux.u_cell/B2]
 }
 
 # DRIVERS AND LOADS

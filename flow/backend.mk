@@ -10,7 +10,9 @@ include tools/backend.mk
 # GDS MERGE
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 RUN_GDS = $(GDS_PYTHON) flow/gds.py
-BACKEND_SETTINGS := $(LEVEL_SETTINGS) $(SLICE_VIEWS) flow/backend.mk tools/backend.mk
+# The top also times the sign-off's test modes in its repairs.
+TEST_MODE_SDC := $(if $(filter srg,$(LEVEL)),constraints/srg_shift.sdc constraints/srg_capture.sdc)
+BACKEND_SETTINGS := $(LEVEL_SETTINGS) $(SLICE_VIEWS) $(TEST_MODE_SDC) flow/backend.mk tools/backend.mk
 
 # STAGES
 cts: place
