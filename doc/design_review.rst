@@ -60,13 +60,13 @@ The plan was reviewed before design work by reviewers who had no part in it, eac
      - medium
      - All test clocks stop for a shift period around capture; ``scan_en`` changes only while stopped; capture times ``scan_en``.
      - Scan shift simulation on the final netlists with ``scan_en`` switching at 0 and 2.0 ns.
-     - Passes on the stitched netlists of both levels (flush, ``scan_en`` at 0 and at 2.0 ns); the simulation shows each slice shifting on its own phase. Flat timing of the routed levels puts slices 1 to 3 up to 223 ps after their phases (open).
+     - Passes on the stitched netlists of both levels (flush, ``scan_en`` at 0 and at 2.0 ns); the simulation shows each slice shifting on its own phase. Flat timing of the routed levels (build of 0204c53) puts every slice's scan flops within 62 ps of their phases at both corners (limit 125 ps).
    * - R9
      - A 1.6% top and 0.8% slice split of the IR budget does not match the expected drops.
      - medium
      - Split top 1.8% and slice 0.6%; wide M8/M9 straps; early grid analysis at the top floorplan.
      - Early ``analyze_power_grid`` of the top floorplan; sign-off ir in both power modes at both levels.
-     - Slice passes at 0.389% (workload) and 0.078% (shift) after its grid change. Open: the top's recorded run reads 4.01% (VDD) and 6.86% (VSS) against 1.8%.
+     - Slice passes at 0.389% (workload) and 0.078% (shift) after its grid change. The top read 4.01% (VDD) and 6.86% (VSS) with one M9 strap per bump column; with groups of seven M9 straps and M8 every 3 um it passes at 1.30% (VDD) and 1.69% (VSS) on the recorded run (build of c273687), and at the same figures in the shift variant.
    * - R10
      - Die width summed wrongly, and a slice sized on synthesized area sits near 70% once placed.
      - medium

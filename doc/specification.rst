@@ -232,7 +232,7 @@ The die is 578.3 x 203.9 um (2.8:1), long east-west. Four slices stand in one ro
 Clocks and test
 ---------------
 
-``core_clk`` enters at the middle of the south edge. Its trunk runs along the south channel to a clock mux under each slice's ``clk`` pin and to the top's own trees, so that slice and top registers meet the same mean arrival. ``fabric_clk`` serves only the west region.
+``core_clk`` enters at the middle of the south edge. The clock muxes of the core and of the four slices stand together beside the ``clk`` pin, so the functional clock reaches every mux at once and the tree builder balances each slice (its pin plus about 165 ps inside it at SS) against the core registers. The slices' trees then run along the south channel to their ``clk`` pins. The plan put each slice's mux under its pin, but there the trunk to the muxes came out over 100 ps slower once routed than the tree builder had estimated, and the slices were clocked that much after the core registers. ``fabric_clk`` serves only the west region, and its mux stands beside the ``hclk`` pin.
 
 .. list-table:: Clock selection
    :header-rows: 1
@@ -268,7 +268,7 @@ Full scan uses ASAP7 scan flops, which have only QN and no asynchronous reset. E
 
 At the top, each slice's eight scan inputs pass a register on that slice's clock before they enter the slice, so seen from the ports a slice chain is one flop longer. The tester's scan input budgets count from the mean arrival of the registers that take them, and a slice's own registers cannot be seen at the top. Without these registers the top's first sign-off run missed hold in shift by up to 1.07 ns.
 
-The phase at the flops must lie within 125 ps (10%) of k x 1.25 ns at every corner. The four test clocks run from the west edge to the slice muxes on delay-matched routes, and the phase offsets come from the tester, not from delay lines.
+The phase at the flops must lie within 125 ps (10%) of k x 1.25 ns at every corner. The four test clocks run from the west edge to the muxes beside the ``clk`` pin on delay-matched routes of BUFx12f repeaters, and the phase offsets come from the tester, not from delay lines. The routes cost 200 to 330 ps at SS before they are matched, since the muxes stand 290 um from the west edge, so the test modes carry about 300 ps more clock latency than mission mode. The flow repairs hold in all three modes at once, and keeps 15 ps of setup slack while it does. At ``grant_bytes`` the test modes' hold and mission mode's setup still leave no common window (see the README's open items).
 
 Power
 -----
@@ -281,6 +281,8 @@ The static drop limit is 3% at 1.25 times the load, so 2.4% at the simulated loa
 * shift with half the flops toggling and SRAMs idle at 0.2 mW.
 
 Both are fed at the bump positions.
+
+M8 and M9 straps are 2 um wide, the most the rule deck allows. M9 runs a group of seven straps of one net, 1.25 um apart, through each bump column, so a bump's 16 um pad lands on five of them. M8 alternates VDD and VSS every 3 um, so every M9 group and every M7 strap meets both nets every 6 um. With one M9 strap per bump column and two M8 straps per bump pitch, the top read 4.01% (VDD) and 6.86% (VSS). Most of what remains lies where the slices' current enters their M6 pins.
 
 Sizes
 -----
