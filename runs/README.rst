@@ -146,3 +146,33 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      - 0
      - 0
      - 10,687 routed
+   * - :doc:`09_test_modes_and_grid`
+     - srg
+     - trial builds A to F, trees between 639035a and 0204c53, main build
+     - sign-off's slack, electrical, clocks and ir checks alone
+     - -19.2 to -67.9
+     -
+     - -3.7 to -17.3 (test modes)
+     - 0
+     - 0
+     -
+   * - :doc:`09_test_modes_and_grid`
+     - srg_slice
+     - tree of 0204c53, main build (layout as in record 08)
+     - whole sign-off run, recorded (SIGNOFF PASS)
+     - +33.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 6,583 routed
+   * - :doc:`09_test_modes_and_grid`
+     - srg
+     - tree of c273687, main build
+     - whole sign-off run, recorded (SIGNOFF OPEN)
+     - -31.1
+     - -244 ps over 24 endpoints
+     - -9.2 (test modes), +9.1 (func)
+     - 0
+     - 0
+     - 10,628 routed
