@@ -26,7 +26,7 @@ route: cts
 # from it, enough to show a test-mode hold path 12 ps inside its limit that
 # sign-off failed by as much.
 route-extract: route
-	$(call run_stage,route_extract,$(LEVEL_DIR)/route.def $(SLICE_VIEWS) $(MACRO_LEFS) flow/extract.tcl,env EXTRACT_DEF=$(LEVEL_DIR)/route.def EXTRACT_SPEF=$(LEVEL_DIR)/route_rcx.spef $(RUN_OPENROAD) flow/extract.tcl)
+	$(call run_stage,route_extract,$(LEVEL_DIR)/route.def $(SLICE_VIEWS) $(MACRO_LEFS) flow/extract.tcl flow/openroad_layout.tcl,env EXTRACT_DEF=$(LEVEL_DIR)/route.def EXTRACT_SPEF=$(LEVEL_DIR)/route_rcx.spef $(RUN_OPENROAD) flow/extract.tcl)
 
 eco: route-extract
 	$(call run_stage,eco,$(LEVEL_DIR)/route.odb $(LEVEL_DIR)/route_rcx.spef $(FLOW_SDC) $(BACKEND_SETTINGS) flow/eco.tcl,$(RUN_LAYOUT) flow/eco.tcl)

@@ -152,15 +152,7 @@ foreach file [list $level_dir/eco_drc.rpt $level_dir/route_drc.rpt] {
 }
 set figures [open $level_dir/eco_figures.txt w]
 puts $figures "level $level"
-foreach corner {slow fast} {
-  puts $figures [format "setup_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -max -scene $corner] / 1000.0}]]
-  puts $figures [format "hold_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -min -scene $corner] / 1000.0}]]
-}
-foreach scene [sta::scenes] {
-  if {[$scene name] ni {slow fast}} {
-    puts $figures [format "hold_wns_%s_ns %.4f" [$scene name] [expr {[sta::worst_slack -min -scene [$scene name]] / 1000.0}]]
-  }
-}
+slack_figures $figures
 puts $figures [format "setup_tns_ns %.4f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
 puts $figures [format "hold_tns_ns %.4f" [expr {[sta::total_negative_slack -min] / 1000.0}]]
 puts $figures "router_violations $violations"

@@ -68,15 +68,7 @@ save_stage groute
 
 set figures [open $level_dir/groute_figures.txt w]
 puts $figures "level $level"
-foreach corner {slow fast} {
-  puts $figures [format "setup_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -max -scene $corner] / 1000.0}]]
-  puts $figures [format "hold_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -min -scene $corner] / 1000.0}]]
-}
-foreach scene [sta::scenes] {
-  if {[$scene name] ni {slow fast}} {
-    puts $figures [format "hold_wns_%s_ns %.4f" [$scene name] [expr {[sta::worst_slack -min -scene [$scene name]] / 1000.0}]]
-  }
-}
+slack_figures $figures
 puts $figures [format "setup_tns_ns %.4f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
 puts $figures "overflow $overflow"
 puts $figures "congestion_markers $markers"
@@ -139,15 +131,7 @@ foreach net [$block getNets] {
 }
 set figures [open $level_dir/route_figures.txt w]
 puts $figures "level $level"
-foreach corner {slow fast} {
-  puts $figures [format "setup_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -max -scene $corner] / 1000.0}]]
-  puts $figures [format "hold_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -min -scene $corner] / 1000.0}]]
-}
-foreach scene [sta::scenes] {
-  if {[$scene name] ni {slow fast}} {
-    puts $figures [format "hold_wns_%s_ns %.4f" [$scene name] [expr {[sta::worst_slack -min -scene [$scene name]] / 1000.0}]]
-  }
-}
+slack_figures $figures
 puts $figures [format "setup_tns_ns %.4f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
 puts $figures [format "hold_tns_ns %.4f" [expr {[sta::total_negative_slack -min] / 1000.0}]]
 puts $figures "router_violations $violations"

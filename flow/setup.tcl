@@ -23,20 +23,27 @@ if {$several_corners} {
 }
 
 # LIBRARIES
+# corner_libs keeps each corner's files for the scenes of further modes.
+set corner_libs [dict create]
 foreach corner_name $corners {
   set corner_option [expr {$several_corners ? [list -corner $corner_name] : {}}]
   set corner_code [dict get {slow SS fast FF typical TT} $corner_name]
+  set files {}
   foreach vt {RVT LVT SLVT} {
     foreach group {AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz SIMPLE_*_211120.lib.gz SEQ_*_220123.lib} {
-      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_[string map [list * ${vt}_${corner_code}_nldm] $group]
+      lappend files $lib_dir/asap7sc7p5t_[string map [list * ${vt}_${corner_code}_nldm] $group]
     }
   }
   foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
-    read_liberty {*}$corner_option $lib_dir/$macro.lib
+    lappend files $lib_dir/$macro.lib
   }
   if {$level eq "srg"} {
-    read_liberty {*}$corner_option $slice_dir/srg_slice_$corner_name.lib
+    lappend files $slice_dir/srg_slice_$corner_name.lib
   }
+  foreach file $files {
+    read_liberty {*}$corner_option $file
+  }
+  dict set corner_libs $corner_name $files
 }
 
 set cell_lefs {}
@@ -77,25 +84,29 @@ proc read_test_modes {} {
   if {![info exists ::test_modes]} {
     return
   }
-  set files [dict create]
-  foreach lib [get_libs *] {
-    set file [get_property $lib filename]
-    foreach corner $::corners {
-      set code [dict get {slow SS fast FF typical TT} $corner]
-      if {[regexp "_${code}_|_$corner\\.lib" $file] || ![regexp {_(SS|FF|TT)_|_(slow|fast|typical)\.lib} $file]} {
-        dict lappend files $corner $file
-      }
-    }
-  }
   foreach mode $::test_modes {
     set_mode $mode
     foreach corner $::corners {
-      define_scene ${mode}_$corner -mode $mode -liberty [lsort -unique [dict get $files $corner]]
+      define_scene ${mode}_$corner -mode $mode -liberty [lsort -unique [dict get $::corner_libs $corner]]
     }
     read_sdc [file join $::flow_dir .. constraints ${::level}_$mode.sdc]
     set_propagated_clock [all_clocks]
   }
   set_mode func
+}
+
+# Setup and hold at each corner of mission mode, and hold in each further
+# mode's scenes, as lines of a stage's figures file
+proc slack_figures {figures} {
+  foreach corner {slow fast} {
+    puts $figures [format "setup_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -max -scene $corner] / 1000.0}]]
+    puts $figures [format "hold_wns_%s_ns %.4f" $corner [expr {[sta::worst_slack -min -scene $corner] / 1000.0}]]
+  }
+  foreach scene [sta::scenes] {
+    if {[$scene name] ni {slow fast}} {
+      puts $figures [format "hold_wns_%s_ns %.4f" [$scene name] [expr {[sta::worst_slack -min -scene [$scene name]] / 1000.0}]]
+    }
+  }
 }
 
 # Extracted parasitics for every scene, each read on its own
