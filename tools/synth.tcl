@@ -45,6 +45,14 @@ read_rtl {*}$read_options {*}$::env(RTL_FILES)
 # The constraints source the sign-off helper for port budgets.
 read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 
+# IDEAL CLOCKS
+# Port budgets count from the mean clock arrival, where the layout has one.
+# The estimate would otherwise add the whole clock tree to each port path,
+# which at the top put the clock out of reach and relaxed every path.
+if {$::env(SYNTH_IDEAL_CLOCKS)} {
+  set_layout_estimate -figures {latency 0}
+}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/synth_stages
 
 # REPORTS
