@@ -54,10 +54,18 @@ SYNTH_BLACKBOX := srg_slice
 else
 SYNTH_BLACKBOX :=
 endif
+# Port budgets count from the mean clock arrival, so the tree's delay cancels
+# at the ports. Synthesis of the top times its clocks as ideal for that
+# reason. The slice keeps the netlist with which it was signed off.
+ifeq ($(LEVEL),srg)
+SYNTH_IDEAL_CLOCKS := 1
+else
+SYNTH_IDEAL_CLOCKS := 0
+endif
 SYNTH_LIBS := $(MACRO_LIBS) $(filter %_slow.lib,$(SLICE_VIEWS))
 
 export LEVEL LEVEL_DIR SLICE_DIR THREADS PLATFORM_DIR ASAP7_LIB_DIR FLOW_SDC RTL_FILES
-export SYNTH_VT DONT_USE SYNTH_DONT_USE SYNTH_PARAMETERS SYNTH_BLACKBOX SYNTH_EFFORT
+export SYNTH_VT DONT_USE SYNTH_DONT_USE SYNTH_PARAMETERS SYNTH_BLACKBOX SYNTH_EFFORT SYNTH_IDEAL_CLOCKS
 export MACRO_LEFS
 export MACRO_LIBS := $(SYNTH_LIBS)
 
@@ -66,7 +74,7 @@ export MACRO_LIBS := $(SYNTH_LIBS)
 # Its stamp holds the sha256 of both and is written after the stage succeeds.
 define run_stage
 	@mkdir -p $(LEVEL_DIR)
-	@digest=$$( { echo "$(LEVEL) $(THREADS) $(SYNTH_VT) $(DONT_USE) $(SYNTH_DONT_USE) $(SYNTH_PARAMETERS) $(SYNTH_EFFORT)"; \
+	@digest=$$( { echo "$(LEVEL) $(THREADS) $(SYNTH_VT) $(DONT_USE) $(SYNTH_DONT_USE) $(SYNTH_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_IDEAL_CLOCKS)"; \
 	  sha256sum $(2) | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1); \
 	if [ "$$(cat $(LEVEL_DIR)/$(1).sha256 2>/dev/null)" = "$$digest" ]; then \
 	  echo "$(LEVEL) $(1): inputs unchanged"; \
