@@ -8,3 +8,9 @@ proc layout_tool_settings {} {
   set_signoff_parts -noise_cures 0
   set_opt_config -keep_port_buffers 1
 }
+
+# Nets that the routers and repairs keep to a range of layers, apart from the
+# ways into their pins
+proc keep_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
