@@ -91,9 +91,14 @@ puts "test clock routes kept from repair: $test_routes"
 # of M7, so its slew is judged only on the routed wires. Scan chains that
 # jump from one channel to the other are repaired as usual: a flop's output
 # alone left a 0.68 ns slew at the far end, and shift timing has room for
-# the detour.
+# the detour. Such a net runs some 190 um on M7, and 45 of its 52 fF were
+# coupling to the wires beside it, which gave four far ends 0.36 ns of slew
+# at the slow corner. So each keeps twice the spacing on M7, and routing
+# keeps it on M7 (route.tcl), where with the spacing alone the router sent
+# some down 185 um of M3 in a channel.
 set crossings 0
 if {[info exists over_block_masters]} {
+  create_ndr -name crossing_spacing -spacing {M7 *2}
   set row_bottom {}
   set row_top {}
   foreach inst [$block getInsts] {
@@ -135,6 +140,7 @@ if {[info exists over_block_masters]} {
       replace_cell [$driver getName] SDFHx4_$suffix
     }
     $net setDoNotTouch 1
+    assign_ndr -ndr crossing_spacing -net [$net getName]
     incr crossings
   }
 }

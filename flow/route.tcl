@@ -17,6 +17,19 @@ set top_layer [lindex [split $signal_layers -] 1]
 set_routing_layers -signal $signal_layers -clock M4-$top_layer
 routing_adjustments
 
+# The wires over the slices keep to M7 (place.tcl)
+set crossing_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "crossing_spacing"} {
+    lappend crossing_nets [$net getName]
+  }
+}
+if {[llength $crossing_nets] > 0} {
+  keep_net_layers [get_nets $crossing_nets] M7
+}
+puts "route: [llength $crossing_nets] wires over the slices kept to M7"
+
 # CONGESTION
 # Places over the layers' adjusted capacity, as counted in the router's
 # report. Some of them still have free tracks, so only an error of the
@@ -44,6 +57,7 @@ if {!$overflow} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $level_dir/groute_before_repair.rpt
   global_route -start_incremental
   repair_design
+  repair_held_nets
   if {[info exists wide_late_nets]} {
     set_opt_config -wide_late_nets $wide_late_nets
   }

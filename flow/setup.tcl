@@ -95,6 +95,23 @@ proc read_test_modes {} {
   set_mode func
 }
 
+# Case analysis hides the slew on the nets that it holds still, which
+# sign-off measures all the same. A level may name ports with their mission
+# values (held_ports) whose case analysis is lifted for one more electrical
+# repair.
+proc repair_held_nets {} {
+  if {![info exists ::held_ports]} {
+    return
+  }
+  dict for {port value} $::held_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design
+  dict for {port value} $::held_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 # Setup and hold at each corner of mission mode, and hold in each further
 # mode's scenes, as lines of a stage's figures file
 proc slack_figures {figures} {
