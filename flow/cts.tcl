@@ -37,15 +37,17 @@ puts "clock tree: [llength $sram_pins] SRAM clock pins taken off the tree"
 # and clock-pin slew is held to 60 ps already at the slow corner, so the
 # typical corner keeps room under its limit. The make file passes both
 # bounds in the layout tool's own options.
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+# A level may build its tree of another threshold voltage (clock_vt).
+set clock_suffix ASAP7_75t_[expr {[info exists clock_vt] ? $clock_vt : "L"}]
+set clock_buffers [lmap cell {BUFx12f BUFx8 BUFx6f BUFx4f} {string cat $cell _ $clock_suffix}]
 set tree_bounds {}
 if {[info exists ::env(CTS_BOUNDS)]} {
   set tree_bounds $::env(CTS_BOUNDS)
 }
 clock_tree_synthesis \
-  -root_buf BUFx12f_ASAP7_75t_L \
+  -root_buf BUFx12f_$clock_suffix \
   -buf_list $clock_buffers \
-  -sink_clustering_buffer BUFx4f_ASAP7_75t_L \
+  -sink_clustering_buffer BUFx4f_$clock_suffix \
   -apply_ndr none \
   {*}$tree_bounds
 
@@ -113,7 +115,7 @@ foreach entry $sram_pins {
     puts "Warning: no register leaf of $root for [[$pin getInst] getName], joined to the root"
   }
   $pin connect $best
-  insert_buffer -load_pins [sta::find_pin [[$pin getInst] getName]/clk] -buffer_cell BUFx6f_ASAP7_75t_L \
+  insert_buffer -load_pins [sta::find_pin [[$pin getInst] getName]/clk] -buffer_cell BUFx6f_$::clock_suffix \
     -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
     -buffer_name sram_clock_$sram_index -net_name sram_clock_net_$sram_index
   incr sram_index
@@ -142,7 +144,7 @@ foreach inst [$block getInsts] {
   if {$driver eq "" || [regexp {^(BUF|INV)} $driver]} {
     continue
   }
-  insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_L \
+  insert_buffer -net [$net getName] -buffer_cell BUFx4f_$clock_suffix \
     -buffer_name clock_branch_$branch -net_name clock_branch_net_$branch
   incr branch
 }
@@ -164,6 +166,7 @@ report_worst_slack -min >> $report
 
 # ELECTRICAL REPAIR
 repair_design
+repair_held_nets
 
 # TEST CLOCK ROUTES
 # Each test clock runs from its port to the clock mux inputs as buffered
@@ -275,13 +278,13 @@ foreach name $test_clock_nets {
 }
 
 # Rebuffering
-# The repeaters of the test routes all take the strongest clock buffer. As
+# The repeaters of the test routes all take the tree's strongest buffer. As
 # the repair sized them, for slew alone, a route took about 2 ps per um at
 # the slow corner, every test clock was padded to match the slowest route,
 # and the derates on that latency cost 60 ps of hold in the test modes. The
 # repair's spacing stays its own: it spaces every clock net alike, and at
 # 80 um it made the pass-through lanes' clocks up to 114 ps late.
-set test_route_buffer BUFx12f_ASAP7_75t_R
+set test_route_buffer BUFx12f_$clock_suffix
 set route_buffers {}
 foreach name $test_clock_nets {
   foreach iterm [[$block findNet $name] getITerms] {
