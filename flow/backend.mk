@@ -29,10 +29,20 @@ route-extract: route
 	$(call run_stage,route_extract,$(LEVEL_DIR)/route.def $(SLICE_VIEWS) $(MACRO_LEFS) flow/extract.tcl flow/openroad_layout.tcl,env EXTRACT_DEF=$(LEVEL_DIR)/route.def EXTRACT_SPEF=$(LEVEL_DIR)/route_rcx.spef $(RUN_OPENROAD) flow/extract.tcl)
 
 eco: route-extract
-	$(call run_stage,eco,$(LEVEL_DIR)/route.odb $(LEVEL_DIR)/route_rcx.spef $(FLOW_SDC) $(BACKEND_SETTINGS) flow/eco.tcl,$(RUN_LAYOUT) flow/eco.tcl)
+	$(call run_stage,eco,$(LEVEL_DIR)/route.odb $(LEVEL_DIR)/route_rcx.spef $(FLOW_SDC) $(BACKEND_SETTINGS) flow/eco.tcl,env ECO_INPUT=route ECO_OUTPUT=eco $(RUN_LAYOUT) flow/eco.tcl)
 
-finish: eco
-	$(call run_stage,finish,$(LEVEL_DIR)/eco.odb $(BACKEND_SETTINGS) flow/finish.tcl,$(RUN_LAYOUT) flow/finish.tcl)
+# A second round starts from the first one's layout as OpenROAD extracts it.
+# The first round's repairs are timed on the layout tool's estimates and
+# extraction, which moved the top's mean clock arrival by 11 ps and left
+# port paths short that met before it.
+eco-extract: eco
+	$(call run_stage,eco_extract,$(LEVEL_DIR)/eco.def $(SLICE_VIEWS) $(MACRO_LEFS) flow/extract.tcl flow/openroad_layout.tcl,env EXTRACT_DEF=$(LEVEL_DIR)/eco.def EXTRACT_SPEF=$(LEVEL_DIR)/eco_rcx.spef $(RUN_OPENROAD) flow/extract.tcl)
+
+eco2: eco-extract
+	$(call run_stage,eco2,$(LEVEL_DIR)/eco.odb $(LEVEL_DIR)/eco_rcx.spef $(FLOW_SDC) $(BACKEND_SETTINGS) flow/eco.tcl,env ECO_INPUT=eco ECO_OUTPUT=eco2 $(RUN_LAYOUT) flow/eco.tcl)
+
+finish: eco2
+	$(call run_stage,finish,$(LEVEL_DIR)/eco2.odb $(BACKEND_SETTINGS) flow/finish.tcl,$(RUN_LAYOUT) flow/finish.tcl)
 
 gds: finish $(SLICE_GDS_BUILD)
 	$(call run_stage,gds,$(LEVEL_DIR)/final.def $(SLICE_LAYOUT) $(SLICE_VIEWS) $(MACRO_LEFS) flow/gds.py,$(RUN_GDS))
@@ -44,4 +54,4 @@ views: finish
 	$(call run_stage,views_fast,$(LEVEL_DIR)/final.odb $(FLOW_SDC) $(BACKEND_SETTINGS) flow/views.tcl,env CORNER=fast $(RUN_LAYOUT) flow/views.tcl)
 	$(call run_stage,views_typical,$(LEVEL_DIR)/final.odb $(FLOW_SDC) $(BACKEND_SETTINGS) flow/views.tcl,env CORNER=typical $(RUN_LAYOUT) flow/views.tcl)
 
-.PHONY: cts route route-extract eco finish gds views
+.PHONY: cts route route-extract eco eco-extract eco2 finish gds views

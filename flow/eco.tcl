@@ -1,7 +1,13 @@
 # Hold is repaired at the fast corner, so both are loaded
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-read_stage route
+
+# ROUNDS
+# Each round reads the layout before it with OpenROAD's extraction of that
+# layout (<input>_rcx.spef) and writes its own stage.
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+read_stage $eco_input
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -11,11 +17,10 @@ set block [ord::get_db_block]
 set top_layer [lindex [split $signal_layers -] 1]
 set_routing_layers -signal $signal_layers -clock M4-$top_layer
 
-file delete $level_dir/eco_drc.rpt $level_dir/eco_antenna.rpt
+file delete $level_dir/${eco_output}_drc.rpt $level_dir/${eco_output}_antenna.rpt
 
 # TIMING ON EXTRACTED WIRES
-# The routed layout as OpenROAD's extraction reads it (route_rcx.spef)
-read_parasitics $level_dir/route_rcx.spef
+read_parasitics $level_dir/${eco_input}_rcx.spef
 set misses {}
 foreach scene [sta::scenes] {
   foreach side {max min} {
@@ -62,11 +67,75 @@ if {[llength $misses] > 0} {
   if {[llength $late_holds] > 0} {
     remove_buffers {*}[get_cells $late_holds]
   }
+  # The wires are extracted here, so hold repair may keep a smaller guard
+  # of setup slack than before routing (eco_hold_setup_guard).
+  if {[info exists eco_hold_setup_guard]} {
+    set ::hold_setup_guard $eco_hold_setup_guard
+  }
+
   # Area is cheap this late, and a higher price of period lets the repair
-  # also move clock arrivals for misses of up to 8% of the period.
+  # also move clock arrivals for misses of up to 8% of the period. It aims
+  # 5 ps past zero, since sign-off read paths that met here 2 ps short.
   set_opt_config -area_per_period 10
-  repair_timing -setup -setup_margin 2
+  repair_timing -setup -setup_margin 5
   repair_hold 5
+
+  # LEFT HOLD MISSES
+  # Hold repair leaves some port paths of the test modes short (RSZ-0064):
+  # it pads the nets next to the endpoint, whose setup slack the mission
+  # paths have used. Each such path gets a buffer or delay cell at the input pin along
+  # it with the most setup slack, while that slack covers the cell's delay at
+  # the slow corner with 15% to spare. Delays in ps are the cells' own with a
+  # single load.
+  set pad_delays {BUFx2_ASAP7_75t_R {fast 11 slow 25} HB1xp67_ASAP7_75t_R {fast 13 slow 36} HB2xp67_ASAP7_75t_R {fast 20 slow 57} HB3xp67_ASAP7_75t_R {fast 24 slow 75}}
+  set pads 0
+  unset_dont_use [get_lib_cells */HB*]
+  for {set round 0} {$round < 3} {incr round} {
+    set padded [dict create]
+    foreach scene [sta::scenes] {
+      set corner [lindex [split [$scene name] _] end]
+      foreach path [find_timing_paths -path_delay min -scene [$scene name] -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+        set need [expr {-[get_property $path slack]}]
+        set best {}
+        set best_slack 0.0
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} {
+            continue
+          }
+          set slack [get_property $pin slack_max]
+          if {$slack > $best_slack} {
+            set best $pin
+            set best_slack $slack
+          }
+        }
+        if {$best eq "" || [dict exists $padded [get_full_name $best]]} {
+          continue
+        }
+        set cell {}
+        dict for {name delays} $pad_delays {
+          if {1.15 * [dict get $delays slow] + 5 >= $best_slack} {
+            break
+          }
+          set cell $name
+          if {[dict get $delays $corner] >= $need + 2} {
+            break
+          }
+        }
+        if {$cell eq ""} {
+          continue
+        }
+        dict set padded [get_full_name $best] 1
+        insert_buffer -load_pins $best -buffer_cell $cell -buffer_name hold_pad_$pads -net_name hold_pad_net_$pads
+        incr pads
+      }
+    }
+    if {[dict size $padded] == 0} {
+      break
+    }
+  }
+  set_dont_use [get_lib_cells */HB*]
+  puts "eco: $pads delay cells on hold misses that repair left"
 
   # Only new and resized cells may move; the rest are locked meanwhile and
   # given back their placed status after legalization.
@@ -125,24 +194,24 @@ if {[llength $misses] > 0} {
   puts "eco: wires of $destroyed nets removed"
 
   # ROUTE AGAIN
-  global_route -end_incremental -congestion_report_file $level_dir/eco_congestion.rpt
-  detailed_route -output_drc $level_dir/eco_drc.rpt -verbose 1
-  check_antennas -report_file $level_dir/eco_antenna.rpt
+  global_route -end_incremental -congestion_report_file $level_dir/${eco_output}_congestion.rpt
+  detailed_route -output_drc $level_dir/${eco_output}_drc.rpt -verbose 1
+  check_antennas -report_file $level_dir/${eco_output}_antenna.rpt
 }
 
-save_stage eco
+save_stage $eco_output
 
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/eco.spef
-read_parasitics $level_dir/eco.spef
-set report $level_dir/eco_timing.rpt
+write_spef $level_dir/$eco_output.spef
+read_parasitics $level_dir/$eco_output.spef
+set report $level_dir/${eco_output}_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 set violations 0
-foreach file [list $level_dir/eco_drc.rpt $level_dir/route_drc.rpt] {
+foreach file [list $level_dir/${eco_output}_drc.rpt $level_dir/eco_drc.rpt $level_dir/route_drc.rpt] {
   if {[file exists $file]} {
     set drc [open $file]
     set violations [regexp -all -line {^\s*violation type} [read $drc]]
@@ -150,7 +219,7 @@ foreach file [list $level_dir/eco_drc.rpt $level_dir/route_drc.rpt] {
     break
   }
 }
-set figures [open $level_dir/eco_figures.txt w]
+set figures [open $level_dir/${eco_output}_figures.txt w]
 puts $figures "level $level"
 slack_figures $figures
 puts $figures [format "setup_tns_ns %.4f" [expr {[sta::total_negative_slack -max] / 1000.0}]]

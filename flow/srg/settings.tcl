@@ -57,3 +57,18 @@ set over_block_masters {srg_slice}
 # grant_bytes left setup 68 ps short in mission mode.
 set test_modes {shift capture}
 set hold_setup_guard 15
+# The ECO times extracted wires, and a guard of 5 ps there still left the
+# grant inputs 19 ps short of hold in shift at the slow corner.
+set eco_hold_setup_guard 0
+
+# CLOCK TREE
+# Each port path pays the 5% derates on the whole clock latency at both of
+# its ends, about 45 ps in mission mode and 77 ps in shift at the slow
+# corner, where the test route adds its 330 ps. The top's tree and test
+# routes take SLVT buffers to shorten both.
+set clock_vt SL
+
+# ELECTRICAL REPAIR
+# test_mode runs from the west edge to the slices and to the clock muxes
+# beside the clk pin. Its slew is repaired with the case analysis lifted.
+set held_ports {test_mode 0}
