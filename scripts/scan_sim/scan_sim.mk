@@ -13,8 +13,9 @@ SCAN_SIM_SEED ?= 1
 SCAN_SIM_BAD_CASE := tests/cases/scan_sim_bad_swap.txt
 
 # Three parts side by side, one thread each, take about half the time of one whole run.
+# The top's parts took over 30 minutes while a sign-off run shared the machine.
 SCAN_SIM_PARTS ?= flush capture_at_0 capture_at_2
-SCAN_SIM_TIMEOUT ?= 1800
+SCAN_SIM_TIMEOUT ?= 3600
 export SCAN_SIM_TIMEOUT
 scan-sim check-fail-scan-sim: SIM_THREADS = 1
 
