@@ -217,15 +217,15 @@ A fabric read of a counter while the fabric sees the core in reset completes at 
 Floorplan
 ---------
 
-The die is 578.3 x 203.9 um (2.8:1), long east-west. Four slices stand in one row, west to east in bearer order, with 11.664 um channels between them and between the last slice and the east region, and 11.88 um channels along the north and south edges. The east region holds the descriptor, grant and STATUS logic, the two window SRAMs, the output buffer, the merge, the packer and the core half of the register block. An 11.664 um west region holds the AHB slave with the fabric registers, and the fabric reset synchronizer.
+The die is 577.6 x 203.9 um (2.8:1), long east-west. Four slices stand in one row, west to east in bearer order, with 11.664 um channels between them and between the last slice and the east region, and 11.88 um channels along the north and south edges. The east region holds the descriptor, grant and STATUS logic, the two window SRAMs, the output buffer, the merge, the packer and the core half of the register block. An 11.664 um west region holds the AHB slave with the fabric registers, and the fabric reset synchronizer.
 
 * Slice: the eight bitmap SRAMs (16.72 x 42 um each) stand in two columns of four, along the west edge (mirrored) and the east edge, with their pins facing the cascade in the middle. The segment SRAM sits near the south edge beside the arrival logic. Four macros and their gaps set the height at 180.09 um.
 * Slice width: the placed area is the synthesized area plus scan, the clock tree and repair, about 1.15 times. At 63% utilization of the rows outside the macros and halos, and with about 6,000 um2 of macros, the first synthesis (5,718 um2 of cells) gives a slice 101.952 um wide, a multiple of 0.432 um so that its M5 pins land on the top's tracks. The plan's first estimate of 132 um assumed 9,100 um2. Utilization is measured on the routed layout (review finding R10): 60.5%.
-* East region: sized from the area of its logic at 45% utilization, 112.2 um wide.
-* Die: 11.664 + 4 x 101.952 + 4 x 11.664 + 112.16 = 578.3 um wide, and 180.09 + 2 x 11.88 = 203.85 um high.
+* East region: sized from the area of its logic at 45% utilization, 111.456 um wide for the 7,565 um2 that synthesis gives.
+* Die: 11.664 + 4 x 101.952 + 4 x 11.664 + 111.456 = 577.584 um wide, and 180.09 + 2 x 11.88 = 203.85 um high.
 * Slice pins sit on the north edge (records) and the south edge (arrivals, requests, clock, test), since the west and east edges hold macros. The slice routes M1 to M6 with its pins on M5.
 * East-west wiring runs only in the channels, on M2, M4 and M6. Over a slice the top has only M7, which runs north-south. The north and south channels along the last slice, and both ends of the east channel, hold no rows, so the buses that funnel there, and the last slice's own pins, keep their layers. Global routing reserves 10% of M2, 25% of M3 and 5% of M4 to M7 at the top, and 35%, 25% and 15% in the slice.
-* Pass-through: each bit's input pin on the south edge faces its output pin on the north edge, from the west region to the last slice. Stage 1 sits in the south channel and stage 2 in the north channel, so the cycle between them crosses a slice on M7. Each stage is held in one region per lane of 64 bits, over that lane's pins, because with the whole channel open the placer moved stage 2 flops up to 170 um sideways and their wires then ran along the north channel. The wires over the slices are left unbuffered with a x4 driver, because repair otherwise sent them into the channels and back.
+* Pass-through: each bit's input pin on the south edge faces its output pin on the north edge, from the west region to the last slice. Stage 1 sits in the south channel and stage 2 in the north channel, so the cycle between them crosses a slice on M7. Each stage is held in one region per lane of 64 bits, over that lane's pins, because with the whole channel open the placer moved stage 2 flops up to 170 um sideways and their wires then ran along the north channel. The wires over the slices are left unbuffered with a x4 driver, because repair otherwise sent them into the channels and back. They keep to M7 with twice its spacing, since most of their load was coupling to the wires beside them, and their far ends reached 0.36 ns of slew with the normal spacing.
 * The core reset synchronizer stands in a 20 um region in the middle of the south channel, beside the clock pin, so its reset reaches both ends of the die within a cycle.
 * ``rst_n`` enters on the south edge under the east region, beside the four east handshakes that it gates within the cycle. From the west edge, the wire across the die alone took about 460 ps of the 354 ps that the port budgets leave (placed timing of the top). Its way back to the synchronizer is bounded by a whole period.
 
@@ -268,7 +268,7 @@ Full scan uses ASAP7 scan flops, which have only QN and no asynchronous reset. E
 
 At the top, each slice's eight scan inputs pass a register on that slice's clock before they enter the slice, so seen from the ports a slice chain is one flop longer. The tester's scan input budgets count from the mean arrival of the registers that take them, and a slice's own registers cannot be seen at the top. Without these registers the top's first sign-off run missed hold in shift by up to 1.07 ns.
 
-The phase at the flops must lie within 125 ps (10%) of k x 1.25 ns at every corner. The four test clocks run from the west edge to the muxes beside the ``clk`` pin on delay-matched routes of BUFx12f repeaters, and the phase offsets come from the tester, not from delay lines. The routes cost 200 to 330 ps at SS before they are matched, since the muxes stand 290 um from the west edge, so the test modes carry about 300 ps more clock latency than mission mode. The flow repairs hold in all three modes at once, and keeps 15 ps of setup slack while it does. At ``grant_bytes`` the test modes' hold and mission mode's setup still leave no common window (see the README's open items).
+The phase at the flops must lie within 125 ps (10%) of k x 1.25 ns at every corner. The four test clocks run from the west edge to the muxes beside the ``clk`` pin on delay-matched routes of BUFx12f repeaters, and the phase offsets come from the tester, not from delay lines. The top's tree and the test routes use SLVT buffers. Since the muxes stand 290 um from the west edge, the test clocks reach what lies behind the muxes 35 to 205 ps after the functional clock at SS before they are matched, and about 200 to 220 ps after it once matched, so the test modes carry that much more clock latency than mission mode. Every port path pays the 5% derates on the whole latency at both of its ends, so in shift and capture a port input needs a longer path to meet hold than in mission mode, whose setup wants the same path short. The flow repairs hold in all three modes at once, keeps 15 ps of setup slack while it does before routing and none in the ECO, and puts a delay cell on what repair leaves where the path's pins have setup slack to spare. At ``grant_bytes`` hold in the test modes still misses by under 1 ps (see the README's open items).
 
 Power
 -----
