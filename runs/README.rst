@@ -176,3 +176,43 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      - 0
      - 0
      - 10,628 routed
+   * - :doc:`10_synthesis_clocks_and_eco_rounds`
+     - srg
+     - trial builds 1 to 5, trees between 19ee31a and 6daddab, main build
+     - sign-off's slack and electrical checks alone
+     - -18.2 to +3.7
+     -
+     - -17.7 to -0.7 (test modes)
+     - 0
+     - 0
+     -
+   * - :doc:`10_synthesis_clocks_and_eco_rounds`
+     - srg
+     - tree of 6daddab, main build
+     - placement
+     - -28.6
+     - -0.20 ns
+     -
+     -
+     -
+     - 9,930 placed
+   * - :doc:`10_synthesis_clocks_and_eco_rounds`
+     - srg
+     - tree of 490df5d (layout of 6daddab), main build
+     - whole sign-off run, recorded (SIGNOFF FAIL on levels; slack open)
+     - +3.7
+     - 0
+     - -0.66 (test modes), +9.8 (func)
+     - 0
+     - 0
+     - 10,538 routed
+   * - :doc:`10_synthesis_clocks_and_eco_rounds`
+     - srg_slice
+     - tree of 9eef1d7, main build (layout as in record 08, GDS merged again)
+     - whole sign-off run, recorded (SIGNOFF PASS)
+     - +33.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 6,583 routed
