@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had no part in it, eac
      - medium
      - Split top 1.8% and slice 0.6%; wide M8/M9 straps; early grid analysis at the top floorplan.
      - Early ``analyze_power_grid`` of the top floorplan; sign-off ir in both power modes at both levels.
-     - Slice passes at 0.389% (workload) and 0.078% (shift) after its grid change. The top read 4.01% (VDD) and 6.86% (VSS) with one M9 strap per bump column; with groups of seven M9 straps and M8 every 3 um it passes at 1.30% (VDD) and 1.70% (VSS) on the recorded run (build of c273687), and at the same figures in the shift variant.
+     - Slice passes at 0.389% (workload) and 0.078% (shift) after its grid change. The top read 4.01% (VDD) and 6.86% (VSS) with one M9 strap per bump column; with groups of seven M9 straps and M8 every 3 um it passed at 1.30% (VDD) and 1.70% (VSS) on the recorded run of the build of c273687, and passes at 1.17% (VDD) and 1.07% (VSS) on that of the build of 6daddab, with the same figures in the shift variant.
    * - R10
      - Die width summed wrongly, and a slice sized on synthesized area sits near 70% once placed.
      - medium

@@ -118,4 +118,6 @@ The power at the workload fell from 378.4 mW to 64.9 mW with every pin annotated
 
 The project's own checks on this layout: equivalence with the RTL passes; the scan shift simulation of the slice passes, and each of the top's three parts passed on the stitched netlist of this layout (unchanged since trial build 3), though not all in one run: flush and capture_at_2 side by side (flush in 19 minutes), capture_at_0 alone with an hour's limit. Under the load of the sign-off runs two parts ran past their 30 minutes, and one later flush run made no progress in 70 minutes and was stopped, which we have not explained; flat timing passes the shift phases (slices within 83 ps) and misses setup by 33.8 ps and test-mode hold by up to 24.0 ps within the top (``flat_timing``); hold buffers 2.56% and SLVT 12.8% of the top's cells. The layout picture of the routed top is doc/images/srg_routed.png.
 
-Not checked here: the hand-off views' SPEF and Liberty still come from the layout tool's extraction, without via resistance, so the slice's Liberty that the top reads may be a few ps optimistic on long wires. The shift-power variant of the top was not run again on this layout; its last run (record 09) read the same drop as the workload.
+Not checked here: the hand-off views' SPEF and Liberty still come from the layout tool's extraction, without via resistance, so the slice's Liberty that the top reads may be a few ps optimistic on long wires.
+
+The shift-power variant's ir check alone (build of 6daddab) passes at 1.17% (VDD) and 1.07% (VSS), the same drop as the workload, at the same clock buffer, as in record 09. We have not found why the two agree.
