@@ -1,7 +1,7 @@
 Synthesis clocks, test-clock latency and a second ECO round
 ===========================================================
 
-This round took the top's misses of record 09 (setup -31.1 ps, hold -9.2 ps in the test modes, slew at 9 pins, placed WNS -130.4 ps) one cause at a time, on full top builds, and ends with a recorded run of the top on the build of commit 6daddab. Trial builds were judged by the sign-off command's slack and electrical checks run alone, each in its own folder. The slice was rebuilt with every change of the flow and came out byte for byte as before (final DEF, GDS, netlist and slow view), so its recorded run of record 09 stands.
+This round took the top's misses of record 09 (setup -31.1 ps, hold -9.2 ps in the test modes, slew at 9 pins, placed WNS -130.4 ps) one cause at a time, on full top builds, and ends with a recorded run of the top on the build of commit 6daddab. Trial builds were judged by the sign-off command's slack and electrical checks run alone, each in its own folder. The slice was rebuilt with every change of the flow and came out byte for byte as before (final DEF, netlist and slow view). Its GDS was merged again from that DEF late in the round, and a new recorded run of the slice judged it (below).
 
 Synthesis of the top
 --------------------
