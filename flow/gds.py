@@ -59,7 +59,10 @@ for index in layout.layer_indexes():
         top.shapes(drawn).insert(top.shapes(index))
 
 # STREAM
+# Without time stamps the same layout streams to the same bytes, so a merge
+# run again leaves the sign-off of the level above it valid.
 save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(f"{level_dir}/final.gds", save)
 print(f"gds: {level_dir}/final.gds, {layout.dbu} um per unit, {sum(1 for _ in top.each_inst())} instances")
