@@ -2,4 +2,7 @@
 [power]
 mode = "func"
 workload = "test=workload"
+# The loss burst alone, as the workload run marks it
+from_ns = "burst_start_ns"
+to_ns = "burst_end_ns"
 macro_mw = { fakeram_256x64 = 3.0, fakeram7_128x64 = 3.0 }
