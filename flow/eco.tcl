@@ -64,6 +64,7 @@ if {[llength $misses] > 0} {
 
   # REPAIR
   global_route -start_incremental
+
   if {[llength $late_holds] > 0} {
     remove_buffers {*}[get_cells $late_holds]
   }
@@ -83,21 +84,27 @@ if {[llength $misses] > 0} {
   # LEFT HOLD MISSES
   # Hold repair leaves some port paths of the test modes short (RSZ-0064):
   # it pads the nets next to the endpoint, whose setup slack the mission
-  # paths have used. Each such path gets a buffer or delay cell at the input pin along
-  # it with the most setup slack, while that slack covers the cell's delay at
-  # the slow corner with 15% to spare. Delays in ps are the cells' own with a
-  # single load.
-  set pad_delays {BUFx2_ASAP7_75t_R {fast 11 slow 25} HB1xp67_ASAP7_75t_R {fast 13 slow 36} HB2xp67_ASAP7_75t_R {fast 20 slow 57} HB3xp67_ASAP7_75t_R {fast 24 slow 75}}
+  # paths have used. Each such path gets a pad at the input pin along it
+  # with the most setup slack. The pads are tried from the fastest up, each
+  # timed in place, and the first that meets hold with 2 ps to spare is
+  # kept, or else the slowest that leaves setup its margin. A fixed guard of
+  # 15% of a pad's delay had refused BUFx2 on 22 ps of setup slack, and left
+  # 0.7 ps of hold short in shift and capture.
+  set pad_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+  set pad_hold_margin 2.0
+  set pad_setup_margin 5.0
   set pads 0
   unset_dont_use [get_lib_cells */HB*]
   for {set round 0} {$round < 3} {incr round} {
     set padded [dict create]
     foreach scene [sta::scenes] {
-      set corner [lindex [split [$scene name] _] end]
-      foreach path [find_timing_paths -path_delay min -scene [$scene name] -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-        set need [expr {-[get_property $path slack]}]
+      foreach path [find_timing_paths -path_delay min -scene [$scene name] -slack_max $pad_hold_margin -group_path_count 200 -endpoint_path_count 1] {
+        set endpoint [get_property $path endpoint]
+        if {[get_property $endpoint slack_min] >= $pad_hold_margin} {
+          continue
+        }
         set best {}
-        set best_slack 0.0
+        set best_slack $pad_setup_margin
         foreach point [get_property $path points] {
           set pin [get_property $point pin]
           if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} {
@@ -112,21 +119,26 @@ if {[llength $misses] > 0} {
         if {$best eq "" || [dict exists $padded [get_full_name $best]]} {
           continue
         }
-        set cell {}
-        dict for {name delays} $pad_delays {
-          if {1.15 * [dict get $delays slow] + 5 >= $best_slack} {
+        set pad [insert_buffer -load_pins $best -buffer_cell [lindex $pad_cells 0] -buffer_name hold_pad_$pads -net_name hold_pad_net_$pads]
+        set name [get_full_name $pad]
+        set kept {}
+        foreach cell $pad_cells {
+          replace_cell [get_cells $name] $cell
+          if {[get_property [get_pins $name/A] slack_max] < $pad_setup_margin} {
             break
           }
-          set cell $name
-          if {[dict get $delays $corner] >= $need + 2} {
+          set kept $cell
+          if {[get_property $endpoint slack_min] >= $pad_hold_margin} {
             break
           }
         }
-        if {$cell eq ""} {
+        if {$kept eq ""} {
+          remove_buffers [get_cells $name]
           continue
         }
+        replace_cell [get_cells $name] $kept
         dict set padded [get_full_name $best] 1
-        insert_buffer -load_pins $best -buffer_cell $cell -buffer_name hold_pad_$pads -net_name hold_pad_net_$pads
+        puts "eco: $name ($kept) at [get_full_name $best], hold at [get_full_name $endpoint] [format %.1f [get_property $endpoint slack_min]] ps"
         incr pads
       }
     }
