@@ -31,10 +31,11 @@ sed "s/^/$name: /" "$work_dir/$name.chains.log"
 
 # SIMULATION
 # Parts run side by side, each in its own process, and a part that runs past the time
-# limit fails rather than holding up the flow.
+# limit fails rather than holding up the flow. A part that ignores the stop is killed a
+# minute later.
 declare -A jobs
 for part in $parts; do
-  timeout "${SCAN_SIM_TIMEOUT:-1800}" "$@" +part=$part > "$work_dir/$name.$part.log" 2>&1 &
+  timeout --kill-after=60 "${SCAN_SIM_TIMEOUT:-1800}" "$@" +part=$part > "$work_dir/$name.$part.log" 2>&1 &
   jobs[$part]=$!
 done
 
@@ -46,7 +47,7 @@ for part in $parts; do
   status=$?
   log=$work_dir/$name.$part.log
   grep -E '^SCAN SIM' "$log" | grep -v 'shift pass' | sed "s/^/$name $part: /" | head -40
-  if [ $status -eq 124 ]; then
+  if [ $status -eq 124 ] || [ $status -eq 137 ]; then
     echo "$name $part: stopped after ${SCAN_SIM_TIMEOUT:-1800} s"
   fi
   if [ $status -ne 0 ] || ! grep -q '^SCAN SIM PASS' "$log"; then
