@@ -27,15 +27,17 @@ RTL_FILES ?= rtl/srg_pkg.sv $(filter-out rtl/srg_pkg.sv,$(sort $(wildcard rtl/*.
 FLOW_SDC := constraints/$(LEVEL)_flow.sdc
 
 # SLICE VIEWS
-# The top reads the routed slice: its abstract, its timing view per corner
-# and, for the merge, its GDS.
+# The top reads the routed slice: its abstract, its timing view per corner,
+# its mean register latency and, for the merge, its GDS.
 ifeq ($(LEVEL),srg)
 SLICE_VIEWS := $(SLICE_DIR)/srg_slice.lef $(foreach corner,slow fast typical,$(SLICE_DIR)/srg_slice_$(corner).lib)
+SLICE_LATENCY := $(SLICE_DIR)/srg_slice_slow_latency.txt
 SLICE_LAYOUT := $(SLICE_DIR)/final.gds
 SLICE_BUILD := slice-views
 SLICE_GDS_BUILD := slice-gds
 else
 SLICE_VIEWS :=
+SLICE_LATENCY :=
 SLICE_LAYOUT :=
 SLICE_BUILD :=
 SLICE_GDS_BUILD :=

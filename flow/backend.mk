@@ -29,7 +29,7 @@ route-extract: route
 	$(call run_stage,route_extract,$(LEVEL_DIR)/route.def $(SLICE_VIEWS) $(MACRO_LEFS) flow/extract.tcl flow/openroad_layout.tcl,env EXTRACT_DEF=$(LEVEL_DIR)/route.def EXTRACT_SPEF=$(LEVEL_DIR)/route_rcx.spef $(RUN_OPENROAD) flow/extract.tcl)
 
 eco: route-extract
-	$(call run_stage,eco,$(LEVEL_DIR)/route.odb $(LEVEL_DIR)/route_rcx.spef $(FLOW_SDC) $(BACKEND_SETTINGS) flow/eco.tcl,env ECO_INPUT=route ECO_OUTPUT=eco $(RUN_LAYOUT) flow/eco.tcl)
+	$(call run_stage,eco,$(LEVEL_DIR)/route.odb $(LEVEL_DIR)/route_rcx.spef $(SLICE_LATENCY) $(FLOW_SDC) $(BACKEND_SETTINGS) flow/eco.tcl,env ECO_INPUT=route ECO_OUTPUT=eco $(RUN_LAYOUT) flow/eco.tcl)
 
 # A second round starts from the first one's layout as OpenROAD extracts it.
 # The first round's repairs are timed on the layout tool's estimates and
@@ -39,7 +39,7 @@ eco-extract: eco
 	$(call run_stage,eco_extract,$(LEVEL_DIR)/eco.def $(SLICE_VIEWS) $(MACRO_LEFS) flow/extract.tcl flow/openroad_layout.tcl,env EXTRACT_DEF=$(LEVEL_DIR)/eco.def EXTRACT_SPEF=$(LEVEL_DIR)/eco_rcx.spef $(RUN_OPENROAD) flow/extract.tcl)
 
 eco2: eco-extract
-	$(call run_stage,eco2,$(LEVEL_DIR)/eco.odb $(LEVEL_DIR)/eco_rcx.spef $(FLOW_SDC) $(BACKEND_SETTINGS) flow/eco.tcl,env ECO_INPUT=eco ECO_OUTPUT=eco2 $(RUN_LAYOUT) flow/eco.tcl)
+	$(call run_stage,eco2,$(LEVEL_DIR)/eco.odb $(LEVEL_DIR)/eco_rcx.spef $(SLICE_LATENCY) $(FLOW_SDC) $(BACKEND_SETTINGS) flow/eco.tcl,env ECO_INPUT=eco ECO_OUTPUT=eco2 $(RUN_LAYOUT) flow/eco.tcl)
 
 finish: eco2
 	$(call run_stage,finish,$(LEVEL_DIR)/eco2.odb $(BACKEND_SETTINGS) flow/finish.tcl,$(RUN_LAYOUT) flow/finish.tcl)

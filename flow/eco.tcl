@@ -32,6 +32,42 @@ foreach scene [sta::scenes] {
 }
 puts "eco: misses before: [expr {[llength $misses] ? [join $misses {, }] : {none}}]"
 
+# BLOCK CLOCK BALANCE
+# How far each hardened block's registers lie from the mean arrival of the
+# level's own registers, with the block's mean register latency from its
+# views. Flat timing counts the port budgets from the mean over both.
+proc clock_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return {}
+}
+
+if {[info exists balance_clock]} {
+  set level_mean [mean_clock_arrival $balance_clock slow]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fakeram* [$master getName]]} {
+      continue
+    }
+    set channel [open $::env(SLICE_DIR)/[$master getName]_slow_latency.txt]
+    set latency_figures [read $channel]
+    close $channel
+    set latency {}
+    foreach {clock time} $latency_figures {
+      if {$clock eq $balance_clock} {
+        set latency $time
+      }
+    }
+    set pin_arrival [clock_arrival [sta::find_pin [$inst getName]/clk] $balance_clock slow]
+    if {$latency eq "" || $pin_arrival eq ""} {
+      error "eco: no latency or clock arrival for [$inst getName]"
+    }
+    puts [format "eco: %s registers %.1f ps after the level's mean at the slow corner" [$inst getName] [expr {$pin_arrival + $latency - $level_mean}]]
+  }
+}
+
 if {[llength $misses] > 0} {
   # SNAPSHOT
   set before [dict create]

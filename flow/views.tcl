@@ -24,6 +24,16 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/${level}_$corner.spef
 read_spef $level_dir/${level}_$corner.spef
 
+# REGISTER LATENCY
+# The timing model gives only the earliest and latest register behind each
+# clock port, so the mean, which the level above compares its own registers
+# with, is written here for each clock (ps).
+set latency [open $level_dir/${level}_${corner}_latency.txt w]
+foreach clock [all_clocks] {
+  puts $latency [format "%s %.1f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+}
+close $latency
+
 # TIMING MODEL
 write_timing_model -library_name ${level}_$corner -cell_name $level $level_dir/${level}_$corner.lib
 

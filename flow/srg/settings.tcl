@@ -68,6 +68,10 @@ set eco_hold_setup_guard 0
 # routes take SLVT buffers to shorten both.
 set clock_vt SL
 
+# Each ECO round reports how far the slices' registers lie from the top's
+# mean arrival of this clock.
+set balance_clock core_clk
+
 # ELECTRICAL REPAIR
 # test_mode runs from the west edge to the slices and to the clock muxes
 # beside the clk pin. Its slew is repaired with the case analysis lifted.
