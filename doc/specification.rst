@@ -232,7 +232,7 @@ The die is 577.6 x 203.9 um (2.8:1), long east-west. Four slices stand in one ro
 Clocks and test
 ---------------
 
-``core_clk`` enters at the middle of the south edge. The clock muxes of the core and of the four slices stand together beside the ``clk`` pin, so the functional clock reaches every mux at once and the tree builder balances each slice (its pin plus about 165 ps inside it at SS) against the core registers. The slices' trees then run along the south channel to their ``clk`` pins. The plan put each slice's mux under its pin, but there the trunk to the muxes came out over 100 ps slower once routed than the tree builder had estimated, and the slices were clocked that much after the core registers. ``fabric_clk`` serves only the west region, and its mux stands beside the ``hclk`` pin.
+``core_clk`` enters at the middle of the south edge. The floorplan places the clock muxes of the core and of the four slices together beside the ``clk`` pin, so that the functional clock would reach every mux at once and the tree builder would balance each slice (its pin plus about 160 ps inside it at SS) against the core registers. The tree builder, however, moves clock muxes towards their loads while it builds the tree: in the layout of commit 55e1014 the core's mux stands among the core registers in the north-east and each slice's mux near its slice's ``clk`` pin, fed by a trunk along the south channel. Routed, that trunk carries about 1.5 times the capacitance it was built on, and the slices' registers come 19 to 47 ps after the core registers at SS (run record 11). Each level's own sign-off counts the port budgets from its own registers and passes, but flat timing of the whole block counts them from all registers and misses by it. ``fabric_clk`` serves only the west region, and its mux stands beside the ``hclk`` pin.
 
 .. list-table:: Clock selection
    :header-rows: 1

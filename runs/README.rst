@@ -216,3 +216,53 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      - 0
      - 0
      - 6,583 routed
+   * - :doc:`11_test_mode_hold_power_and_slice_clocks`
+     - srg_slice
+     - layout as in record 08, GDS merged without time stamps, run at 7ca9b09
+     - whole sign-off run, recorded (SIGNOFF PASS)
+     - +33.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 6,583 routed
+   * - :doc:`11_test_mode_hold_power_and_slice_clocks`
+     - srg
+     - build of 55e1014, run at 295dacf
+     - whole sign-off run, recorded (SIGNOFF PASS)
+     - +2.8
+     - 0
+     - +1.9 (capture), +2.1 (shift), +9.8 (func)
+     - 0
+     - 0
+     - 10,537 routed
+   * - :doc:`11_test_mode_hold_power_and_slice_clocks`
+     - srg
+     - attempt 1 (ECO mux move), not committed
+     - flow's last stage
+     - -8.9 (flow)
+     - -0.41 ns
+     - +2.9
+     - 0
+     - 0
+     -
+   * - :doc:`11_test_mode_hold_power_and_slice_clocks`
+     - srg
+     - attempt 2 (long clock nets on M6 and M7), not committed
+     - flow's last stage
+     - -11.3 (flow)
+     - -0.70 ns
+     - +7.9
+     - 0
+     - 0
+     -
+   * - :doc:`11_test_mode_hold_power_and_slice_clocks`
+     - srg
+     - attempt 3 (mux move at the tree stage), not committed
+     - detailed route, stopped in the ECO
+     - -60.3 (flow)
+     - -1.92 ns
+     - -1.6 (shift)
+     - 0
+     - 0
+     -
