@@ -118,7 +118,7 @@ Flat timing on the build of 55e1014 (views' extraction) misses setup by 31.6 ps 
 
 The floorplan places the clock muxes beside the ``clk`` pin, but the tree builder moved them while it built the tree (placed at x = 283 um, y = 9 um; after the tree the core's mux stood at (349, 193) among the core registers, and the slices' muxes at x = 62, 175, 289 and 460 um near their slices' pins). It balanced each slice's clock pin against the top's registers on estimated wires, taking the slice's latest register (183 ps in its timing view) as its latency. Routed, the nets from the root to the slices' clock muxes run along the south channel, mostly on M4 with about 100 vias each (``clknet_leaf_2_clk``: 265 um of wire for 228 um of span), and carried 1.5 times the capacitance they were estimated at, where the top's own tree nets came within 10%. Slice 1's pin came 42 ps later than at the tree stage (219 ps to 261 ps at SS). In capture, the test routes were padded at the slow corner with BUFx2 in RVT, whose delay falls more from SS to FF than that of the top's SLVT tree, so the slices run early at FF.
 
-Gaps in the attempts below were read by the ECO rounds on OpenROAD's extraction of the routed layout, with the latency of the slice's views, so they differ by a few ps from the table above. Each attempt was a full top build in a folder of its own, from the commit of the slice's recorded run with the attempt's change; only the reporting of the gaps was kept (``balance_clock``), and the attempts' own changes were not committed.
+Gaps in the attempts below were read by the ECO rounds on OpenROAD's extraction of the routed layout, with the latency of the slice's views, so they differ by a few ps from the table above. Each attempt was a full top build in a folder of its own, from one of this round's commits with the attempt's change, and the slice unchanged; only the reporting of the gaps was kept (``balance_clock``), and the attempts' own changes were not committed. Flat timing of attempts 4 to 6 ran the project's check on their final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -131,5 +131,11 @@ Gaps in the attempts below were read by the ECO rounds on OpenROAD's extraction 
      - on the routed layout the gaps fell by 8 ps on average (+29.6, +18.7, +27.9, +14.8), but setup before the ECO fell from -22.9 to -48.5 ps; the ECO's repair, which may move clock arrivals, then moved them back (+43.2, +32.4, +41.4, +28.4), with setup -11.3 ps at the flow's last stage
    * - 3. At the tree stage, slices 0 and 2 take their functional clock one buffer further up (``clknet_1_0__f_clk``), so that routing and every repair after it see the new tree
      - on the routed layout slice 0 lay +95.8 ps from the top and slice 2 -56.9 ps: the buffer that now drove both muxes stands 220 um from slice 0's and 7 um from slice 2's, so one wire made one slice late and the other early. Setup after detailed routing -60.3 ps on the layout tool's extraction, against -19.2 ps; the build was stopped in the first ECO round
+   * - 4. The clock muxes keep their places beside the ``clk`` pin while the tree is built
+     - the slices now came before the top: -18.7, -39.1, -55.1 and -14.8 ps after routing, since the tree builder counts the slice's latest register (183 ps) where the mean is 160 ps. Flat timing: setup -34.2 ps at SS on 41 endpoints (output ports and paths into the slices), hold met in shift, -12.8 ps in capture at FF (110 endpoints). Setup -5.4 ps at the flow's last stage
+   * - 5. As 4, and delay buffers (BUFx4f) at each slice's clock pin at the tree stage until the estimated gap lies within 10 ps (two a slice)
+     - +15.2, -14.4, -29.8 and +66.5 ps after routing: no rows stand under slice 3's pin, so its buffers were legalized 53 um west of it. Flat timing: setup -16.3 ps at SS (240 endpoints), hold met in shift, -1.0 ps in capture at FF (3 endpoints). Setup -8.1 ps at the flow's last stage
+   * - 6. As 4, and the delay buffers right behind each slice's clock mux beside the ``clk`` pin, where there is room (two or three a slice, estimated gaps -3.8 to -9.8 ps)
+     - -1.6, -23.3, -36.9 and -15.2 ps after routing. Flat timing: setup -11.2 ps at SS (9 endpoints), hold met in shift, -9.2 ps in capture at FF (126 endpoints). Setup +1.0 ps at the flow's last stage, every hold met there
 
-A buffer level up or down moves a slice by 40 to 100 ps depending on where the wire runs, against gaps of 20 to 45 ps, and the paths from the top into the slices have 38.5 ps of setup at SS on this build, which a balanced tree takes away. A cure needs the tree to be built with the routed wires' capacitance for the nets in the south channel, or its own trunk to each slice, and faster logic on the top's side of those paths. We kept the build of 55e1014; flat timing stays open in ``signoff/pending`` with the figures above.
+A buffer level up or down moves a slice by 40 to 100 ps depending on where the wire runs, against gaps of 20 to 45 ps, and the paths from the top into the slices have 38.5 ps of setup at SS on this build, which a balanced tree takes away. Holding the muxes beside the ``clk`` pin and delaying each slice behind its mux (attempt 6) came nearest, but the estimate still misses the routed arrival by -32 to +2 ps per slice, and capture at FF keeps the test routes' corner spread. The next step is to trim each slice's delay on the routed layout, where its cells stand on short local nets beside the mux, so that an ECO can change them without routing the trunks again, and to pad the test routes with cells that scale between corners as the top's tree does. None of the attempts has been through sign-off, so we kept the build of 55e1014, and flat timing stays open in ``signoff/pending`` with its figures.

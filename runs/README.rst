@@ -266,3 +266,33 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      - 0
      - 0
      -
+   * - :doc:`11_test_mode_hold_power_and_slice_clocks`
+     - srg
+     - attempt 4 (clock muxes held during the tree), not committed
+     - flow's last stage
+     - -5.4 (flow)
+     - -0.07 ns
+     - +3.5
+     - 0
+     - 0
+     -
+   * - :doc:`11_test_mode_hold_power_and_slice_clocks`
+     - srg
+     - attempt 5 (as 4, delay at the slices' pins), not committed
+     - flow's last stage
+     - -8.1 (flow)
+     - -0.05 ns
+     - +5.2
+     - 0
+     - 0
+     -
+   * - :doc:`11_test_mode_hold_power_and_slice_clocks`
+     - srg
+     - attempt 6 (as 4, delay behind the slices' muxes), not committed
+     - flow's last stage
+     - +1.0 (flow)
+     - 0
+     - +3.7
+     - 0
+     - 0
+     -
