@@ -138,4 +138,4 @@ Gaps in the attempts below were read by the ECO rounds on OpenROAD's extraction 
    * - 6. As 4, and the delay buffers right behind each slice's clock mux beside the ``clk`` pin, where there is room (two or three a slice, estimated gaps -3.8 to -9.8 ps)
      - -1.6, -23.3, -36.9 and -15.2 ps after routing. Flat timing: setup -11.2 ps at SS (9 endpoints), hold met in shift, -9.2 ps in capture at FF (126 endpoints). Setup +1.0 ps at the flow's last stage, every hold met there
 
-A buffer level up or down moves a slice by 40 to 100 ps depending on where the wire runs, against gaps of 20 to 45 ps, and the paths from the top into the slices have 38.5 ps of setup at SS on this build, which a balanced tree takes away. Holding the muxes beside the ``clk`` pin and delaying each slice behind its mux (attempt 6) came nearest, but the estimate still misses the routed arrival by -32 to +2 ps per slice, and capture at FF keeps the test routes' corner spread. The next step is to trim each slice's delay on the routed layout, where its cells stand on short local nets beside the mux, so that an ECO can change them without routing the trunks again, and to pad the test routes with cells that scale between corners as the top's tree does. None of the attempts has been through sign-off, so we kept the build of 55e1014, and flat timing stays open in ``signoff/pending`` with its figures.
+A buffer level up or down moves a slice by 40 to 100 ps depending on where the wire runs, against gaps of 20 to 45 ps, and the paths from the top into the slices have 38.5 ps of setup at SS on this build, which a balanced tree takes away. Holding the muxes beside the ``clk`` pin and delaying each slice behind its mux (attempt 6) came nearest, but the estimate still misses the routed arrival by -32 to +2 ps per slice, and capture at FF keeps the test routes' corner spread. The next step is to trim each slice's delay on the routed layout, where its cells stand on short local nets beside the mux, so that an ECO can change them without routing the trunks again, and to pad the test routes with cells that scale between corners as the top's tree does. Sign-off's slack and electrical checks alone on attempt 6 read setup -0.03 ps at one endpoint (``grant_bytes[5]`` into the grant queue) and slew up to 0.362 ns at four stage-2 inputs of pass-through lane 3 (limit 0.32 ns), so no attempt is signed off, and we kept the build of 55e1014, and flat timing stays open in ``signoff/pending`` with its figures.
