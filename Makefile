@@ -230,12 +230,14 @@ ci:
 
 # SIGN-OFF
 # Every level from a clean checkout through its last stage, the sign-off command at each level
-# (the slice first), then the project's own checks. Failures here are the next work.
+# (the slice first) with its shift-power variant, then the project's own checks. Failures here
+# are the next work.
 signoff:
 	@status=0; \
 	$(MAKE) ci-flow || status=1; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j 8 --out $(BUILD_ROOT)/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml -D variant=shift --only ir -j 8 --out $(BUILD_ROOT)/signoff/$$level-shift || status=1; \
 	done; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) scan-sim || status=1; \
