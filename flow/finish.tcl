@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_stage eco3
+read_stage eco2
 
 set block [ord::get_db_block]
 
