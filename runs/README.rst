@@ -296,3 +296,33 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      - 0
      - 0
      -
+   * - :doc:`12_slice_clock_balance`
+     - srg
+     - build A (every clock mux held during the tree), not committed
+     - sign-off slack check
+     - -15.7 (sign-off)
+     -
+     - met (sign-off)
+     - 0
+     - 0
+     -
+   * - :doc:`12_slice_clock_balance`
+     - srg
+     - build B (as 499b886 without the third ECO round), not committed
+     - sign-off slack check
+     - -1.2 (sign-off)
+     -
+     - -4.1 (sign-off, shift)
+     - 0
+     - 0
+     -
+   * - :doc:`12_slice_clock_balance`
+     - srg
+     - 499b886, taken back at 5e76b87 (port skew 100.6 ps at sign-off)
+     - GDS, views and sign-off
+     - -1.3 (sign-off), -7.5 (flow)
+     - -0.21 ns (flow)
+     - -4.1 (sign-off, shift)
+     - 0
+     - 0
+     - 10,899 (routed)
