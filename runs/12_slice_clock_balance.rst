@@ -17,7 +17,7 @@ Each figure here was read in a scratch timing session on the build named, from t
 What the attempt changed (commits 99eb992 and 499b886, taken back)
 ------------------------------------------------------------------
 
-* The clock muxes of the four slices keep their places beside the ``clk`` pin while the tree is built. The core's and the fabric's move among their registers as before; with the core's mux held too (first build), the top's own setup at sign-off fell to -15.7 ps.
+* The clock muxes of the four slices keep their places beside the ``clk`` pin while the tree is built. The core's and the fabric's are left free to move, as before; with the core's mux held too (first build), the top's own setup at sign-off fell to -15.7 ps.
 * After the tree stage's electrical repair, each slice gets BUFx4f delay cells in LVT right behind its clock mux, as many as bring its registers nearest the top's mean on the estimate, so that the functional and test clocks move alike.
 * The first ECO round, on OpenROAD's extraction of the routed layout, may add up to four such cells beside the mux, or take all but one out; every round then changes the threshold voltage of single delay cells (SLVT, LVT or RVT) while that brings the slice at least 0.5 ps nearer. The three flavours have the same outline and pins, so such a change keeps its wires, and the ECO now keeps them.
 * The slice's views write its mean register latency at clock-pin transitions of 0 to 200 ps, and the tree stage and the ECO read it at the slew that each slice's pin sees.
@@ -122,6 +122,6 @@ Both at commit 499b886, each level whole, in all three modes. The slice's shift 
          fail port_skew/func/SS/core_clk: 0.10059 ns (at most 0.03545), u_pass_stage2.out_tag[1]$_DFF_P_/CLK at 0.5191, mean 0.4185; 82 of 1842 port registers over
    OPEN  slack        57 of 60 items passed
    PASS  electrical   19 of 19 items passed
-   PASS  ir           2 of 2 items passed (drop 1.74% at most)
+   PASS  ir           2 of 2 items passed
 
-The slice's figures are those of record 11 (setup +33.3 ps, hold +5.1 ps, 79.47 mW). The top read 388.96 mW over the loss burst and clock-pin slew of 35.7 ps at TT. The port registers over the skew limit hang on the core tree's branch to the north-west corner of the north channel, 100 ps after the mean at SS: with the slices' muxes held at the ``clk`` pin, the core's mux stayed beside them at the south edge (on the build of 55e1014 the tree builder had moved it among the core registers in the north-east), and the branch to that corner runs some 600 um from it, through seven tree buffers, a clock gate and a buffer of its own. The project's own checks on this build: scan shift simulation and four-state reset simulation pass at both levels, the layout targets pass (top hold buffers 2.70%, SLVT 23.2%), and CI passed from a clean clone, whose build gave the same final DEF and slice GDS to the byte.
+The slice's figures are those of record 11 (setup +33.3 ps, hold +5.1 ps, 79.47 mW). The top read 388.96 mW over the loss burst, a worst static drop of 1.74% of the supply, and clock-pin slew of 35.7 ps at TT. The port registers over the skew limit hang on the core tree's branch to the north-west corner of the north channel, 100 ps after the mean at SS: with the slices' muxes held at the ``clk`` pin, the core's mux stayed beside them at the south edge (on the build of 55e1014 the tree builder had moved it among the core registers in the north-east), and the branch to that corner runs some 600 um from it, through seven tree buffers, a clock gate and a buffer of its own. The project's own checks on this build: scan shift simulation and four-state reset simulation pass at both levels, the layout targets pass (top hold buffers 2.70%, SLVT 23.2%), and CI passed from a clean clone, whose build gave the same final DEF and slice GDS to the byte.
