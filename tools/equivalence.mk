@@ -7,7 +7,7 @@ EQUIV_TOOL := eqcheck
 EQUIV_REF = gatesyn ref
 EQUIV_THREADS := 4
 EQUIV_WALL_S := 1800
-EQUIV_NETLISTS := place cts groute route eco eco2 final
+EQUIV_NETLISTS := place cts groute route eco eco2 eco3 final
 EQUIV_CELL_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
   SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
 EQUIV_LIBS := $(foreach vt,$(SYNTH_VT),$(foreach group,$(EQUIV_CELL_GROUPS),$(ASAP7_LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(group)))) \
