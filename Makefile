@@ -138,7 +138,7 @@ picture:
 # Global routing has no make stage of its own, and its figures serve as its
 # stamp. A constraint that matches nothing shows only as a warning in the
 # stage logs, so those are searched too.
-FLOW_STAGES := place.sha256 cts.sha256 groute_figures.txt route.sha256 eco.sha256 eco2.sha256 finish.sha256
+FLOW_STAGES := place.sha256 cts.sha256 groute_figures.txt route.sha256 eco.sha256 eco2.sha256 eco3.sha256 finish.sha256
 checks:
 	@mkdir -p $(LEVEL_DIR)
 	@reached=""; previous=""; \

@@ -225,14 +225,14 @@ The die is 577.6 x 203.9 um (2.8:1), long east-west. Four slices stand in one ro
 * Die: 11.664 + 4 x 101.952 + 4 x 11.664 + 111.456 = 577.584 um wide, and 180.09 + 2 x 11.88 = 203.85 um high.
 * Slice pins sit on the north edge (records) and the south edge (arrivals, requests, clock, test), since the west and east edges hold macros. The slice routes M1 to M6 with its pins on M5.
 * East-west wiring runs only in the channels, on M2, M4 and M6. Over a slice the top has only M7, which runs north-south. The north and south channels along the last slice, and both ends of the east channel, hold no rows, so the buses that funnel there, and the last slice's own pins, keep their layers. Global routing reserves 10% of M2, 25% of M3 and 5% of M4 to M7 at the top, and 35%, 25% and 15% in the slice.
-* Pass-through: each bit's input pin on the south edge faces its output pin on the north edge, from the west region to the last slice. Stage 1 sits in the south channel and stage 2 in the north channel, so the cycle between them crosses a slice on M7. Each stage is held in one region per lane of 64 bits, over that lane's pins, because with the whole channel open the placer moved stage 2 flops up to 170 um sideways and their wires then ran along the north channel. The wires over the slices are left unbuffered with a x4 driver, because repair otherwise sent them into the channels and back. They keep to M7 with twice its spacing, since most of their load was coupling to the wires beside them, and their far ends reached 0.36 ns of slew with the normal spacing.
+* Pass-through: each bit's input pin on the south edge faces its output pin on the north edge, from the west region to the last slice. Stage 1 sits in the south channel and stage 2 in the north channel, so the cycle between them crosses a slice on M7. Each stage is held in one region per lane of 64 bits, over that lane's pins, because with the whole channel open the placer moved stage 2 flops up to 170 um sideways and their wires then ran along the north channel. The wires over the slices are left unbuffered, because repair otherwise sent them into the channels and back; where such a wire's far end is over the slew limit on the routed layout, the ECO makes its driver stronger in place. They keep to M7 with twice its spacing, since most of their load was coupling to the wires beside them, and their far ends reached 0.36 ns of slew with the normal spacing.
 * The core reset synchronizer stands in a 20 um region in the middle of the south channel, beside the clock pin, so its reset reaches both ends of the die within a cycle.
 * ``rst_n`` enters on the south edge under the east region, beside the four east handshakes that it gates within the cycle. From the west edge, the wire across the die alone took about 460 ps of the 354 ps that the port budgets leave (placed timing of the top). Its way back to the synchronizer is bounded by a whole period.
 
 Clocks and test
 ---------------
 
-``core_clk`` enters at the middle of the south edge. The floorplan places the clock muxes of the core and of the four slices together beside the ``clk`` pin, so that the functional clock would reach every mux at once and the tree builder would balance each slice (its pin plus about 160 ps inside it at SS) against the core registers. The tree builder, however, moves clock muxes towards their loads while it builds the tree: in the layout of commit 55e1014 the core's mux stands among the core registers in the north-east and each slice's mux near its slice's ``clk`` pin, fed by a trunk along the south channel. Routed, that trunk carries about 1.5 times the capacitance it was built on, and the slices' registers come 19 to 47 ps after the core registers at SS (run record 11). Each level's own sign-off counts the port budgets from its own registers and passes, but flat timing of the whole block counts them from all registers and misses by it. ``fabric_clk`` serves only the west region, and its mux stands beside the ``hclk`` pin.
+``core_clk`` enters at the middle of the south edge. The floorplan places the clock muxes of the core and of the four slices together beside the ``clk`` pin. The slices' muxes keep those places while the tree is built, so that the functional clock reaches each of them at once; the tree builder may move the core's mux towards its registers, and on the top's present placement it leaves it beside the pin. A slice's registers lie about 160 ps behind its clock pin at SS, more as the pin's slew grows (167 ps at 40 ps of slew), and the tree builder counts the slice's latest register (183 ps) in their place, so each slice gets delay cells (BUFx4f) right behind its mux, as many as bring its registers nearest the mean arrival of the core registers on the tree stage's estimate. The muxes and the delay cells are SLVT like the tree, so that their delay falls from SS to FF as the tree's does; with RVT muxes and delay cells trimmed to RVT and LVT, slices that met the mean at SS came up to 41 ps before it at FF. Routing moves each slice by some ps from the estimate, so the first ECO round adds or takes out delay cells beside the mux on the routed wires, and every round changes the threshold voltage of the delay cell nearest each mux, which keeps its wires. The tree's estimate misses most on its longest wires, which routed came up to 58 ps later than estimated; so the top's tree aims at 40 ps of slew, bounds the way between its cells and gives its upper levels a non-default rule (run record 13). Each level's own sign-off counts the port budgets from its own registers, while flat timing of the whole block counts them from all registers; both pass on the present build (README). ``fabric_clk`` serves only the west region, and its mux stands beside the ``hclk`` pin.
 
 .. list-table:: Clock selection
    :header-rows: 1
@@ -268,7 +268,7 @@ Full scan uses ASAP7 scan flops, which have only QN and no asynchronous reset. E
 
 At the top, each slice's eight scan inputs pass a register on that slice's clock before they enter the slice, so seen from the ports a slice chain is one flop longer. The tester's scan input budgets count from the mean arrival of the registers that take them, and a slice's own registers cannot be seen at the top. Without these registers the top's first sign-off run missed hold in shift by up to 1.07 ns.
 
-The phase at the flops must lie within 125 ps (10%) of k x 1.25 ns at every corner. The four test clocks run from the west edge to the muxes beside the ``clk`` pin on delay-matched routes of BUFx12f repeaters, and the phase offsets come from the tester, not from delay lines. The top's tree and the test routes use SLVT buffers. Since the muxes stand 290 um from the west edge, the test clocks reach what lies behind the muxes 35 to 205 ps after the functional clock at SS before they are matched, and about 200 to 220 ps after it once matched, so the test modes carry that much more clock latency than mission mode. Every port path pays the 5% derates on the whole latency at both of its ends, so in shift and capture a port input needs a longer path to meet hold than in mission mode, whose setup wants the same path short. The flow repairs hold in all three modes at once, keeps 15 ps of setup slack while it does before routing and none in the ECO, and puts a delay cell on what repair leaves where the path's pins have setup slack to spare. At ``grant_bytes`` hold in the test modes still misses by under 1 ps (see the README's open items).
+The phase at the flops must lie within 125 ps (10%) of k x 1.25 ns at every corner. The four test clocks run from the west edge to the muxes beside the ``clk`` pin on delay-matched routes of BUFx12f repeaters, and the phase offsets come from the tester, not from delay lines. The top's tree and the test routes use SLVT buffers. Since the muxes stand 290 um from the west edge, the test clocks reach what lies behind the muxes 35 to 205 ps after the functional clock at SS before they are matched, and about 170 to 220 ps after it once matched, so the test modes carry that much more clock latency than mission mode. The pads that match them are BUFx2 in SLVT, whose delay falls from SS to FF about as the SLVT tree's does; they are matched at SS on the tree stage's estimate and not trimmed again on the routed wires. Every port path pays the 5% derates on the whole latency at both of its ends, so in shift and capture a port input needs a longer path to meet hold than in mission mode, whose setup wants the same path short. The flow repairs hold in all three modes at once, keeps 15 ps of setup slack while it does before routing and none in the ECO, and puts a delay cell on what repair leaves where the path's pins have setup slack to spare. At the fast corner the ECO keeps 18 ps of hold on the paths from the input ports, since flat timing counts their budgets from the mean over the slices' registers too, which come up to 15 ps earlier there than the top's own mean.
 
 Power
 -----

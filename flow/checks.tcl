@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 set reached $::env(REACHED)
-set stage_database [dict get {place place cts cts groute groute route route eco eco eco2 eco2 finish final} $reached]
+set stage_database [dict get {place place cts cts groute groute route route eco eco eco2 eco2 eco3 eco3 finish final} $reached]
 read_stage $stage_database
 if {$reached ne "place"} {
   set ::clock_tree_built 1
@@ -24,7 +24,7 @@ if {[file exists signoff/pending]} {
 proc listed {key} {
   regexp -line "^$key\\s" $::pending_text
 }
-set routed [expr {$reached in {route eco eco2 finish}}]
+set routed [expr {$reached in {route eco eco2 eco3 finish}}]
 set stage_key [expr {$reached in {place cts} ? "flow_setup_$level" : "flow_route_$level"}]
 
 # UNCONSTRAINED ENDPOINTS
@@ -121,7 +121,7 @@ if {$slvt_share > 32.0} {
 # SLACK
 # The figures of the stage itself, since each stage times its own wires: the
 # placement estimate, the tree, global routes or extracted routes.
-set figures_file [dict get {place place cts cts groute groute route route eco eco eco2 eco2 finish eco2} $reached]_figures.txt
+set figures_file [dict get {place place cts cts groute groute route route eco eco eco2 eco2 eco3 eco3 finish eco3} $reached]_figures.txt
 set figures [dict create]
 set file [open $level_dir/$figures_file]
 foreach line [split [read $file] "\n"] {
@@ -165,8 +165,8 @@ if {!$routed} {
   }
   # The last router report: an ECO round that changed nothing wrote none
   set drc_report route_drc.rpt
-  foreach round {eco eco2} {
-    if {$reached in [list $round eco2 finish] && [file exists $level_dir/${round}_drc.rpt]} {
+  foreach round {eco eco2 eco3} {
+    if {$reached in [list $round eco2 eco3 finish] && [file exists $level_dir/${round}_drc.rpt]} {
       set drc_report ${round}_drc.rpt
     }
   }

@@ -1,6 +1,7 @@
 # Hold is repaired at the fast corner, so both are loaded
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
 read_stage place
 
 set block [ord::get_db_block]
@@ -44,12 +45,33 @@ set tree_bounds {}
 if {[info exists ::env(CTS_BOUNDS)]} {
   set tree_bounds $::env(CTS_BOUNDS)
 }
+# A level may bound the way between two cells of the tree (clock_wire_limit,
+# um), and give the upper half of its levels a non-default rule (clock_ndr).
+if {[info exists clock_wire_limit]} {
+  lappend tree_bounds -distance_between_buffers $clock_wire_limit
+}
+# The tree builder moves clock gates and muxes towards their loads, which
+# took the slices' muxes from beside the clk pin to under each slice, where
+# the trunks to them ran up to 42 ps later once routed than estimated. The
+# slices' muxes keep their places while the tree is built; the core's and
+# the fabric's move, so that their trees start among their registers.
+set held_muxes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_slice[0-9]+(_shift)?_clock_mux\.u_cell$} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held_muxes $inst
+  }
+}
 clock_tree_synthesis \
   -root_buf BUFx12f_$clock_suffix \
   -buf_list $clock_buffers \
   -sink_clustering_buffer BUFx4f_$clock_suffix \
-  -apply_ndr none \
+  -apply_ndr [expr {[info exists clock_ndr] ? $clock_ndr : "none"}] \
   {*}$tree_bounds
+
+foreach inst $held_muxes {
+  $inst setPlacementStatus PLACED
+}
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own on the net that feeds the register leaf
@@ -168,6 +190,42 @@ report_worst_slack -min >> $report
 repair_design
 repair_held_nets
 
+# BLOCK CLOCK BALANCE
+# The tree builder takes a hardened block's latest register as its latency,
+# 23 ps after the mean in the slice's case, so the block's registers come
+# before the level's. Each block gets delay cells right behind its clock
+# mux, where there is room beside the clk pin, so that the functional and
+# test clocks move alike, as many as bring it nearest the level's mean on
+# the placement estimate. This follows the electrical repair, which sizes
+# the muxes.
+# The clock muxes and the delay cells take the tree's threshold voltage,
+# so that their delay falls from the slow corner to the fast one as the
+# tree's does. With muxes in RVT and delay cells trimmed to RVT and LVT,
+# the slices' registers that met the top's mean at the slow corner came
+# 13 to 33 ps before it at the fast one, and flat timing missed hold in
+# capture there (run record 13). The muxes are held from later repairs once
+# the test routes have their pads.
+if {[info exists balance_clock]} {
+  foreach inst [$block getInsts] {
+    if {[regexp {clock_mux\.u_cell$} [$inst getName]]} {
+      set master [[$inst getMaster] getName]
+      set tree_master [regsub {ASAP7_75t_(SL|L|R)$} $master $clock_suffix]
+      if {$tree_master ne $master} {
+        replace_cell [get_cells [$inst getName]] $tree_master
+      }
+    }
+  }
+  estimate_parasitics -placement
+  set level_mean [mean_clock_arrival $balance_clock slow]
+  foreach inst [hardened_blocks] {
+    set count [add_block_clock_delays $inst $balance_clock $level_mean 8 1]
+    puts [format "clock tree: %s registers %.1f ps from the level's mean, %d delay cells" [$inst getName] \
+      [block_gap $inst $balance_clock $level_mean] $count]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # TEST CLOCK ROUTES
 # Each test clock runs from its port to the clock mux inputs as buffered
 # wire, while the functional clock reaches the same muxes through the
@@ -244,19 +302,11 @@ proc clocked_by {inst} {
   return [list [lsort -unique $blocks] $registers]
 }
 
-proc clock_arrival {pin clock} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 [sta::find_pin $pin]]
-  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return {}
-}
-
 # Mean arrival of one clock over pins, or nothing if it reaches none
 proc mean_arrival {pins clock} {
   set arrivals {}
   foreach pin $pins {
-    set arrival [clock_arrival $pin $clock]
+    set arrival [clock_arrival [sta::find_pin $pin] $clock slow]
     if {$arrival ne ""} {
       lappend arrivals $arrival
     }
@@ -458,8 +508,12 @@ dict for {key mterms} $test_sinks {
   }
 }
 
-# The first test clock times capture, the others shift. A pad of BUFx2
-# adds about 20 ps, so an input within 12 ps of the target is left as it is.
+# The first test clock times capture, the others shift. The pads are BUFx2
+# in SLVT, about 15 ps each at the slow corner, so an input within 8 ps of
+# the target is left as it is. Their delay falls from the slow to the fast
+# corner about as the SLVT tree's does. Pads in RVT, whose delay halves,
+# had clocked slice 0 63 ps before the core registers in capture at the
+# fast corner after 14 of them at the slow corner.
 set padding 0
 set delays [dict create]
 if {[dict size $endpoints] > 0} {
@@ -484,7 +538,7 @@ for {set round 0} {$round < 40 && [dict size $endpoints] > 0} {incr round} {
     set first_delays $delays
     set target [tcl::mathfunc::max {*}[dict values $delays]]
   }
-  set short [dict filter $delays script {key delay} {expr {$target - $delay > 12.0}}]
+  set short [dict filter $delays script {key delay} {expr {$target - $delay > 8.0}}]
   if {[dict size $short] == 0} {
     break
   }
@@ -492,9 +546,9 @@ for {set round 0} {$round < 40 && [dict size $endpoints] > 0} {incr round} {
     lassign $key port inst_name
     set inst [$block findInst $inst_name]
     lassign [$inst getLocation] x y
-    for {set count 0} {$count < max(1, int(($target - $delay) / 30.0))} {incr count} {
+    for {set count 0} {$count < max(1, int(($target - $delay) / 20.0))} {incr count} {
       set pins [lmap mterm [dict get $test_sinks $key] {sta::find_pin $inst_name/[$mterm getName]}]
-      set buffer [insert_buffer -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_R \
+      set buffer [insert_buffer -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_SL \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name test_clock_delay_$padding -net_name test_clock_delay_net_$padding]
       set_dont_touch $buffer
@@ -523,6 +577,14 @@ if {[dict size $test_sinks] > 0} {
   }
   delete_clock [get_clocks *_route]
   detailed_placement
+}
+
+if {[info exists balance_clock]} {
+  foreach inst [$block getInsts] {
+    if {[regexp {clock_mux\.u_cell$} [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
 }
 
 # TIMING REPAIR

@@ -1,6 +1,7 @@
 # Hold is repaired at the fast corner, so both are loaded
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
 
 # ROUNDS
 # Each round reads the layout before it with OpenROAD's extraction of that
@@ -21,6 +22,167 @@ file delete $level_dir/${eco_output}_drc.rpt $level_dir/${eco_output}_antenna.rp
 
 # TIMING ON EXTRACTED WIRES
 read_parasitics $level_dir/${eco_input}_rcx.spef
+
+# SNAPSHOT
+set before [dict create]
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
+# A cell of another threshold voltage has the same outline and pins, so a
+# swap moves no wire.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {}
+}
+
+# BLOCK CLOCK BALANCE
+# How far each hardened block's registers lie from the mean arrival of the
+# level's own registers, with the block's mean register latency from its
+# views. Flat timing counts the port budgets from the mean over both. The
+# wires to the slices' clock pins carried up to 1.5 times the capacitance
+# that the tree was built on, and the tree builder counts a block's latest
+# register where the mean is wanted, so the delay cells behind each block's
+# clock mux are trimmed here on the extracted wires. The first round
+# (ECO_CLOCK_CELLS = 1) may add up to four cells of the tree stage's kind
+# beside the mux, on short nets of their own, as many as bring the block
+# nearest the mean, or take out all but one of them while that brings a
+# late block nearer. Every round then changes the threshold voltage of the
+# delay cell nearest the mux, SLVT, LVT or RVT, while a change brings the
+# block at least 0.5 ps nearer; such a change moves no wire. The trunk to the block's pin is
+# never touched, since routed again it ran other ways (run record 11).
+#
+# The global router follows the edits from the start of its incremental
+# mode on, so a round that may add cells starts it here.
+set clock_cells_changed 0
+set add_cells [expr {[info exists ::env(ECO_CLOCK_CELLS)] && $::env(ECO_CLOCK_CELLS)}]
+set incremental 0
+if {$add_cells} {
+  global_route -start_incremental
+  set incremental 1
+}
+if {[info exists balance_clock]} {
+  set level_mean [mean_clock_arrival $balance_clock slow]
+  foreach inst [hardened_blocks] {
+    set first_gap [block_gap $inst $balance_clock $level_mean]
+    set added 0
+    set removed 0
+    if {$add_cells} {
+      set added [add_block_clock_delays $inst $balance_clock $level_mean 4 0]
+      set removed [remove_block_clock_delays $inst $balance_clock $level_mean]
+      incr clock_cells_changed [expr {$added + $removed}]
+    }
+    set gap [block_gap $inst $balance_clock $level_mean]
+    # Only the delay cell nearest the mux changes its threshold voltage, so
+    # that the others keep the tree's fall in delay from the slow corner to
+    # the fast one.
+    set delays {}
+    foreach buffer [lindex [block_clock_path $inst] 1] {
+      if {[string match block_clock_delay_* [$buffer getName]] && [llength $delays] == 0} {
+        lappend delays $buffer
+      }
+    }
+    set swaps 0
+    while {abs($gap) > 0.5 && $swaps < 24} {
+      set best {}
+      set best_gap $gap
+      foreach buffer $delays {
+        set cell [get_cells [$buffer getName]]
+        set master [[$buffer getMaster] getName]
+        foreach vt {SL L R} {
+          set other [string cat [footprint $master] _ASAP7_75t_ $vt]
+          if {$other eq $master} {
+            continue
+          }
+          unset_dont_touch $cell
+          replace_cell $cell $other
+          set trial [block_gap $inst $balance_clock $level_mean]
+          replace_cell $cell $master
+          set_dont_touch $cell
+          if {abs($trial) < abs($best_gap) - 0.5} {
+            set best [list $cell $other]
+            set best_gap $trial
+          }
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best cell other
+      unset_dont_touch $cell
+      replace_cell $cell $other
+      set_dont_touch $cell
+      set gap $best_gap
+      incr swaps
+    }
+    puts [format "eco: %s registers %.1f ps after the level's mean at the slow corner, %.1f ps after %d delay cells added, %d taken out and %d threshold swaps on %d" \
+      [$inst getName] $first_gap [block_gap $inst $balance_clock $level_mean] $added $removed $swaps [llength $delays]]
+  }
+}
+
+# HELD NETS
+# The pass-through lanes cross the slices on M7 as dont_touch nets, which
+# repair_design leaves as they are, and with the vias' resistance two of
+# them ended over the slew limit (0.37 ns against 0.32 at SS). The driver of
+# each held net whose load is over its limit is made stronger, timed in
+# place, to the first cell of its kind (a faster threshold voltage, then a
+# larger size) that leaves 5% of the limit.
+proc size_held_drivers {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set sized 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> name limit slew slack]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq "" || ![[[ord::get_db_block] findNet [get_full_name $net]] isDoNotTouch]} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_name [get_lib_cells -of_objects $cell]]
+    if {![regexp {^(INV|BUF)x([0-9]+)[a-z]*_(ASAP7_75t_(?:SL|L|R))$} $master -> kind size suffix]} {
+      continue
+    }
+    # Stronger cells in order: faster threshold voltages of the same size,
+    # then each larger size from the same threshold voltage up
+    set vts {ASAP7_75t_R ASAP7_75t_L ASAP7_75t_SL}
+    set candidates {}
+    foreach next [dict get {INV {4 5 6 8 11 13} BUF {4 5 6f 8 10 12f 16f 24}} $kind] {
+      if {[scan $next %d] < $size} {
+        continue
+      }
+      foreach vt [lrange $vts [lsearch $vts $suffix] end] {
+        if {"${kind}x${next}_$vt" ne $master} {
+          lappend candidates ${kind}x${next}_$vt
+        }
+      }
+    }
+    foreach candidate $candidates {
+      replace_cell $cell $candidate
+      if {[get_property $pin slew_max] <= 0.95 * $limit} {
+        break
+      }
+    }
+    puts [format "eco: held net %s: %s sized from %s to %s, slew %.1f ps" [get_full_name $net] [get_full_name $cell] \
+      $master [get_name [get_lib_cells -of_objects $cell]] [get_property $pin slew_max]]
+    incr sized
+  }
+  return $sized
+}
+
+# MISSES
+# Timing, and slew or capacitance over their limits, which the routed
+# wires can bring and sign-off measures
 set misses {}
 foreach scene [sta::scenes] {
   foreach side {max min} {
@@ -30,57 +192,51 @@ foreach scene [sta::scenes] {
     }
   }
 }
+# A level may keep more hold on the paths from its input ports at the fast
+# corner (port_hold_margin, ps). Flat timing counts the port budgets from
+# the mean over the slices' registers too, and at the fast corner these come
+# before the top's own: their delay cells lose more delay from the slow
+# corner to the fast one than the tree's wires do.
+set port_hold_margin [expr {[info exists port_hold_margin] ? $port_hold_margin : 0}]
+proc fast_scene {name} {
+  expr {$name eq "fast" || [string match *_fast $name]}
+}
+proc port_hold_short {} {
+  set short 0
+  foreach scene [sta::scenes] {
+    if {[fast_scene [$scene name]] && $::port_hold_margin > 0} {
+      incr short [llength [find_timing_paths -path_delay min -scene [$scene name] -from [all_inputs] \
+        -slack_max $::port_hold_margin -group_path_count 1000 -endpoint_path_count 1]]
+    }
+  }
+  return $short
+}
+set port_short [port_hold_short]
+if {$port_short > 0} {
+  lappend misses "$port_short port paths under the port hold margin"
+}
+# Nets that the router left with violations in the layout before, which
+# the round routes again. One such net, from the route stage on, had stayed
+# through every round, since a round routes only the nets that it touches.
+set drc_nets {}
+if {[file exists $level_dir/${eco_input}_drc.rpt]} {
+  set channel [open $level_dir/${eco_input}_drc.rpt]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    lappend drc_nets $name
+  }
+  close $channel
+  set drc_nets [lsort -unique $drc_nets]
+}
+if {[llength $drc_nets] > 0} {
+  lappend misses "[llength $drc_nets] nets with router violations"
+}
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$electrical > 0} {
+  lappend misses "$electrical slew or capacitance violations"
+}
 puts "eco: misses before: [expr {[llength $misses] ? [join $misses {, }] : {none}}]"
 
-# BLOCK CLOCK BALANCE
-# How far each hardened block's registers lie from the mean arrival of the
-# level's own registers, with the block's mean register latency from its
-# views. Flat timing counts the port budgets from the mean over both.
-proc clock_arrival {pin clock scene} {
-  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return {}
-}
-
-if {[info exists balance_clock]} {
-  set level_mean [mean_clock_arrival $balance_clock slow]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [string match fakeram* [$master getName]]} {
-      continue
-    }
-    set channel [open $::env(SLICE_DIR)/[$master getName]_slow_latency.txt]
-    set latency_figures [read $channel]
-    close $channel
-    set latency {}
-    foreach {clock time} $latency_figures {
-      if {$clock eq $balance_clock} {
-        set latency $time
-      }
-    }
-    set pin_arrival [clock_arrival [sta::find_pin [$inst getName]/clk] $balance_clock slow]
-    if {$latency eq "" || $pin_arrival eq ""} {
-      error "eco: no latency or clock arrival for [$inst getName]"
-    }
-    puts [format "eco: %s registers %.1f ps after the level's mean at the slow corner" [$inst getName] [expr {$pin_arrival + $latency - $level_mean}]]
-  }
-}
-
-if {[llength $misses] > 0} {
-  # SNAPSHOT
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
-        lappend nets [[$iterm getNet] getName]
-      }
-    }
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
-  }
-
+if {[llength $misses] > 0 || $clock_cells_changed > 0} {
   # HOLD BUFFERS ON LATE PATHS
   # Hold repair before routing padded some port stems that routing then made
   # late: grant_bytes fed the whole grant queue through 70 ps of them. Those
@@ -99,7 +255,13 @@ if {[llength $misses] > 0} {
   puts "eco: [llength $late_holds] hold buffers on paths that miss setup taken out"
 
   # REPAIR
-  global_route -start_incremental
+  if {!$incremental} {
+    global_route -start_incremental
+  }
+  if {$electrical > 0} {
+    repair_design
+    size_held_drivers
+  }
 
   if {[llength $late_holds] > 0} {
     remove_buffers {*}[get_cells $late_holds]
@@ -134,9 +296,17 @@ if {[llength $misses] > 0} {
   for {set round 0} {$round < 3} {incr round} {
     set padded [dict create]
     foreach scene [sta::scenes] {
-      foreach path [find_timing_paths -path_delay min -scene [$scene name] -slack_max $pad_hold_margin -group_path_count 200 -endpoint_path_count 1] {
+      set search_margin $pad_hold_margin
+      if {[fast_scene [$scene name]]} {
+        set search_margin [expr {max($pad_hold_margin, $port_hold_margin)}]
+      }
+      foreach path [find_timing_paths -path_delay min -scene [$scene name] -slack_max $search_margin -group_path_count 200 -endpoint_path_count 1] {
         set endpoint [get_property $path endpoint]
-        if {[get_property $endpoint slack_min] >= $pad_hold_margin} {
+        set hold_margin $pad_hold_margin
+        if {[fast_scene [$scene name]] && [get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""} {
+          set hold_margin [expr {max($pad_hold_margin, $port_hold_margin)}]
+        }
+        if {[get_property $endpoint slack_min] >= $hold_margin} {
           continue
         }
         set best {}
@@ -164,7 +334,7 @@ if {[llength $misses] > 0} {
             break
           }
           set kept $cell
-          if {[get_property $endpoint slack_min] >= $pad_hold_margin} {
+          if {[get_property $endpoint slack_min] >= $hold_margin} {
             break
           }
         }
@@ -190,7 +360,7 @@ if {[llength $misses] > 0} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -204,7 +374,8 @@ if {[llength $misses] > 0} {
 
   # TOUCHED NETS
   # Every net of a new, resized, moved or removed cell loses its wires and
-  # is routed again.
+  # is routed again; a cell that changed its threshold voltage alone keeps
+  # them.
   set touched [dict create]
   set present [dict create]
   foreach inst [$block getInsts] {
@@ -213,7 +384,7 @@ if {[llength $misses] > 0} {
     set changed 1
     if {[dict exists $before $name]} {
       lassign [dict get $before $name] master location
-      set changed [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
+      set changed [expr {[footprint $master] ne [footprint [[$inst getMaster] getName]] || $location ne [$inst getLocation]}]
     }
     if {$changed} {
       foreach iterm [$inst getITerms] {
@@ -230,6 +401,9 @@ if {[llength $misses] > 0} {
         dict set touched $net 1
       }
     }
+  }
+  foreach name $drc_nets {
+    dict set touched $name 1
   }
   set destroyed 0
   foreach name [dict keys $touched] {

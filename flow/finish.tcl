@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_stage eco2
+read_stage eco3
 
 set block [ord::get_db_block]
 

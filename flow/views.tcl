@@ -20,18 +20,33 @@ read_sdc $level_dir/final_view_$corner.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/${level}_$corner.spef
+# OpenROAD's extraction of the finished layout (final_rcx.spef), which has
+# the via resistance. The kit has one set of rules, so each corner's SPEF is
+# a copy of it.
+file copy -force $level_dir/final_rcx.spef $level_dir/${level}_$corner.spef
 read_spef $level_dir/${level}_$corner.spef
 
 # REGISTER LATENCY
 # The timing model gives only the earliest and latest register behind each
 # clock port, so the mean, which the level above compares its own registers
-# with, is written here for each clock (ps).
-set latency [open $level_dir/${level}_${corner}_latency.txt w]
+# with, is written here for each clock (ps). It grows with the slew at the
+# clock port, by 7 ps at 40 ps of slew in the slice's case, so each line
+# gives it at one input transition: clock, transition, mean latency. The
+# model is written with the port's transition back at zero.
+set clock_ports {}
 foreach clock [all_clocks] {
-  puts $latency [format "%s %.1f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
 }
+set latency [open $level_dir/${level}_${corner}_latency.txt w]
+foreach transition {0 20 40 60 80 100 150 200} {
+  set_input_transition $transition [get_ports $clock_ports]
+  foreach clock [all_clocks] {
+    puts $latency [format "%s %d %.1f" [get_name $clock] $transition [mean_clock_arrival [get_name $clock]]]
+  }
+}
+set_input_transition 0 [get_ports $clock_ports]
 close $latency
 
 # TIMING MODEL

@@ -61,12 +61,33 @@ set hold_setup_guard 15
 # grant inputs 19 ps short of hold in shift at the slow corner.
 set eco_hold_setup_guard 0
 
+# Hold kept on the paths from the input ports at the fast corner (ps). Flat
+# timing puts the mean over all registers 10 to 15 ps before the top's own
+# mean there (run record 13), and the ECO aims 2 ps past that.
+set port_hold_margin 18
+
 # CLOCK TREE
 # Each port path pays the 5% derates on the whole clock latency at both of
 # its ends, about 45 ps in mission mode and 77 ps in shift at the slow
 # corner, where the test route adds its 330 ps. The top's tree and test
 # routes take SLVT buffers to shorten both.
 set clock_vt SL
+
+# The tree builder's bound on the way between two cells of the tree (um).
+# On the routed build of run record 12 the estimate of a tree wire came
+# within 5 ps of the extracted one up to 50 um from driver to load, and
+# missed by 10 to 58 ps beyond 100 um, where the routed wires detoured;
+# two such wires left the pass-through's north-west port registers 100 ps
+# after the mean and slice 3 25 ps late.
+# With 60 um the worst such miss fell to 24 ps and those registers to 40 ps
+# after the mean, though branches of up to 150 um remained (run record 13).
+set clock_wire_limit 60
+
+# The upper half of the tree's levels take the tree builder's non-default
+# rule, wider and further apart. With it, flat hold at the fast corner came
+# from -2.9 to +2.8 ps in capture and from +3.6 to +9.4 ps in shift (run
+# record 13).
+set clock_ndr half
 
 # Each ECO round reports how far the slices' registers lie from the top's
 # mean arrival of this clock.
