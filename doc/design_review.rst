@@ -60,13 +60,13 @@ The plan was reviewed before design work by reviewers who had no part in it, eac
      - medium
      - All test clocks stop for a shift period around capture; ``scan_en`` changes only while stopped; capture times ``scan_en``.
      - Scan shift simulation on the final netlists with ``scan_en`` switching at 0 and 2.0 ns.
-     - Passes on the stitched netlists of both levels (flush, ``scan_en`` at 0 and at 2.0 ns); the simulation shows each slice shifting on its own phase. Flat timing of the routed levels (build of 55e1014) puts every slice's scan flops within 83 ps of their phases at both corners (limit 125 ps).
+     - Passes on the stitched netlists of both levels (flush, ``scan_en`` at 0 and at 2.0 ns); the simulation shows each slice shifting on its own phase. Flat timing of the routed levels (build of 913aa4a) puts every slice's scan flops within 27 ps of their phases, and the top's within 32 ps of slice 0's, at both corners (limit 125 ps).
    * - R9
      - A 1.6% top and 0.8% slice split of the IR budget does not match the expected drops.
      - medium
      - Split top 1.8% and slice 0.6%; wide M8/M9 straps; early grid analysis at the top floorplan.
      - Early ``analyze_power_grid`` of the top floorplan; sign-off ir in both power modes at both levels.
-     - Slice passes at 0.389% (workload) and 0.078% (shift) after its grid change. The top read 4.01% (VDD) and 6.86% (VSS) with one M9 strap per bump column; with groups of seven M9 straps and M8 every 3 um it passed at 1.30% (VDD) and 1.70% (VSS) on the recorded run of the build of c273687, and passes at 1.32% (VDD) and 1.74% (VSS) on that of the build of 55e1014, with the power taken over the loss burst, and at 1.17% (VDD) and 1.08% (VSS) in the shift variant. The run of the build of 6daddab (1.17% and 1.07%) had left the slices' current out, since their GDS had been merged again after the slice's own run.
+     - Slice passes at 0.389% (workload) and 0.078% (shift) after its grid change. The top read 4.01% (VDD) and 6.86% (VSS) with one M9 strap per bump column; with groups of seven M9 straps and M8 every 3 um it passed at 1.30% (VDD) and 1.70% (VSS) on the recorded run of the build of c273687, passed at 1.32% (VDD) and 1.74% (VSS) on that of the build of 55e1014, with the power taken over the loss burst, and at 1.17% (VDD) and 1.08% (VSS) in the shift variant, and passes at 1.33% (VDD) and 1.74% (VSS) on that of the build of 913aa4a, and at 0.28% (VDD) and 0.34% (VSS) in its shift variant (record 13). The run of the build of 6daddab (1.17% and 1.07%) had left the slices' current out, since their GDS had been merged again after the slice's own run.
    * - R10
      - Die width summed wrongly, and a slice sized on synthesized area sits near 70% once placed.
      - medium

@@ -268,7 +268,7 @@ Full scan uses ASAP7 scan flops, which have only QN and no asynchronous reset. E
 
 At the top, each slice's eight scan inputs pass a register on that slice's clock before they enter the slice, so seen from the ports a slice chain is one flop longer. The tester's scan input budgets count from the mean arrival of the registers that take them, and a slice's own registers cannot be seen at the top. Without these registers the top's first sign-off run missed hold in shift by up to 1.07 ns.
 
-The phase at the flops must lie within 125 ps (10%) of k x 1.25 ns at every corner. The four test clocks run from the west edge to the muxes beside the ``clk`` pin on delay-matched routes of BUFx12f repeaters, and the phase offsets come from the tester, not from delay lines. The top's tree and the test routes use SLVT buffers. Since the muxes stand 290 um from the west edge, the test clocks reach what lies behind the muxes 35 to 205 ps after the functional clock at SS before they are matched, and about 170 to 220 ps after it once matched, so the test modes carry that much more clock latency than mission mode. The pads that match them are BUFx2 in SLVT, whose delay falls from SS to FF about as the SLVT tree's does; they are matched at SS on the tree stage's estimate and not trimmed again on the routed wires. Every port path pays the 5% derates on the whole latency at both of its ends, so in shift and capture a port input needs a longer path to meet hold than in mission mode, whose setup wants the same path short. The flow repairs hold in all three modes at once, keeps 15 ps of setup slack while it does before routing and none in the ECO, and puts a delay cell on what repair leaves where the path's pins have setup slack to spare. At the fast corner the ECO keeps 18 ps of hold on the paths from the input ports, since flat timing counts their budgets from the mean over the slices' registers too, which come up to 15 ps earlier there than the top's own mean.
+The phase at the flops must lie within 125 ps (10%) of k x 1.25 ns at every corner. The four test clocks run from the west edge to the muxes beside the ``clk`` pin on delay-matched routes of BUFx12f repeaters, and the phase offsets come from the tester, not from delay lines. The top's tree and the test routes use SLVT buffers. Since the muxes stand 290 um from the west edge, the test clocks reach what lies behind the muxes 35 to 205 ps after the functional clock at SS before they are matched, and about 170 to 220 ps after it once matched, so the test modes carry that much more clock latency than mission mode. The pads that match them are BUFx2 in SLVT, whose delay falls from SS to FF about as the SLVT tree's does; they are matched at SS on the tree stage's estimate and not trimmed again on the routed wires. Every port path pays the 5% derates on the whole latency at both of its ends, so in shift and capture a port input needs a longer path to meet hold than in mission mode, whose setup wants the same path short. The flow repairs hold in all three modes at once, keeps 15 ps of setup slack while it does before routing and none in the ECO, and puts a delay cell on what repair leaves where the path's pins have setup slack to spare. At the fast corner the ECO keeps 18 ps of hold on the paths from the input ports, since flat timing counts their budgets from the mean over all registers, which lies 9 to 12 ps before the top's own mean there (run record 13): the slices' delay cells lose more delay from SS to FF than the tree's wires do.
 
 Power
 -----

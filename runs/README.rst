@@ -326,3 +326,33 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      - 0
      - 0
      - 10,899 (routed)
+   * - :doc:`13_clock_tree_on_routed_wires`
+     - srg
+     - builds D1 to D3 and the trials of record 13, none committed
+     - flow's last stage and flat timing
+     - +0.6 to +8.9 (flat), -6.7 to +2.7 (flow)
+     -
+     - -12.0 to +3.7 (flat, test modes)
+     - 0
+     - 0 to 1
+     -
+   * - :doc:`13_clock_tree_on_routed_wires`
+     - srg
+     - 913aa4a (build D4)
+     - GDS, views and whole sign-off run, recorded (SIGNOFF PASS)
+     - +6.7 (sign-off), +8.5 (flat)
+     - 0
+     - +10.0 (sign-off), +2.8 (flat, capture)
+     - 0
+     - 0
+     - 10,844 (routed)
+   * - :doc:`13_clock_tree_on_routed_wires`
+     - srg_slice
+     - 913aa4a (layout as in record 11)
+     - whole sign-off run, recorded (SIGNOFF PASS)
+     - +33.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 6,583 (routed)

@@ -8,19 +8,19 @@ srg-func,bench_lone_build_first_row_cycles,173
 srg-func,bench_nack_ranges_per_cycle,4
 srg-func,bench_peak_builds,4
 srg-func,bench_r11_latency_cycles,42
-srg-func,cell_area_um2,10536.9
+srg-func,cell_area_um2,10847.3
 srg-func,core_area_um2,117740
 srg-func,die_area_um2,117740
 srg-func,excepted_endpoints,3307
 srg-func,exceptions,22
-srg-func,hold_slack_ns,0.00191
+srg-func,hold_slack_ns,0.009969
 srg-func,max_delays_ns,4.627
 srg-func,period_ns,0.709
-srg-func,power_mw,387.534
-srg-func,setup_slack_ns,0.002849
-srg-func,synth_cells,54274
+srg-func,power_mw,390.199
+srg-func,setup_slack_ns,0.006664
+srg-func,synth_cells,54267
 srg-func,timed_endpoints,101045
-srg-func,wire_length_um,914842
+srg-func,wire_length_um,905005
 srg_slice-func,bench_burst_end_ns,10089
 srg_slice-func,bench_burst_start_ns,7778
 srg_slice-func,bench_cycles,15890
