@@ -338,6 +338,16 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      -
    * - :doc:`13_clock_tree_on_routed_wires`
      - srg
+     - 913aa4a (build D4) with an earlier build's GDS left in the build folder
+     - whole sign-off run, stopped after LVS failed (the GDS was stale); an earlier attempt had stopped when the disk filled
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`13_clock_tree_on_routed_wires`
+     - srg
      - 913aa4a (build D4)
      - GDS, views and whole sign-off run, recorded (SIGNOFF PASS)
      - +6.7 (sign-off), +8.5 (flat)
