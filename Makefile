@@ -169,14 +169,14 @@ final-all:
 	$(MAKE) LEVEL=srg_slice gds views picture
 	$(MAKE) LEVEL=srg gds views picture
 
-# The slice must reach its views, since the top reads them. The top goes as
-# far as it can, and the checks then judge the stage it reached. Both levels
-# are checked before the target fails, so that one report covers both.
+# Both levels must reach their GDS and views, the slice first since the top
+# reads its views. The checks then judge the last stage that each level
+# reached, both before the target fails, so that one report covers both.
 ci-flow:
 	@status=0; \
 	$(MAKE) LEVEL=srg_slice gds views || status=1; \
 	if [ $$status -eq 0 ]; then \
-	  $(MAKE) LEVEL=srg gds || echo "srg: the flow stopped early, so the checks judge the last stage it reached"; \
+	  $(MAKE) LEVEL=srg gds views || { echo "srg: the flow stopped before its GDS and views"; status=1; }; \
 	fi; \
 	$(MAKE) LEVEL=srg_slice checks || status=1; \
 	$(MAKE) LEVEL=srg checks || status=1; \
@@ -231,10 +231,12 @@ ci:
 # SIGN-OFF
 # Every level from a clean checkout through its last stage, the sign-off command at each level
 # (the slice first) with its shift-power variant, then the project's own checks. Failures here
-# are the next work.
+# are the next work. The sign-off command reads each level's netlist, DEF and GDS, and the
+# top reads the slice's abstract, timing views and GDS. All of them come from one run of the
+# flow, so the command runs only once both levels have reached their GDS and views.
 signoff:
 	@status=0; \
-	$(MAKE) ci-flow || status=1; \
+	$(MAKE) ci-flow || { echo "signoff: the flow did not finish, so no sign-off run"; exit 1; }; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j 8 --out $(BUILD_ROOT)/signoff/$$level || status=1; \
 	  signoff run signoff/$$level.toml -D variant=shift --only ir -j 8 --out $(BUILD_ROOT)/signoff/$$level-shift || status=1; \

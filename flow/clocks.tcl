@@ -21,6 +21,26 @@ proc net_driver {net} {
   return {}
 }
 
+# CLOCK CELLS
+# The level's clock muxes, found once
+proc clock_muxes {} {
+  if {![info exists ::clock_mux_cells]} {
+    set ::clock_mux_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp {clock_mux\.u_cell$} [$inst getName]]} {
+        lappend ::clock_mux_cells $inst
+      }
+    }
+  }
+  return $::clock_mux_cells
+}
+
+# A cell of another threshold voltage has the same outline and pins, so a
+# swap moves no wire.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {}
+}
+
 # BLOCK CLOCK BALANCE
 # A hardened block's registers should meet the level's own mean arrival of
 # balance_clock, since flat timing counts the port budgets from the mean
@@ -128,11 +148,15 @@ proc add_block_clock_delay {mux cell} {
 }
 
 # Takes one delay cell out. The layout tool refuses to remove a buffer next
-# to a dont_touch cell, so every delay cell and clock mux is released
-# meanwhile.
+# to a dont_touch cell, so the clock muxes and the delay cells beside it are
+# released meanwhile.
 proc remove_block_clock_delay {cell} {
+  set nearby [concat [list $cell] [clock_muxes] [list [[net_driver [[$cell findITerm A] getNet]] getInst]]]
+  foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+    lappend nearby [$iterm getInst]
+  }
   set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [lsort -unique $nearby] {
     if {[regexp {^block_clock_delay_|clock_mux\.u_cell$} [$inst getName]] && [$inst isDoNotTouch]} {
       lappend held [$inst getName]
       unset_dont_touch [get_cells [$inst getName]]

@@ -53,11 +53,12 @@ if {[info exists clock_wire_limit]} {
 # The tree builder moves clock gates and muxes towards their loads, which
 # took the slices' muxes from beside the clk pin to under each slice, where
 # the trunks to them ran up to 42 ps later once routed than estimated. The
-# slices' muxes keep their places while the tree is built; the core's and
-# the fabric's move, so that their trees start among their registers.
+# slices' muxes and the core's, which the floorplan placed, keep their
+# places while the tree is built. The fabric's moves, so that its tree
+# starts among its registers.
 set held_muxes {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_slice[0-9]+(_shift)?_clock_mux\.u_cell$} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+foreach inst [clock_muxes] {
+  if {[regexp {^u_(slice[0-9]+|core)(_shift)?_clock_mux\.} [$inst getName]] && [$inst getPlacementStatus] in {PLACED LOCKED}} {
     $inst setPlacementStatus LOCKED
     lappend held_muxes $inst
   }
@@ -206,13 +207,11 @@ repair_held_nets
 # capture there (run record 13). The muxes are held from later repairs once
 # the test routes have their pads.
 if {[info exists balance_clock]} {
-  foreach inst [$block getInsts] {
-    if {[regexp {clock_mux\.u_cell$} [$inst getName]]} {
-      set master [[$inst getMaster] getName]
-      set tree_master [regsub {ASAP7_75t_(SL|L|R)$} $master $clock_suffix]
-      if {$tree_master ne $master} {
-        replace_cell [get_cells [$inst getName]] $tree_master
-      }
+  foreach inst [clock_muxes] {
+    set master [[$inst getMaster] getName]
+    set tree_master [string cat [footprint $master] _ $clock_suffix]
+    if {$tree_master ne $master} {
+      replace_cell [get_cells [$inst getName]] $tree_master
     }
   }
   estimate_parasitics -placement
@@ -442,7 +441,7 @@ set route_nets {}
 foreach name $test_clock_nets {
   lappend route_nets {*}[repeat_route $name]
 }
-set shift_muxes [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {_shift_clock_mux\.u_cell$}]
+set shift_muxes [lsearch -all -inline -regexp [lmap inst [clock_muxes] {$inst getName}] {_shift_clock_mux\.u_cell$}]
 foreach name $shift_muxes {
   set inst [$block findInst $name]
   set net [[$inst findITerm Y] getNet]
@@ -580,10 +579,8 @@ if {[dict size $test_sinks] > 0} {
 }
 
 if {[info exists balance_clock]} {
-  foreach inst [$block getInsts] {
-    if {[regexp {clock_mux\.u_cell$} [$inst getName]]} {
-      set_dont_touch [get_cells [$inst getName]]
-    }
+  foreach inst [clock_muxes] {
+    set_dont_touch [get_cells [$inst getName]]
   }
 }
 

@@ -35,11 +35,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
-# A cell of another threshold voltage has the same outline and pins, so a
-# swap moves no wire.
-proc footprint {master} {
-  regsub {_ASAP7_75t_(SL|L|R)$} $master {}
-}
 
 # BLOCK CLOCK BALANCE
 # How far each hardened block's registers lie from the mean arrival of the
@@ -54,8 +49,9 @@ proc footprint {master} {
 # nearest the mean, or take out all but one of them while that brings a
 # late block nearer. Every round then changes the threshold voltage of the
 # delay cell nearest the mux, SLVT, LVT or RVT, while a change brings the
-# block at least 0.5 ps nearer; such a change moves no wire. The trunk to the block's pin is
-# never touched, since routed again it ran other ways (run record 11).
+# block at least 0.5 ps nearer; such a change moves no wire. The trunk to
+# the block's pin is never touched, since routed again it ran other ways
+# (run record 11).
 #
 # The global router follows the edits from the start of its incremental
 # mode on, so a round that may add cells starts it here.
@@ -81,47 +77,45 @@ if {[info exists balance_clock]} {
     # Only the delay cell nearest the mux changes its threshold voltage, so
     # that the others keep the tree's fall in delay from the slow corner to
     # the fast one.
-    set delays {}
+    set delay {}
     foreach buffer [lindex [block_clock_path $inst] 1] {
-      if {[string match block_clock_delay_* [$buffer getName]] && [llength $delays] == 0} {
-        lappend delays $buffer
+      if {[string match block_clock_delay_* [$buffer getName]]} {
+        set delay $buffer
+        break
       }
     }
     set swaps 0
-    while {abs($gap) > 0.5 && $swaps < 24} {
+    while {$delay ne "" && abs($gap) > 0.5 && $swaps < 24} {
       set best {}
       set best_gap $gap
-      foreach buffer $delays {
-        set cell [get_cells [$buffer getName]]
-        set master [[$buffer getMaster] getName]
-        foreach vt {SL L R} {
-          set other [string cat [footprint $master] _ASAP7_75t_ $vt]
-          if {$other eq $master} {
-            continue
-          }
-          unset_dont_touch $cell
-          replace_cell $cell $other
-          set trial [block_gap $inst $balance_clock $level_mean]
-          replace_cell $cell $master
-          set_dont_touch $cell
-          if {abs($trial) < abs($best_gap) - 0.5} {
-            set best [list $cell $other]
-            set best_gap $trial
-          }
+      set cell [get_cells [$delay getName]]
+      set master [[$delay getMaster] getName]
+      foreach vt {SL L R} {
+        set other [string cat [footprint $master] _ASAP7_75t_ $vt]
+        if {$other eq $master} {
+          continue
+        }
+        unset_dont_touch $cell
+        replace_cell $cell $other
+        set trial [block_gap $inst $balance_clock $level_mean]
+        replace_cell $cell $master
+        set_dont_touch $cell
+        if {abs($trial) < abs($best_gap) - 0.5} {
+          set best $other
+          set best_gap $trial
         }
       }
       if {$best eq ""} {
         break
       }
-      lassign $best cell other
       unset_dont_touch $cell
-      replace_cell $cell $other
+      replace_cell $cell $best
       set_dont_touch $cell
       set gap $best_gap
       incr swaps
     }
-    puts [format "eco: %s registers %.1f ps after the level's mean at the slow corner, %.1f ps after %d delay cells added, %d taken out and %d threshold swaps on %d" \
-      [$inst getName] $first_gap [block_gap $inst $balance_clock $level_mean] $added $removed $swaps [llength $delays]]
+    puts [format "eco: %s registers %.1f ps after the level's mean at the slow corner, %.1f ps after %d delay cells added, %d taken out and %d threshold swaps on %s" \
+      [$inst getName] $first_gap [block_gap $inst $balance_clock $level_mean] $added $removed $swaps [expr {$delay eq "" ? "no delay cell" : [$delay getName]}]]
   }
 }
 
@@ -193,20 +187,31 @@ foreach scene [sta::scenes] {
   }
 }
 # A level may keep more hold on the paths from its input ports at the fast
-# corner (port_hold_margin, ps). Flat timing counts the port budgets from
-# the mean over the slices' registers too, and at the fast corner these come
-# before the top's own: their delay cells lose more delay from the slow
-# corner to the fast one than the tree's wires do.
-set port_hold_margin [expr {[info exists port_hold_margin] ? $port_hold_margin : 0}]
+# corner, by mode (port_hold_margin, ps). Flat timing counts the port
+# budgets from the mean over the slices' registers too, and at the fast
+# corner these come before the top's own: their delay cells lose more delay
+# from the slow corner to the fast one than the tree's wires do.
+if {![info exists port_hold_margin]} {
+  set port_hold_margin {}
+}
 proc fast_scene {name} {
   expr {$name eq "fast" || [string match *_fast $name]}
+}
+# The mission mode's scenes are named by their corner alone
+proc port_margin {scene} {
+  if {![fast_scene $scene]} {
+    return 0
+  }
+  set mode [expr {$scene eq "fast" ? "func" : [string range $scene 0 end-5]}]
+  expr {[dict exists $::port_hold_margin $mode] ? [dict get $::port_hold_margin $mode] : 0}
 }
 proc port_hold_short {} {
   set short 0
   foreach scene [sta::scenes] {
-    if {[fast_scene [$scene name]] && $::port_hold_margin > 0} {
+    set margin [port_margin [$scene name]]
+    if {$margin > 0} {
       incr short [llength [find_timing_paths -path_delay min -scene [$scene name] -from [all_inputs] \
-        -slack_max $::port_hold_margin -group_path_count 1000 -endpoint_path_count 1]]
+        -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]]
     }
   }
   return $short
@@ -296,15 +301,12 @@ if {[llength $misses] > 0 || $clock_cells_changed > 0} {
   for {set round 0} {$round < 3} {incr round} {
     set padded [dict create]
     foreach scene [sta::scenes] {
-      set search_margin $pad_hold_margin
-      if {[fast_scene [$scene name]]} {
-        set search_margin [expr {max($pad_hold_margin, $port_hold_margin)}]
-      }
+      set search_margin [expr {max($pad_hold_margin, [port_margin [$scene name]])}]
       foreach path [find_timing_paths -path_delay min -scene [$scene name] -slack_max $search_margin -group_path_count 200 -endpoint_path_count 1] {
         set endpoint [get_property $path endpoint]
         set hold_margin $pad_hold_margin
-        if {[fast_scene [$scene name]] && [get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""} {
-          set hold_margin [expr {max($pad_hold_margin, $port_hold_margin)}]
+        if {[get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""} {
+          set hold_margin [expr {max($pad_hold_margin, [port_margin [$scene name]])}]
         }
         if {[get_property $endpoint slack_min] >= $hold_margin} {
           continue

@@ -17,6 +17,8 @@
 set groups [dict create west $west_pattern reset {^u_core_reset_sync\.} pass_stage1 {^u_pass_stage1\.} pass_stage2 {^u_pass_stage2\.} \
   scan_stage {^u_slice[0-9]_scan_stage\.}]
 set spreading {east west}
+# The core's clock mux cell is placed by hand (below)
+set core_mux_pattern {^u_core_clock_mux\.u_cell$}
 set group_of [dict create]
 set frontier {}
 foreach inst [$block getInsts] {
@@ -31,7 +33,7 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  if {[regexp {^u_(slice[0-9]|core)(_shift)?_clock_mux\.} $name]} {
+  if {[regexp {^u_(slice[0-9]|core)(_shift)?_clock_mux\.} $name] && ![regexp $core_mux_pattern $name]} {
     set group clock_mux_core
   } elseif {[regexp {^u_fabric_clock_mux\.} $name]} {
     set group clock_mux_fabric
@@ -292,10 +294,10 @@ foreach {lane names} $lanes {
 region east [list [list $east_start 0 $die_width $die_height]]
 region west [list [list 0 0 $west_region $die_height]]
 
-# The clock muxes of the core and the slices stand together beside the clk
-# pin, and the fabric's beside the hclk pin, so that the functional clock
-# reaches every mux at once and the tree builder balances the slices behind
-# their muxes against the core registers. As named cells of no group they
+# The slices' clock muxes and the core's select inverter stand together
+# beside the clk pin, and the fabric's mux beside the hclk pin, so that the
+# functional clock reaches every mux at once and the tree builder balances
+# the slices behind their muxes against the core registers. As named cells of no group they
 # had joined the east region, and the test clocks then ran to its edge and
 # back, up to 0.9 ns at the slow corner. Each under its own slice, they were
 # fed by a trunk that ran over 100 ps slower once routed than estimated, and
@@ -308,6 +310,43 @@ foreach {owner port} {core clk fabric hclk} {
   set x0 [expr {max(0.0, $x - $mux_reach)}]
   set y0 [expr {max(0.0, $y - $mux_reach)}]
   region clock_mux_$owner [list [list $x0 $y0 [expr {$x0 + 2 * $mux_reach}] [expr {$y0 + 2 * $mux_reach}]]]
+}
+
+# CORE CLOCK MUX
+# The core's clock mux drives the top's own registers. They span the die,
+# with the pass-through stages along both channels and the window state in
+# the east region, so the mux is placed at the die's middle, where the ends
+# of both channels lie equally far, beside the clk pin that also feeds the
+# slices' muxes, and held there until the tree is built. Left free, the tree
+# builder had kept it beside the pin on one placement and moved it to the
+# north edge on another (run record 13).
+set core_mux {}
+foreach inst [$block getInsts] {
+  if {[regexp $core_mux_pattern [$inst getName]]} {
+    lappend core_mux $inst
+  }
+}
+if {[llength $core_mux] != 1} {
+  error "expected one cell of the core clock mux, found [llength $core_mux]"
+}
+set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set mux_x [expr {([$box xMin] + [$box xMax]) / 2 + round(($mux_reach + 1.0) * $dbu)}]
+set mux_y [expr {round($edge_channel / 2 * $dbu)}]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] <= $mux_y && $mux_y < [$row_box yMax] && [$row_box xMin] <= $mux_x && $mux_x < [$row_box xMax]} {
+    set pitch [$row getSpacing]
+    set mux_x [expr {[$row_box xMin] + $pitch * (($mux_x - [$row_box xMin]) / $pitch)}]
+    set inst [lindex $core_mux 0]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $mux_x [$row_box yMin]
+    $inst setPlacementStatus LOCKED
+    puts [format "core clock mux %s at %.3f %.3f" [$inst getName] [expr {$mux_x / double($dbu)}] [expr {[$row_box yMin] / double($dbu)}]]
+    break
+  }
+}
+if {[[lindex $core_mux 0] getPlacementStatus] ne "LOCKED"} {
+  error "no row for the core clock mux"
 }
 
 # CHANNEL MOUTHS

@@ -61,10 +61,12 @@ set hold_setup_guard 15
 # grant inputs 19 ps short of hold in shift at the slow corner.
 set eco_hold_setup_guard 0
 
-# Hold kept on the paths from the input ports at the fast corner (ps). Flat
-# timing puts the mean over all registers 10 to 15 ps before the top's own
-# mean there (run record 13), and the ECO aims 2 ps past that.
-set port_hold_margin 18
+# Hold kept on the paths from the input ports at the fast corner, by mode
+# (ps). On the build of run record 13, flat timing put the mean over all
+# registers 8.8 ps (mission mode), 8.7 ps (shift) and 12.3 ps (capture)
+# before the top's own mean there. Each margin adds the 5 ps that the ECO's
+# hold repair aims past zero, rounded up to whole ps.
+set port_hold_margin {func 14 shift 14 capture 18}
 
 # CLOCK TREE
 # Each port path pays the 5% derates on the whole clock latency at both of

@@ -3,6 +3,8 @@
 set die_height 180.09
 set die_width {}
 set core_margin 1.35
+# Routed over synthesized cell area: 6,583 over 5,718 um2 on the slice of
+# run record 13, from the tree, repair and the ECO rounds
 set placed_area_factor 1.15
 set target_utilization 0.63
 set macro_halo 1.08
