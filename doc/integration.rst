@@ -282,7 +282,7 @@ Each budget is the share of its clock period that the chip uses outside the bloc
      - held high
      - 2.5 ns, no hold
 
-The mode SDCs set these budgets with ``at_mean_arrival``, a helper of the sign-off installation that refers each budget to the register whose latency lies nearest the mean. A chip flow that reads the SDCs without it needs the same reference from the Liberty models' latency.
+The mode SDCs set these budgets with ``at_mean_arrival``, a procedure of the sign-off installation that refers each budget to the register whose latency lies nearest the mean. A chip flow that reads the SDCs without it needs the same reference from the Liberty models' latency.
 
 Inside the block, sign-off applies 5% on-chip variation (0.95 early, 1.05 late) and a 10% derate on the SRAM macros. The Liberty models carry no derate, so the chip applies its own once.
 
