@@ -23,7 +23,7 @@ set group_of [dict create]
 set frontier {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst isBlock] || ![string match *.* $name] && ![regexp {\$_} $name]} {
+  if {[$inst isBlock] || ![string match *.* $name] && ![regexp {\$_} $name] || [regexp $core_mux_pattern $name]} {
     continue
   }
   set group east
@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  if {[regexp {^u_(slice[0-9]|core)(_shift)?_clock_mux\.} $name] && ![regexp $core_mux_pattern $name]} {
+  if {[regexp {^u_(slice[0-9]|core)(_shift)?_clock_mux\.} $name]} {
     set group clock_mux_core
   } elseif {[regexp {^u_fabric_clock_mux\.} $name]} {
     set group clock_mux_fabric
@@ -97,6 +97,49 @@ while {[llength $frontier] > 0} {
   }
   set frontier $next
   incr depth
+}
+
+# A gate on a net too wide for the walk, such as a synthesized buffer that
+# drives 500 east registers or a window bank's read select for all 64 bits
+# of a word, joins the east or west group when every grouped cell beside it
+# belongs there and it touches no port or slice. Left in no group, such
+# gates were kept out of the east region and placed in the channel west of
+# the last slice, 110 um from every load, and the paths through them missed
+# setup by 277 ps after placement.
+set joined 1
+while {$joined > 0} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $group_of $name] || [$inst isBlock] || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    set neighbour_groups {}
+    set fixed_neighbour 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        set fixed_neighbour 1
+      }
+      foreach neighbour [$net getITerms] {
+        set other [$neighbour getInst]
+        if {[$other isBlock]} {
+          set fixed_neighbour 1
+        } elseif {[dict exists $group_of [$other getName]]} {
+          lappend neighbour_groups [dict get $group_of [$other getName]]
+        }
+      }
+    }
+    set neighbour_groups [lsort -unique $neighbour_groups]
+    if {!$fixed_neighbour && [llength $neighbour_groups] == 1 && [lindex $neighbour_groups 0] in $spreading} {
+      dict set group_of $name [lindex $neighbour_groups 0]
+      incr joined
+    }
+  }
+  puts "gates joined by their neighbours: $joined"
 }
 set members [dict create]
 dict for {name group} $group_of {
