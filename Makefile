@@ -182,6 +182,9 @@ ci-flow:
 	$(MAKE) LEVEL=srg checks || status=1; \
 	exit $$status
 
+# HAND-OFF
+include scripts/handoff.mk
+
 # FLOORPLAN AND SCAN CHECK
 floorplan-check:
 	env LEVEL=$(LEVEL) PLACED_DEF=$(LEVEL_DIR)/place.def SCAN_CHAINS=$(LEVEL_DIR)/scan_chains.txt \
@@ -233,13 +236,14 @@ ci:
 # (the slice first) with its shift-power variant, then the project's own checks. Failures here
 # are the next work. The sign-off command reads each level's netlist, DEF and GDS, and the
 # top reads the slice's abstract, timing views and GDS. All of them come from one run of the
-# flow, so the command runs only once both levels have reached their GDS and views.
+# flow, so the command runs only once both levels have reached their GDS and views. Each run
+# adds its figures to runs/signoff.csv.
 signoff:
 	@status=0; \
 	$(MAKE) ci-flow || { echo "signoff: the flow did not finish, so no sign-off run"; exit 1; }; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 8 --out $(BUILD_ROOT)/signoff/$$level || status=1; \
-	  signoff run signoff/$$level.toml -D variant=shift --only ir -j 8 --out $(BUILD_ROOT)/signoff/$$level-shift || status=1; \
+	  signoff run signoff/$$level.toml --record -j 8 --out $(BUILD_ROOT)/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml -D variant=shift --only ir --record -j 8 --out $(BUILD_ROOT)/signoff/$$level-shift || status=1; \
 	done; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) scan-sim || status=1; \
