@@ -101,7 +101,7 @@ Top-level ports
      - Scan shift enable
    * - ``scan_in[47:0]``, ``scan_out[47:0]``
      - in, out
-     - 76
+     - 96
      - test
      - west
      - Scan chains: 8 for each slice (slice k owns bits 8k to 8k+7, each starting in one register of the top on the slice's clock), 16 for the top (bits 32 to 47)

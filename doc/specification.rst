@@ -217,12 +217,12 @@ A fabric read of a counter while the fabric sees the core in reset completes at 
 Floorplan
 ---------
 
-The die is 577.6 x 203.9 um (2.8:1), long east-west. Four slices stand in one row, west to east in bearer order, with 11.664 um channels between them and between the last slice and the east region, and 11.88 um channels along the north and south edges. The east region holds the descriptor, grant and STATUS logic, the two window SRAMs, the output buffer, the merge, the packer and the core half of the register block. An 11.664 um west region holds the AHB slave with the fabric registers, and the fabric reset synchronizer.
+The die is 565.4 x 203.9 um (2.8:1), long east-west. Four slices stand in one row, west to east in bearer order, with 11.664 um channels between them and between the last slice and the east region, and 11.88 um channels along the north and south edges. The east region holds the descriptor, grant and STATUS logic, the two window SRAMs, the output buffer, the merge, the packer and the core half of the register block. An 11.664 um west region holds the AHB slave with the fabric registers, and the fabric reset synchronizer.
 
 * Slice: the eight bitmap SRAMs (16.72 x 42 um each) stand in two columns of four, along the west edge (mirrored) and the east edge, with their pins facing the cascade in the middle. The segment SRAM sits near the south edge beside the arrival logic. Four macros and their gaps set the height at 180.09 um.
-* Slice width: the placed area is the synthesized area plus scan, the clock tree and repair, about 1.15 times. At 63% utilization of the rows outside the macros and halos, and with about 6,000 um2 of macros, the first synthesis (5,718 um2 of cells) gives a slice 101.952 um wide, a multiple of 0.432 um so that its M5 pins land on the top's tracks. The plan's first estimate of 132 um assumed 9,100 um2. Utilization is measured on the routed layout (review finding R10): 60.5%.
-* East region: sized from the area of its logic at 45% utilization, 111.456 um wide for the 7,565 um2 that synthesis gives.
-* Die: 11.664 + 4 x 101.952 + 4 x 11.664 + 111.456 = 577.584 um wide, and 180.09 + 2 x 11.88 = 203.85 um high.
+* Slice width: the routed cell area is the synthesized area plus scan, the clock tree, repair and the ECO rounds, 1.151 times on the slice of run record 13 (6,583 um2 for 5,718 um2), and the flow keeps 1.15. The rows must hold that at 63% utilization beside the macros. The macros stand against the core edges, so each takes its 1.08 um halo only inside the core, and a row is lost over a macro's whole width once the halo reaches into it. These rows come to 6,629 um2, which gives a slice 98.928 um wide, a multiple of 0.432 um so that its M5 pins land on the top's tracks, and 17,816 um2 of area. Counting full halos all round had given 101.952 um and a routed utilization of 60.0% (run record 13). The plan's first estimate of 132 um assumed 9,100 um2 of cells. Utilization is measured on the routed layout (review finding R10).
+* East region: sized from the area of its logic at 45% utilization, 111.348 um wide for the 7,555 um2 that synthesis gives.
+* Die: 11.664 + 4 x 98.928 + 4 x 11.664 + 111.348 = 565.380 um wide, and 180.09 + 2 x 11.88 = 203.85 um high, 115,253 um2.
 * Slice pins sit on the north edge (records) and the south edge (arrivals, requests, clock, test), since the west and east edges hold macros. The slice routes M1 to M6 with its pins on M5.
 * East-west wiring runs only in the channels, on M2, M4 and M6. Over a slice the top has only M7, which runs north-south. The north and south channels along the last slice, and both ends of the east channel, hold no rows, so the buses that funnel there, and the last slice's own pins, keep their layers. Global routing reserves 10% of M2, 25% of M3 and 5% of M4 to M7 at the top, and 35%, 25% and 15% in the slice.
 * Pass-through: each bit's input pin on the south edge faces its output pin on the north edge, from the west region to the last slice. Stage 1 sits in the south channel and stage 2 in the north channel, so the cycle between them crosses a slice on M7. Each stage is held in one region per lane of 64 bits, over that lane's pins, because with the whole channel open the placer moved stage 2 flops up to 170 um sideways and their wires then ran along the north channel. The wires over the slices are left unbuffered, because repair otherwise sent them into the channels and back; where such a wire's far end is over the slew limit on the routed layout, the ECO makes its driver stronger in place. They keep to M7 with twice its spacing, since most of their load was coupling to the wires beside them, and their far ends reached 0.36 ns of slew with the normal spacing.
@@ -232,7 +232,7 @@ The die is 577.6 x 203.9 um (2.8:1), long east-west. Four slices stand in one ro
 Clocks and test
 ---------------
 
-``core_clk`` enters at the middle of the south edge. The floorplan places the clock muxes of the core and of the four slices together beside the ``clk`` pin. The slices' muxes keep those places while the tree is built, so that the functional clock reaches each of them at once; the tree builder may move the core's mux towards its registers, and on the top's present placement it leaves it beside the pin. A slice's registers lie about 160 ps behind its clock pin at SS, more as the pin's slew grows (167 ps at 40 ps of slew), and the tree builder counts the slice's latest register (183 ps) in their place, so each slice gets delay cells (BUFx4f) right behind its mux, as many as bring its registers nearest the mean arrival of the core registers on the tree stage's estimate. The muxes and the delay cells are SLVT like the tree, so that their delay falls from SS to FF as the tree's does; with RVT muxes and delay cells trimmed to RVT and LVT, slices that met the mean at SS came up to 41 ps before it at FF. Routing moves each slice by some ps from the estimate, so the first ECO round adds or takes out delay cells beside the mux on the routed wires, and every round changes the threshold voltage of the delay cell nearest each mux, which keeps its wires. The tree's estimate misses most on its longest wires, which routed came up to 58 ps later than estimated; so the top's tree aims at 40 ps of slew, bounds the way between its cells and gives its upper levels a non-default rule (run record 13). Each level's own sign-off counts the port budgets from its own registers, while flat timing of the whole block counts them from all registers; both pass on the present build (README). ``fabric_clk`` serves only the west region, and its mux stands beside the ``hclk`` pin.
+``core_clk`` enters at the middle of the south edge. The floorplan places the clock muxes of the four slices together beside the ``clk`` pin, and the core's mux 7 um east of the pin. The core's mux drives the top's own registers, which span the die (the pass-through stages along both channels, the window state and STATUS logic in the east region), so the middle of the die keeps the ends of both channels about equally far. All five muxes keep their places while the tree is built, so that the functional clock reaches each of them at once. Left free, the tree builder had kept the core's mux beside the pin on one placement and moved it to the north edge on another (run record 13). A slice's registers lie about 160 ps behind its clock pin at SS, more as the pin's slew grows (167 ps at 40 ps of slew), and the tree builder counts the slice's latest register (183 ps) in their place, so each slice gets delay cells (BUFx4f) right behind its mux, as many as bring its registers nearest the mean arrival of the core registers on the tree stage's estimate. The muxes and the delay cells are SLVT like the tree, so that their delay falls from SS to FF as the tree's does; with RVT muxes and delay cells trimmed to RVT and LVT, slices that met the mean at SS came up to 41 ps before it at FF. Routing moves each slice by some ps from the estimate, so the first ECO round adds or takes out delay cells beside the mux on the routed wires, and every round changes the threshold voltage of the delay cell nearest each mux, which keeps its wires. The tree's estimate misses most on its longest wires, which routed came up to 58 ps later than estimated; so the top's tree aims at 40 ps of slew, bounds the way between its cells and gives its upper levels a non-default rule (run record 13). Each level's own sign-off counts the port budgets from its own registers, while flat timing of the whole block counts them from all registers; both pass on the present build (README). ``fabric_clk`` serves only the west region, and its mux stands beside the ``hclk`` pin.
 
 .. list-table:: Clock selection
    :header-rows: 1
