@@ -108,4 +108,13 @@ check-fail-targets:
 	if [ $$missed -ne 0 ]; then exit 1; fi; \
 	echo "check-fail-targets: failed as expected"
 
-.PHONY: flat-timing check-fail-flat-timing check-targets check-fail-targets
+# THRESHOLD VOLTAGE BY STAGE
+# Cells of each threshold voltage at every stage that the level's build
+# folder holds, and the SLVT cells that each stage adds, by kind
+VT_STAGES_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS) $(filter %.lef,$(SLICE_VIEWS))
+vt-stages:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/vt_stages.py $(LEVEL_DIR) $(addprefix --lef ,$(VT_STAGES_LEFS)) \
+	  --additions $(CHECK_DIR)/$(LEVEL)_slvt_additions.tsv | tee $(CHECK_DIR)/$(LEVEL)_vt_stages.txt
+
+.PHONY: flat-timing check-fail-flat-timing check-targets check-fail-targets vt-stages
