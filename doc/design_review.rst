@@ -60,7 +60,7 @@ The plan was reviewed before design work by reviewers who had no part in it, eac
      - medium
      - All test clocks stop for a shift period around capture; ``scan_en`` changes only while stopped; capture times ``scan_en``.
      - Scan shift simulation on the final netlists with ``scan_en`` switching at 0 and 2.0 ns.
-     - Passes on the stitched netlists of both levels (flush, ``scan_en`` at 0 and at 2.0 ns); the simulation shows each slice shifting on its own phase. Flat timing of the routed levels (build of 913aa4a) puts every slice's scan flops within 27 ps of their phases, and the top's within 32 ps of slice 0's, at both corners (limit 125 ps).
+     - Passes on the final netlists of both levels (flush, ``scan_en`` at 0 and at 2.0 ns); every scan flop of slice k takes its shift edges k x 1.25 ns after the phase-0 edge, and the top's with slice 0. Flat timing of the routed levels (build of 913aa4a) puts every slice's scan flops within 27 ps of their phases, and the top's within 32 ps of slice 0's, at both corners (limit 125 ps).
    * - R9
      - A 1.6% top and 0.8% slice split of the IR budget does not match the expected drops.
      - medium

@@ -35,7 +35,13 @@ sed "s/^/$name: /" "$work_dir/$name.chains.log"
 # minute later.
 declare -A jobs
 for part in $parts; do
-  timeout --kill-after=60 "${SCAN_SIM_TIMEOUT:-1800}" "$@" +part=$part > "$work_dir/$name.$part.log" 2>&1 &
+  (
+    start=$SECONDS
+    timeout --kill-after=60 "${SCAN_SIM_TIMEOUT:-1800}" "$@" +part=$part > "$work_dir/$name.$part.log" 2>&1
+    status=$?
+    echo "SCAN SIM run time $((SECONDS - start)) s" >> "$work_dir/$name.$part.log"
+    exit $status
+  ) &
   jobs[$part]=$!
 done
 
@@ -46,7 +52,7 @@ for part in $parts; do
   wait "${jobs[$part]}"
   status=$?
   log=$work_dir/$name.$part.log
-  grep -E '^SCAN SIM' "$log" | grep -v 'shift pass' | sed "s/^/$name $part: /" | head -40
+  grep -E '^SCAN SIM' "$log" | grep -v -E '^SCAN SIM (shift pass|chain [0-9])' | sed "s/^/$name $part: /" | head -40
   if [ $status -eq 124 ] || [ $status -eq 137 ]; then
     echo "$name $part: stopped after ${SCAN_SIM_TIMEOUT:-1800} s"
   fi

@@ -105,6 +105,7 @@ def write_includes(folder, level, chains, scan_ports):
     add('int chain_port [CHAINS] = \'{' + ', '.join(str(chain['port']) for chain in chains) + '};')
     add('int chain_length [CHAINS] = \'{' + ', '.join(str(len(chain['flops'])) for chain in chains) + '};')
     add('int chain_phase [CHAINS] = \'{' + ', '.join(str(chain['phase']) for chain in chains) + '};')
+    add('string chain_group [CHAINS] = \'{' + ', '.join(f'"{chain["group"]}"' for chain in chains) + '};')
     # Inversions between scan_in and each flop, and between each flop and scan_out. Every
     # link from a flop's QN to the next SI inverts, and so does the last QN; the link
     # from a scan stage of the top into a slice does not.
@@ -167,6 +168,11 @@ def write_includes(folder, level, chains, scan_ports):
     add('')
 
     for c, chain in enumerate(chains):
+        for i, flop in enumerate(chain['flops']):
+            add(f'always @(posedge {reference(chain["scopes"][i], flop)}.CLK) note_flop_edge({c});')
+    add('')
+
+    for c, chain in enumerate(chains):
         first = chain['flops'][0]
         last = chain['flops'][-1]
         add(f'always @(posedge {reference(chain["scopes"][0], first)}.CLK) note_edge({c}, 0);')
@@ -192,6 +198,7 @@ def main():
     for chain in own:
         chain['scopes'] = ['dut'] * len(chain['flops'])
         chain['phase'] = 0
+        chain['group'] = arguments.level if arguments.level == 'srg_slice' else 'top'
         chain['gates'] = []
         for flop in chain['flops']:
             gates, inversions = clock_path(cells, drivers, flop) if flop in cells else ([], 0)
@@ -220,6 +227,7 @@ def main():
                     'scopes': ['dut'] + [f'dut.u_slice{index}'] * len(chain['flops']),
                     'plain_links': {0},
                     'phase': index,
+                    'group': f'slice{index}',
                     'gates': [clock_path(cells, drivers, stages[0])[0]] +
                              [clock_path(slice_cells, slice_drivers, flop)[0] if flop in slice_cells else []
                               for flop in chain['flops']],

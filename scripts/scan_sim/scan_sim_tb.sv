@@ -114,9 +114,13 @@ module scan_sim_tb;
   int edge_errors = 0;
   int compared = 0;
   int masked = 0;
+  int chain_state_errors [CHAINS];
+  int chain_unload_errors [CHAINS];
+  int chain_edge_errors [CHAINS];
 
   function automatic void report_state(string step, int c, int i, string flop);
     state_errors++;
+    chain_state_errors[c]++;
     if (state_errors <= REPORT_LIMIT) begin
       $display("SCAN SIM state after %s: chain %0d position %0d (%s) differs from the chain list",
                step, chain_port[c], i, flop);
@@ -124,18 +128,44 @@ module scan_sim_tb;
   endfunction
 
   // SHIFT EDGES
-  // The first and last flop of each chain log their clock edges. A shift edge must
-  // come k x 1.25 ns after the start of its cycle for a chain on phase k.
+  // Every scan flop logs the shift edges at its clock pin, as time after the phase-0
+  // tester edge of the cycle. A chain on phase k must shift k x 1.25 ns into the cycle.
+  // The first and last flop of each chain also count their edges in capture.
   realtime cycle_start = 0.0;
   realtime capture_time = 0.0;
   bit in_capture = 1'b0;
   bit logging = 1'b0;
   int shift_edges [CHAINS][2];
   int capture_edges [CHAINS][2];
-  realtime offset_sum [CHAINS];
+  int flop_edges [CHAINS];
+  realtime earliest_edge [CHAINS];
+  realtime latest_edge [CHAINS];
+
+  function automatic void note_flop_edge(int c);
+    realtime offset;
+    if (!logging || in_capture) begin
+      return;
+    end
+    offset = $realtime - cycle_start;
+    if (flop_edges[c] == 0 || offset < earliest_edge[c]) begin
+      earliest_edge[c] = offset;
+    end
+    if (flop_edges[c] == 0 || offset > latest_edge[c]) begin
+      latest_edge[c] = offset;
+    end
+    flop_edges[c]++;
+    if (offset < PHASE_STEP * chain_phase[c] - PHASE_TOLERANCE
+        || offset > PHASE_STEP * chain_phase[c] + PHASE_TOLERANCE) begin
+      edge_errors++;
+      chain_edge_errors[c]++;
+      if (edge_errors <= REPORT_LIMIT) begin
+        $display("SCAN SIM edge: chain %0d shifted %0.3f ns into its cycle, expected %0.3f ns",
+                 chain_port[c], offset, PHASE_STEP * chain_phase[c]);
+      end
+    end
+  endfunction
 
   function automatic void note_edge(int c, int end_index);
-    realtime offset;
     if (!logging) begin
       return;
     end
@@ -148,19 +178,7 @@ module scan_sim_tb;
       end
       return;
     end
-    offset = $realtime - cycle_start;
     shift_edges[c][end_index]++;
-    if (end_index == 0) begin
-      offset_sum[c] += offset;
-    end
-    if (offset < PHASE_STEP * chain_phase[c] - PHASE_TOLERANCE
-        || offset > PHASE_STEP * chain_phase[c] + PHASE_TOLERANCE) begin
-      edge_errors++;
-      if (edge_errors <= REPORT_LIMIT) begin
-        $display("SCAN SIM edge: chain %0d shifted %0.3f ns into its cycle, expected %0.3f ns",
-                 chain_port[c], offset, PHASE_STEP * chain_phase[c]);
-      end
-    end
   endfunction
 
   `include "scan_sim_hooks.svh"
@@ -199,6 +217,7 @@ module scan_sim_tb;
               compared++;
               if (scan_out[chain_port[c]] !== (value ^ chain_unload_parity[c][length - 1 - n])) begin
                 unload_errors++;
+                chain_unload_errors[c]++;
                 if (unload_errors <= REPORT_LIMIT) begin
                   $display("SCAN SIM unload after %s: chain %0d bit %0d (position %0d) is %b, expected %b",
                            step, chain_port[c], n, length - 1 - n, scan_out[chain_port[c]], value ^ chain_unload_parity[c][length - 1 - n]);
@@ -342,33 +361,32 @@ module scan_sim_tb;
     finish_shift();
 
     // VERDICT
-    for (int phase = 0; phase < 4; phase++) begin
-      realtime sum;
-      int count;
-      sum = 0.0;
-      count = 0;
-      for (int c = 0; c < CHAINS; c++) begin
-        if (chain_phase[c] == phase) begin
-          sum += offset_sum[c];
-          count += shift_edges[c][0];
-        end
-      end
-      if (count != 0) begin
-        $display("SCAN SIM phase %0d: %0d shift edges, mean %0.3f ns after phase 0 (expected %0.3f +- %0.3f)",
-                 phase, count, sum / count, PHASE_STEP * phase, PHASE_TOLERANCE);
-      end
-    end
     for (int c = 0; c < CHAINS; c++) begin
       for (int end_index = 0; end_index < 2; end_index++) begin
         if (shift_edges[c][end_index] != shifts
             || capture_edges[c][end_index] > captures
             || (!edge_gated[c][end_index] && capture_edges[c][end_index] != captures)) begin
           edge_errors++;
+          chain_edge_errors[c]++;
           $display("SCAN SIM edge: chain %0d %s flop saw %0d shift and %0d capture edges, expected %0d and %0d",
                    chain_port[c], end_index ? "last" : "first", shift_edges[c][end_index],
                    capture_edges[c][end_index], shifts, captures);
         end
       end
+      if (flop_edges[c] != chain_length[c] * shifts) begin
+        edge_errors++;
+        chain_edge_errors[c]++;
+        $display("SCAN SIM edge: chain %0d flops saw %0d shift edges, expected %0d",
+                 chain_port[c], flop_edges[c], chain_length[c] * shifts);
+      end
+    end
+
+    // CHAIN RESULTS
+    for (int c = 0; c < CHAINS; c++) begin
+      $display("SCAN SIM chain %0d %s phase %0d flops %0d edges %0d earliest %0.3f latest %0.3f errors %0d %0d %0d",
+               chain_port[c], chain_group[c], chain_phase[c], chain_length[c], flop_edges[c],
+               earliest_edge[c], latest_edge[c], chain_state_errors[c], chain_unload_errors[c],
+               chain_edge_errors[c]);
     end
     $display("SCAN SIM %0d shifts, %0d captures, %0d unloaded bits compared, %0d masked",
              shifts, captures, compared, masked);
