@@ -182,9 +182,6 @@ ci-flow:
 	$(MAKE) LEVEL=srg checks || status=1; \
 	exit $$status
 
-# HAND-OFF
-include scripts/handoff.mk
-
 # FLOORPLAN AND SCAN CHECK
 floorplan-check:
 	env LEVEL=$(LEVEL) PLACED_DEF=$(LEVEL_DIR)/place.def SCAN_CHAINS=$(LEVEL_DIR)/scan_chains.txt \
@@ -252,6 +249,10 @@ signoff:
 	  $(MAKE) LEVEL=$$level check-targets || status=1; \
 	done; \
 	exit $$status
+
+# HAND-OFF
+# Views of both levels for chip integration, and their read-back
+include scripts/handoff.mk
 
 clean-level:
 	rm -rf $(LEVEL_DIR)

@@ -1,38 +1,85 @@
 # HAND-OFF VIEWS
-# What chip integration takes of each level, all from one run of the flow:
-# the merged GDS, the abstract, the timing views and parasitics of the final
-# layout by corner, the final netlist and the block's constraints by mode.
-HANDOFF_DIR := $(BUILD_ROOT)/handoff
-HANDOFF_CORNERS := slow fast typical
+HANDOFF_DIR ?= $(BUILD_ROOT)/handoff
+HANDOFF_CHECK_DIR ?= $(CHECK_DIR)/handoff
 HANDOFF_MODES := func shift capture
+HANDOFF_CORNERS := slow fast typical
 
+# Both levels are taken through their GDS and views first, the slice before
+# the top, so that every view comes from the same build.
 handoff:
 	$(MAKE) LEVEL=srg_slice gds views
 	$(MAKE) LEVEL=srg gds views
 	$(MAKE) handoff-copy
+	$(MAKE) handoff-readback
 
+# Each level's folder is emptied first, so that no view of an earlier
+# build stays behind.
 handoff-copy:
 	@for level in $(LEVELS); do \
-	  level_dir=$(BUILD_ROOT)/$$level; target=$(HANDOFF_DIR)/$$level; \
+	  source=$(BUILD_ROOT)/$$level; target=$(HANDOFF_DIR)/$$level; \
 	  rm -rf $$target; mkdir -p $$target; \
-	  files="$$level_dir/final.gds $$level_dir/$$level.lef $$level_dir/final.v"; \
+	  cp $$source/final.gds $$target/$$level.gds; \
+	  cp $$source/final.v $$target/$$level.v; \
+	  cp $$source/$$level.lef $$target/$$level.lef; \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    files="$$files $$level_dir/$${level}_$$corner.lib $$level_dir/$${level}_$$corner.spef"; \
-	  done; \
-	  for file in $$files; do \
-	    [ -s $$file ] || { echo "handoff: $$file is missing"; exit 1; }; \
-	  done; \
-	  cp $$level_dir/final.gds $$target/$$level.gds; \
-	  cp $$level_dir/final.v $$target/$$level.v; \
-	  cp $$level_dir/$$level.lef $$target/; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    cp $$level_dir/$${level}_$$corner.lib $$level_dir/$${level}_$$corner.spef $$target/; \
+	    cp $$source/$${level}_$$corner.lib $$source/$${level}_$$corner.spef $$target/; \
 	  done; \
 	  for mode in $(HANDOFF_MODES); do \
 	    cp constraints/$${level}_$$mode.sdc $$target/; \
 	  done; \
 	  (cd $$target && sha256sum * > SHA256SUMS); \
-	  echo "handoff $$level: $$(ls $$target | wc -l) files in $$target"; \
+	  echo "$$level: $$(ls $$target | wc -l) files in $$target"; \
 	done
 
-.PHONY: handoff handoff-copy
+# READ-BACK
+# The top is timed from its handed-off netlist, SPEF and SDC with the
+# slice's LEF and Liberty, against sign-off's run on the same build. Each
+# mode takes one session with every corner, and the mission mode's session
+# also checks the top's LEF and Liberty against its netlist.
+HANDOFF_SIGNOFF_DIR ?= $(BUILD_ROOT)/signoff/srg
+# Both read the same extraction and netlist, and only the port budgets'
+# reference register differs: these sessions take one for every corner,
+# sign-off one per corner. On the build of 913aa4a that moved the worst
+# port paths by 0.19 ps at most, and the capture paths from the slices'
+# scan outputs to the top's by 5 ps, which the slices' own figures leave
+# out for that reason. One picosecond stays clear of the former, under the
+# smallest sign-off margin (6.7 ps) and under the 16 ps by which the
+# slice's fast view given as its slow one moved the paths at the slices.
+HANDOFF_TOLERANCE_PS := 1.0
+
+# $(call handoff_readback,MODE,SLICE_VIEWS,OUTPUT_DIR)
+handoff_readback = env MODE=$(1) VIEW_CHECKS=$(if $(filter func,$(1)),1,0) TOP=srg SLICE=srg_slice \
+  TOP_VIEWS=$(HANDOFF_DIR)/srg SLICE_VIEWS=$(2) SIGNOFF_DIR=$(HANDOFF_SIGNOFF_DIR) CORNERS='$(HANDOFF_CORNERS)' \
+  TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) \
+  MACROS='$(MACRO_NAMES)' CHECK_THREADS=$(CHECK_THREADS) \
+  $(RUN_OPENROAD) scripts/handoff_readback.tcl > $(3)/readback_$(1).log 2>&1
+
+# Every mode runs, and the target fails at the end if any failed.
+handoff-readback:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; \
+	$(foreach mode,$(HANDOFF_MODES), \
+	  $(call handoff_readback,$(mode),$(HANDOFF_DIR)/srg_slice,$(HANDOFF_CHECK_DIR)) || status=1; \
+	  grep -E '^(PASS|FAIL|NOTE|Error|read-back)' $(HANDOFF_CHECK_DIR)/readback_$(mode).log || echo "FAIL read-back $(mode): no verdict"; ) \
+	exit $$status
+
+# The slice's fast Liberty stands in for its slow one, so the slow scenes'
+# paths at the slices must leave sign-off's figures.
+HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
+check-fail-handoff:
+	@rm -rf $(HANDOFF_BAD_DIR); mkdir -p $(HANDOFF_BAD_DIR)/srg_slice
+	@for file in $(HANDOFF_DIR)/srg_slice/*; do ln -s $$(realpath $$file) $(HANDOFF_BAD_DIR)/srg_slice/; done
+	@ln -sfn $$(realpath $(HANDOFF_DIR)/srg_slice/srg_slice_fast.lib) $(HANDOFF_BAD_DIR)/srg_slice/srg_slice_slow.lib
+	@missed=0; \
+	$(foreach mode,$(HANDOFF_MODES), \
+	  if $(call handoff_readback,$(mode),$(HANDOFF_BAD_DIR)/srg_slice,$(HANDOFF_BAD_DIR)); then \
+	    echo "check-fail-handoff: $(mode) passed with the fast slice view as the slow one"; missed=1; \
+	  fi; \
+	  if ! grep -q '^FAIL scene $(mode)_slow:' $(HANDOFF_BAD_DIR)/readback_$(mode).log; then \
+	    echo "check-fail-handoff: $(mode) at the slow corner kept sign-off's figures"; missed=1; \
+	  fi; \
+	  grep -E '^(FAIL|Error)' $(HANDOFF_BAD_DIR)/readback_$(mode).log || true; ) \
+	if [ $$missed -ne 0 ]; then exit 1; fi; \
+	echo "check-fail-handoff: failed as expected"
+
+.PHONY: handoff handoff-copy handoff-readback check-fail-handoff
