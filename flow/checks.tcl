@@ -130,6 +130,15 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
+# The finished layout is judged at the slow corner on OpenROAD's extraction,
+# which the ECO rounds and sign-off time. The last round's figures come from
+# the layout tool's own extraction, which read setup 1 to 6 ps worse on the
+# top's port paths (run record 14).
+if {$reached eq "finish" && [file exists $level_dir/final_rcx.spef]} {
+  read_spef $level_dir/final_rcx.spef
+  dict set figures setup_wns_slow_ns [expr {[sta::worst_slack -max] / 1000.0}]
+  dict set figures hold_wns_slow_ns [expr {[sta::worst_slack -min] / 1000.0}]
+}
 set slacks {}
 foreach name {wns_ns setup_wns_slow_ns setup_wns_fast_ns hold_wns_slow_ns hold_wns_fast_ns} {
   if {[dict exists $figures $name]} {

@@ -215,9 +215,32 @@ if {[info exists balance_clock]} {
     }
   }
   estimate_parasitics -placement
+
+  # Routed, the slices came 3 to 12 ps later than the tree's estimate (run
+  # record 14), and a block that comes late with no delay cell left cannot
+  # be brought forward. So the blocks aim block_clock_lead ps before the
+  # level's mean, and where one comes later than that without delay cells,
+  # the level's own clock cell gets delay cells until none does.
+  set lead [expr {[info exists block_clock_lead] ? $block_clock_lead : 0}]
   set level_mean [mean_clock_arrival $balance_clock slow]
+  if {[info exists level_clock_cell]} {
+    set level_cell [$block findInst $level_clock_cell]
+    set level_cells 0
+    while {$level_cells < 8} {
+      set latest [tcl::mathfunc::max {*}[lmap inst [hardened_blocks] {block_gap $inst $balance_clock $level_mean}]]
+      if {$latest <= -$lead} {
+        break
+      }
+      add_block_clock_delay $level_cell $::block_delay_cell
+      incr level_cells
+      estimate_parasitics -placement
+      set level_mean [mean_clock_arrival $balance_clock slow]
+    }
+    puts [format "clock tree: %d delay cells behind %s, latest block %.1f ps from the level's mean" \
+      $level_cells $level_clock_cell $latest]
+  }
   foreach inst [hardened_blocks] {
-    set count [add_block_clock_delays $inst $balance_clock $level_mean 8 1]
+    set count [add_block_clock_delays $inst $balance_clock [expr {$level_mean - $lead}] 8 1]
     puts [format "clock tree: %s registers %.1f ps from the level's mean, %d delay cells" [$inst getName] \
       [block_gap $inst $balance_clock $level_mean] $count]
   }

@@ -64,6 +64,23 @@ if {$add_cells} {
 }
 if {[info exists balance_clock]} {
   set level_mean [mean_clock_arrival $balance_clock slow]
+  # A block that comes late with no delay cell of its own is met by delay
+  # cells behind the level's own clock cell, as in the tree stage.
+  if {$add_cells && [info exists level_clock_cell]} {
+    set level_cell [$block findInst $level_clock_cell]
+    set level_cells 0
+    while {$level_cells < 4} {
+      set latest [tcl::mathfunc::max {*}[lmap inst [hardened_blocks] {block_gap $inst $balance_clock $level_mean}]]
+      if {$latest <= 0.5} {
+        break
+      }
+      add_block_clock_delay $level_cell $::block_delay_cell
+      incr level_cells
+      incr clock_cells_changed
+      set level_mean [mean_clock_arrival $balance_clock slow]
+    }
+    puts [format "eco: %d delay cells behind %s, latest block %.1f ps after the level's mean" $level_cells $level_clock_cell $latest]
+  }
   foreach inst [hardened_blocks] {
     set first_gap [block_gap $inst $balance_clock $level_mean]
     set added 0

@@ -107,6 +107,61 @@ dict for {root flops} $groups {
   }
 }
 
+# CHAIN ENDS
+# The last flop of a chain also drives its scan output. A flop that launches
+# a crossing into another clock domain must reach only flops there, or the
+# crossing's synchronizer check refuses it, so such a flop moves back from
+# the end of its chain. The fabric chain had ended on the request register
+# of the fabric's handshake with the core.
+proc launches_crossing {inst} {
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal] || [$load isBlock]} {
+          continue
+        }
+        set clock_pin [$load findITerm CLK]
+        if {$clock_pin ne "NULL"} {
+          if {[$clock_pin getNet] ne "NULL" && [clock_root [$clock_pin getNet]] ne $root} {
+            return 1
+          }
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+set moved_ends 0
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  lassign [lindex $chains $index] root ordered
+  set last [expr {[llength $ordered] - 1}]
+  set end $last
+  while {$end >= 0 && [launches_crossing [lindex $ordered $end]]} {
+    incr end -1
+  }
+  if {$end >= 0 && $end < $last} {
+    set flop [lindex $ordered $end]
+    set ordered [concat [lreplace $ordered $end $end] [list $flop]]
+    lset chains $index [list $root $ordered]
+    incr moved_ends
+  }
+}
+puts "scan: $moved_ends chains given a new last flop"
+
 # STITCH
 # scan_in[i] feeds SI of the first flop, QN of each flop feeds SI of the next,
 # and QN of the last drives scan_out[i] in place of its tie cell.

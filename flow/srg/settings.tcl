@@ -94,6 +94,11 @@ set clock_ndr half
 # Each ECO round reports how far the slices' registers lie from the top's
 # mean arrival of this clock.
 set balance_clock core_clk
+# The cell that clocks the top's own registers, which takes delay cells when
+# a slice comes late without any of its own, and how far before the top's
+# mean the tree aims the slices (ps)
+set level_clock_cell u_core_clock_mux.u_cell
+set block_clock_lead 10
 
 # ELECTRICAL REPAIR
 # test_mode runs from the west edge to the slices and to the clock muxes
