@@ -262,10 +262,12 @@ if {[llength $misses] > 0 || $clock_cells_changed > 0} {
   # HOLD BUFFERS ON LATE PATHS
   # Hold repair before routing padded some port stems that routing then made
   # late: grant_bytes fed the whole grant queue through 70 ps of them. Those
-  # on paths that miss setup come out, and hold is repaired again on the
-  # routed wires, where the setup guard can see what the path has left.
+  # on paths with less setup slack than the ECO's guard come out, and hold is
+  # repaired again on the routed wires, where the guard can see what the path
+  # has left.
+  set late_slack [expr {[info exists eco_hold_setup_guard] ? $eco_hold_setup_guard : 0}]
   with_output_to_variable late_paths {
-    report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format full
+    report_checks -path_delay max -slack_max $late_slack -group_path_count 1000 -endpoint_path_count 1 -format full
   }
   set late_holds {}
   foreach name [lsort -unique [regexp -all -inline {\mhold[0-9]+(?=/Y)} $late_paths]] {

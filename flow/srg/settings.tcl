@@ -57,9 +57,12 @@ set over_block_masters {srg_slice}
 # grant_bytes left setup 68 ps short in mission mode.
 set test_modes {shift capture}
 set hold_setup_guard 15
-# The ECO times extracted wires, and a guard of 5 ps there still left the
-# grant inputs 19 ps short of hold in shift at the slow corner.
-set eco_hold_setup_guard 0
+# Sign-off times the top flat, with the port budgets counted from the mean
+# over the slices' registers too, and read the grant inputs' setup 5.6 ps
+# worse than the ECO's own session on a scratch build of run record 14. So
+# the ECO's hold repair leaves 6 ps of setup, and hold buffers on paths with
+# less come out.
+set eco_hold_setup_guard 6
 
 # Hold kept on the paths from the input ports at the fast corner, by mode
 # (ps). On the build of run record 13, flat timing put the mean over all
