@@ -298,9 +298,11 @@ if {[llength $misses] > 0 || $clock_cells_changed > 0} {
 
   # Area is cheap this late, and a higher price of period lets the repair
   # also move clock arrivals for misses of up to 8% of the period. It aims
-  # 5 ps past zero, since sign-off read paths that met here 2 ps short.
+  # 5 ps past zero, since sign-off read paths that met here 2 ps short, or
+  # as far as the ECO's guard where that is more.
+  set setup_margin [expr {max(5.0, [info exists ::hold_setup_guard] ? $::hold_setup_guard : 0)}]
   set_opt_config -area_per_period 10
-  repair_timing -setup -setup_margin 5
+  repair_timing -setup -setup_margin $setup_margin
   repair_hold 5
 
   # LEFT HOLD MISSES
@@ -314,7 +316,7 @@ if {[llength $misses] > 0 || $clock_cells_changed > 0} {
   # 0.7 ps of hold short in shift and capture.
   set pad_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
   set pad_hold_margin 2.0
-  set pad_setup_margin 5.0
+  set pad_setup_margin $setup_margin
   set pads 0
   unset_dont_use [get_lib_cells */HB*]
   for {set round 0} {$round < 3} {incr round} {

@@ -58,11 +58,12 @@ set over_block_masters {srg_slice}
 set test_modes {shift capture}
 set hold_setup_guard 15
 # Sign-off times the top flat, with the port budgets counted from the mean
-# over the slices' registers too, and read the grant inputs' setup 5.6 ps
-# worse than the ECO's own session on a scratch build of run record 14. So
-# the ECO's hold repair leaves 6 ps of setup, and hold buffers on paths with
+# over the slices' registers too, and read the grant inputs' setup 5.6 and
+# 5.8 ps worse than the ECO's own session on two scratch builds of run
+# record 14. So the ECO's repairs and pads leave 8 ps of setup, 2 ps more
+# for what sign-off reads short elsewhere, and hold buffers on paths with
 # less come out.
-set eco_hold_setup_guard 6
+set eco_hold_setup_guard 8
 
 # Hold kept on the paths from the input ports at the fast corner, by mode
 # (ps). On the build of run record 13, flat timing put the mean over all
