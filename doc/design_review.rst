@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, each working concrete cases through it. Findings R1 to R12 come from that round and were fixed in the plan. Findings S1 to S6 come from a second reading of the plan and the requirements. The last two columns name the test or run that covers each finding and its result on the RTL of commit 03eb19e and the layouts in runs/.
+The plan was reviewed before design work by reviewers who had no part in it, each working concrete cases through it. Findings R1 to R12 come from that round and were fixed in the plan. Findings S1 to S6 come from a second reading of the plan and the requirements. Findings C1 to C7 come from a reading of the repository at commit 5fa3ea4, with no flow or sign-off run. The last two columns name the test or run that covers each finding and its result on the RTL of commit 03eb19e and the layouts in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,7 @@ The plan was reviewed before design work by reviewers who had no part in it, eac
      - medium
      - Size slices on the placed area (about 132 um, die about 636 x 204 um); measure 63% on the routed layout.
      - Floorplan check in CI on the placed slice; runs table with synthesized, placed and routed area.
-     - Slice at 60.5% on the routed layout; the floorplan check passes.
+     - Slice at 63.6% on the routed layout (run record 14, 60.0% before); the floorplan check passes.
    * - R11
      - Advance scans of eight in-order bearers take every scan slot and starve a ninth bearer's build.
      - medium
@@ -120,4 +120,46 @@ The plan was reviewed before design work by reviewers who had no part in it, eac
      - medium
      - In capture every slice is clocked by ``test_clk0``, selected by ``scan_en``, which changes only while the clocks are stopped.
      - Capture-mode timing at both levels; scan shift simulation.
-     - Capture timing of the routed slice passes. The routed top meets capture setup; capture hold misses by 64 ps at sign-off, because the flow repairs hold in mission mode only (open).
+     - Capture timing of the routed slice passes. The routed top missed capture hold by 64 ps at sign-off while the flow repaired hold in mission mode only; since run record 11 the flow repairs hold in every mode, and capture passes at sign-off.
+   * - C1
+     - The top's routing or GDS breaks, and CI still passes: ``ci-flow`` excused the top's flow, and the checks judged whatever stage it reached.
+     - high
+     - ``ci-flow`` fails when either level stops before its GDS and views; the checks still judge both levels first.
+     - Scratch runs on a copy of an earlier build: one with the top's route stage made to fail, one with the top's final DEF cut short.
+     - Both fail (exit 2, "srg: the flow stopped before its GDS and views"). With the old recipe the cut DEF passed (exit 0).
+   * - C2
+     - Sign-off judges a stale layout: ``make views`` does not make the GDS, so one run compared an earlier build's GDS with the layout.
+     - high
+     - ``make signoff`` takes both levels through their GDS and views in one run of the flow before the sign-off command runs, and runs no sign-off if the flow does not finish.
+     - ``make signoff`` from a clean checkout (run record 14).
+     - See run record 14.
+   * - C3
+     - The core clock mux stood where the tree builder left it, beside ``clk`` on one placement and at the north edge on another.
+     - medium
+     - The top's floorplan places it, found by name, 7 um east of ``clk`` in the middle of the south channel, and it is held while the tree is built. Its loads are the top's own registers, which span the die; the slices hang on their own muxes beside ``clk``.
+     - Run record 14: the slices' offset from the top's mean and port-register skew.
+     - The top's tree came about 50 ps faster, and the slices came late; delay cells behind the core mux now meet that (run record 14).
+   * - C4
+     - The thinnest margins are on the grant inputs, and the port hold margin was one figure set from an earlier build.
+     - medium
+     - The margin is set by mode (14, 14 and 18 ps in mission, shift and capture mode), from the offsets that run record 13 measured, plus the 5 ps that the ECO's hold repair aims past zero. The ECO's hold repair and pads keep 8 ps of setup, since sign-off reads the top flat.
+     - Run record 14: the grant paths and the offsets on the closing build.
+     - See run record 14.
+   * - C5
+     - The top's SLVT share rose from 12.8% to 19.9% with no trace of where.
+     - low
+     - Count the cells of each threshold voltage at every stage (``make LEVEL=srg vt-stages``), and time each SLVT cell that a repair added at LVT and RVT on the finished layout.
+     - Run record 14.
+     - On the build of 913aa4a, the setup repair after the tree added 8,049 of the SLVT cells, and 11,239 of the 11,329 that repairs left met setup at RVT (run record 14).
+   * - C6
+     - The flow walks every instance three times for the clock muxes, repeats the threshold-voltage pattern, and keeps a one-element loop.
+     - low
+     - One list of the level's clock muxes, taken once; the footprint procedure in ``flow/clocks.tcl``, used by the mux swap; a first-match search for the delay cell nearest a mux.
+     - Both levels through the flow and sign-off (run record 14).
+     - Done at commit 0dd0f70.
+   * - C7
+     - Each SRAM counts its Liberty power and the specification's estimate, about 3.8 mW plus 3 mW when active.
+     - low
+     - Said plainly in the specification's power section, the README and the run record; the figures are marked as estimates on a typical-only SRAM model.
+     - Reading of the documents.
+     - Done.

@@ -366,3 +366,33 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      - 0
      - 0
      - 6,583 (routed)
+   * - :doc:`14_outline_and_clean_signoff`
+     - srg
+     - 0dd0f70, clean clone
+     - stopped at the route stage: setup -275.5 ps on global routes
+     - -277.6 (placed)
+     - -63.9 (placed)
+     -
+     - 0
+     -
+     - 10,066 (placed)
+   * - :doc:`14_outline_and_clean_signoff`
+     - srg
+     - 6717e7a, clean clone
+     - GDS and views; the flow check stopped ``make signoff`` (setup -6.4 ps on the layout tool's extraction)
+     - -1.4 (sign-off slack check alone), -12.6 (flat)
+     -
+     - +9.0 (flat)
+     - 0
+     - 0
+     -
+   * - :doc:`14_outline_and_clean_signoff`
+     - srg
+     - scratch builds of 846f825, 77cdd7b and 9f98b31, none committed
+     - views; sign-off's slack check alone, and flat timing
+     - -3.0 to passing (sign-off), -2.9 to +3.3 (flat)
+     -
+     - -9.4 to +6.3 (flat, test modes)
+     - 0
+     - 0
+     -

@@ -1,0 +1,138 @@
+The slices at 63%, and one sign-off run from a clean checkout
+=============================================================
+
+Record 13 closed both levels on the build of 913aa4a, with the slice at 60.0% of its free rows, where the specification asks for 63%, and with the two recorded sign-off runs made at different commits. This round narrowed the slice to the outline goal, closed both levels again on the new outline, and ran ``make signoff`` once from a clean clone. The RTL is unchanged (frozen at 77027fa). Builds named "scratch" below ran the top from copies of the clean builds' synthesis netlists and slice views, with the flow of the working tree at the time; each is the same, stage for stage, as a clean build of the commit that followed it, since every stage is stamped by the content of its inputs.
+
+The outline
+-----------
+
+The slice's floorplan script sized its rows from the synthesized cell area grown by 1.15 and counted a full 1.08 um halo on every side of every macro. The growth factor was right: the routed slice of record 13 held 1.151 times its synthesized area (6,583 um2 for 5,718 um2). The macro area was not. The bitmap columns stand against the core edges, so their outer halos lie outside the rows, and a row is lost over a macro's whole width once a halo reaches into it. The script now counts exactly those rows (6,629 um2 where it had assumed 7,169 um2), and the width falls from 101.952 um to 98.928 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Goal
+     - Record 13
+     - This round
+   * - srg_slice
+     - at most 17,900 um2
+     - 18,360.5 um2 (101.952 x 180.09 um)
+     - 17,816.0 um2 (98.928 x 180.09 um)
+   * - srg
+     - at most 115,700 um2
+     - 117,740 um2 (577.584 x 203.85 um)
+     - 115,253 um2 (565.380 x 203.85 um)
+
+The east region is 111.348 um wide for the 7,555 um2 of logic that synthesis now gives it (111.456 um for 7,565 um2 before).
+
+What the narrower slices broke, and the fixes
+----------------------------------------------
+
+**Top placement (commit 0dd0f70, -278 ps).** The first clean build placed the top 278 ps short of the period, where record 13's placement had met it by 19.9 ps. Global placement alone had put six gates west of the last slice, up to 110 um from every load: synthesized buffers with up to 509 loads and the window banks' 64-bit read selects. None of them belonged to a region, because the walk that assigns gates to the east region skips nets of more than 64 pins, and the east region kept them out. A scratch placement with only the core clock mux changed read -152 ps, so the old placement had been a fortunate one. Such a gate now joins the east or west group when every grouped cell beside it is there and it touches no port or slice (201 gates). Placed WNS came back to +19.9 ps on two different synthesis netlists (commit 337f836).
+
+**Slices late (commit 6717e7a).** The core's clock mux is now placed by the floorplan, 7 um east of ``clk`` in the middle of the south channel (review finding C3), and held while the tree is built. The top's tree came about 50 ps faster than in record 13 (register mean 357 ps at SS against 390 ps), and the slices came 6 to 28 ps after the top's mean on the routed wires, with no delay cell left to take out. Flat setup missed by 12.6 ps (271 endpoints) and sign-off's setup by 1.4 ps. The tree stage now aims the slices 10 ps before the mean, since routing made them 3 to 12 ps later than its estimate, and puts delay cells behind the core's mux while a slice would still come late; the first ECO round does the same on the routed wires (commit 846f825).
+
+**Crossings (commit 6717e7a).** The fabric's scan chain ended on the request register of the fabric-to-core handshake, so that register also drove ``scan_out[47]``, and sign-off's crossings check refused the synchronized crossing. The chain stitching now moves a flop that launches a crossing back from the end of its chain (commit 846f825).
+
+**The flow's own check (commit 6717e7a).** The flow check read the last ECO round's setup, which the layout tool times on its own extraction: -6.4 ps on the top, where OpenROAD's extraction of the same layout, which the ECO rounds and sign-off use, read +5.0 ps. ``make signoff`` stopped there, before any sign-off run. The check now times the finished layout on ``final_rcx.spef`` (commit 846f825).
+
+**The grant inputs (commits 77cdd7b and 9f98b31).** Sign-off times the top flat, so the port budgets count from the mean over the slices' registers as well, and it read the grant inputs' setup 5.6 and 5.8 ps worse than the ECO's own session on two scratch builds. A hold pad of 83 ps (HB3) on ``grant_valid`` had been chosen by the pad loop, which kept only 5 ps of setup. The ECO's hold repair, setup repair and pads now keep 8 ps of setup, and hold buffers on paths with less come out and are repaired again.
+
+.. list-table:: Scratch and clean builds of the top (ps; flat timing is the project's own check)
+   :header-rows: 1
+
+   * - Build
+     - Slices from the top's mean, SS
+     - Sign-off setup
+     - Flat setup, func SS
+     - Flat hold FF, shift / capture
+   * - 6717e7a (clean)
+     - +6.0 to +28.3
+     - -1.4 (16 endpoints)
+     - -12.6 (271)
+     - +9.0 / +9.0
+   * - scratch: late-slice fix, chain ends (846f825)
+     - -2.3 to +5.2
+     - -3.0 (9), ``grant_valid``
+     - -2.9 (6)
+     - +6.3 / -2.7 (5)
+   * - scratch: guard 6 ps (77cdd7b)
+     - the same
+     - -0.35 (2), ``grant_valid``
+     - +0.2
+     - +2.8 / -5.9 (9)
+   * - scratch: guard 8 ps (9f98b31)
+     - the same
+     - passes (60 of 60)
+     - +3.3
+     - -0.6 (4) / -9.4 (16)
+
+Where the SLVT cells come from
+------------------------------
+
+``make LEVEL=srg vt-stages`` counts the cells of each threshold voltage in every stage's DEF and sorts the SLVT cells that each stage adds. On the build of 913aa4a the top went from 8.1% SLVT at synthesis to 21.5% after the tree stage, almost all of it (8,049 cells) from the setup repair after the tree resizing cells to SLVT, and ended at 19.9%. On the closing build (commit 9f98b31) the same stage resized 2,744 cells to SLVT, and the top ends at 13.1%:
+
+.. code-block:: text
+
+       stage     cells       RVT       LVT      SLVT    SLVT %    +clock     +hold   +buffer    +logic  +resized
+       synth     54148     44977      5674      3497       6.5         0         0         0         0         0
+       place     61972     44251     12023      5698       9.2         0         0      2908         3      1336
+         cts     65469     46623      9520      9326      14.2      1265         0        14       129      2744
+      groute     68277     48927     10477      8873      13.0         0         0      1179        66       885
+         eco     68398     48995     10478      8925      13.0         3        45         0         0         8
+       final     68440     49027     10477      8936      13.1         0         0         0         0         0
+
+Each SLVT cell that a repair added or resized after synthesis, and that is still SLVT at the end, was tried alone at LVT and at RVT on the finished layout (flow constraints, OpenROAD's extraction, setup at the slow corner and hold at the fast corner in mission mode only; shift and capture were not timed), and put back. Of 6,625 such cells, 6,446 keep setup through themselves at or above zero at RVT and 170 only at LVT; 9 need SLVT. With 5 ps of setup kept, 62 need SLVT. On the build of 913aa4a the figures were 11,239 at RVT, 51 at LVT and 39 needing SLVT, of 11,329. The repairs take SLVT on cells that RVT would serve; the clock tree's 1,265 SLVT cells are SLVT by the top's setting. The scripts that made the second count are scratch scripts and are not committed; the count by stage is ``make vt-stages``.
+
+The port hold margin
+--------------------
+
+The port hold margin is set by mode from the offsets that record 13 measured on the build of 913aa4a (the mean over all registers 8.8, 8.7 and 12.3 ps before the top's own mean at FF in mission, shift and capture mode), plus the 5 ps that the ECO's hold repair aims past zero: 14, 14 and 18 ps. On the closing build the offsets are larger, 13.1, 11.1 and 16.5 ps, because the slices come 17 to 29 ps before the top's registers at FF while they lie within 5.5 ps of them at SS (flat, mid of early and late arrival):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top
+     - Slice 0
+     - Slice 1
+     - Slice 2
+     - Slice 3
+     - All registers
+   * - SS, mission mode
+     - 403.9
+     - 409.4
+     - 401.8
+     - 402.4
+     - 408.3
+     - 406.2
+   * - FF, mission mode
+     - 273.0
+     - 254.5
+     - 248.9
+     - 248.0
+     - 255.6
+     - 259.9
+   * - FF, capture
+     - 378.3
+     - 357.5
+     - 351.2
+     - 350.4
+     - 353.1
+     - 361.8
+
+The slices' own trees are LVT, and their latency falls from 170 ps at SS to 104 ps at FF (their timing views, at 40 ps of slew), by 39%, while the top's SLVT tree falls by 32%. The margins were not raised to the new offsets, since sign-off's hold passes in every mode on this build and a larger margin takes setup from the grant inputs, which sign-off passes by a few ps. The project's flat timing reads the grant inputs' hold in capture 17 ps worse than sign-off does (below).
+
+The slices' trees in SLVT, tried on a scratch build
+----------------------------------------------------
+
+The slices come early at FF because their own trees are LVT, while the top's tree and the slices' clock muxes and delay cells are SLVT. A scratch build of the working tree of commit 4bad375 with ``set clock_vt SL`` in the slice's settings, both levels built again from synthesis (the top's synthesis reads the slice's new timing view), gave:
+
+* the slice's latency 143.3 ps at SS and 96.3 ps at FF at 40 ps of slew (it falls by 33%, the top's tree by 32%), against 170.0 and 103.9 ps with LVT;
+* the slice's flow setup +18.2 ps and hold +9.3 ps at FF (+24.4 and +4.3 ps with LVT);
+* the slices -2.9 to +5.8 ps from the top's mean at SS after the second ECO round;
+* flat timing passing in every mode and corner: setup +13.3 ps at SS in mission mode, hold +9.1 ps (mission mode and shift) and +7.0 ps (capture) at FF;
+* sign-off's slack check alone on that layout passing with setup +10.7 ps and hold +9.8 ps (60 of 60 items), where the build of this run reads +1.3 ps and +8.0 ps.
+
+This was not taken into the release. It changes the slice's layout and both levels' sign-off runs, and a whole clean run did not fit in the time left; it is the first item for the next round.
