@@ -233,14 +233,15 @@ ci:
 # (the slice first) with its shift-power variant, then the project's own checks. Failures here
 # are the next work. The sign-off command reads each level's netlist, DEF and GDS, and the
 # top reads the slice's abstract, timing views and GDS. All of them come from one run of the
-# flow, so the command runs only once both levels have reached their GDS and views. Each run
-# adds its figures to runs/signoff.csv.
+# flow, so the command runs only once both levels have reached their GDS and views. Each whole
+# run adds its figures to runs/signoff.csv. The shift-power variant runs only its drop check,
+# which has no figure to record, and recording fails such a run.
 signoff:
 	@status=0; \
 	$(MAKE) ci-flow || { echo "signoff: the flow did not finish, so no sign-off run"; exit 1; }; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --record -j 8 --out $(BUILD_ROOT)/signoff/$$level || status=1; \
-	  signoff run signoff/$$level.toml -D variant=shift --only ir --record -j 8 --out $(BUILD_ROOT)/signoff/$$level-shift || status=1; \
+	  signoff run signoff/$$level.toml -D variant=shift --only ir -j 8 --out $(BUILD_ROOT)/signoff/$$level-shift || status=1; \
 	done; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) scan-sim || status=1; \
