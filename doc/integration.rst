@@ -16,7 +16,7 @@ Outline and pins
      - Area
      - Limit
    * - ``srg``
-     - 565.380 x 203.85 um
+     - 565.866 x 203.85 um
      - about 115,280 um2
      - 115,700 um2
    * - ``srg_slice``
@@ -71,7 +71,7 @@ The block has one supply pair, ``VDD`` and ``VSS``. The grid is layered as follo
 
 Bumps sit on M9 at a 50 um pitch for each rail. The ``VSS`` lattice is offset from the ``VDD`` lattice by 25 um in x and in y, and the combined lattice is centred on the die. Sign-off feeds each rail at these bump positions, and the drop figures below hold only for bumps placed there.
 
-.. list-table:: Bump centres on the 565.380 x 203.85 um outline
+.. list-table:: Bump centres on the 565.866 x 203.85 um outline
    :header-rows: 1
 
    * - Rail

@@ -221,8 +221,8 @@ The die is 565.4 x 203.9 um (2.8:1), long east-west. Four slices stand in one ro
 
 * Slice: the eight bitmap SRAMs (16.72 x 42 um each) stand in two columns of four, along the west edge (mirrored) and the east edge, with their pins facing the cascade in the middle. The segment SRAM sits near the south edge beside the arrival logic. Four macros and their gaps set the height at 180.09 um.
 * Slice width: the routed cell area is the synthesized area plus scan, the clock tree, repair and the ECO rounds, 1.151 times on the slice of run record 13 (6,583 um2 for 5,718 um2), and the flow keeps 1.15. The rows must hold that at 63% utilization beside the macros. The macros stand against the core edges, so each takes its 1.08 um halo only inside the core, and a row is lost over a macro's whole width once the halo reaches into it. These rows come to 6,629 um2, which gives a slice 98.928 um wide, a multiple of 0.432 um so that its M5 pins land on the top's tracks, and 17,816 um2 of area. Counting full halos all round had given 101.952 um and a routed utilization of 60.0% (run record 13). The plan's first estimate of 132 um assumed 9,100 um2 of cells. Utilization is measured on the routed layout (review finding R10).
-* East region: sized from the area of its logic at 45% utilization, 111.348 um wide for the 7,555 um2 that synthesis gives.
-* Die: 11.664 + 4 x 98.928 + 4 x 11.664 + 111.348 = 565.380 um wide, and 180.09 + 2 x 11.88 = 203.85 um high, 115,253 um2.
+* East region: sized from the area of its logic at 45% utilization, 111.834 um wide for the 7,591 um2 of synthesized cells in its group, the gates that join it by their neighbours included.
+* Die: 11.664 + 4 x 98.928 + 4 x 11.664 + 111.834 = 565.866 um wide, and 180.09 + 2 x 11.88 = 203.85 um high, 115,352 um2.
 * Slice pins sit on the north edge (records) and the south edge (arrivals, requests, clock, test), since the west and east edges hold macros. The slice routes M1 to M6 with its pins on M5.
 * East-west wiring runs only in the channels, on M2, M4 and M6. Over a slice the top has only M7, which runs north-south. The north and south channels along the last slice, and both ends of the east channel, hold no rows, so the buses that funnel there, and the last slice's own pins, keep their layers. Global routing reserves 10% of M2, 25% of M3 and 5% of M4 to M7 at the top, and 35%, 25% and 15% in the slice.
 * Pass-through: each bit's input pin on the south edge faces its output pin on the north edge, from the west region to the last slice. Stage 1 sits in the south channel and stage 2 in the north channel, so the cycle between them crosses a slice on M7. Each stage is held in one region per lane of 64 bits, over that lane's pins, because with the whole channel open the placer moved stage 2 flops up to 170 um sideways and their wires then ran along the north channel. The wires over the slices are left unbuffered, because repair otherwise sent them into the channels and back; where such a wire's far end is over the slew limit on the routed layout, the ECO makes its driver stronger in place. They keep to M7 with twice its spacing, since most of their load was coupling to the wires beside them, and their far ends reached 0.36 ns of slew with the normal spacing.

@@ -22,9 +22,9 @@ The slice's floorplan script sized its rows from the synthesized cell area grown
    * - srg
      - at most 115,700 um2
      - 117,740 um2 (577.584 x 203.85 um)
-     - 115,253 um2 (565.380 x 203.85 um)
+     - 115,352 um2 (565.866 x 203.85 um)
 
-The east region is 111.348 um wide for the 7,555 um2 of logic that synthesis now gives it (111.456 um for 7,565 um2 before).
+The east region is 111.834 um wide for the 7,591 um2 of synthesized cells in its group, which now takes the gates that join it by their neighbours (below); it was 111.456 um for 7,565 um2.
 
 What the narrower slices broke, and the fixes
 ----------------------------------------------
