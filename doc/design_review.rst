@@ -132,19 +132,19 @@ The plan was reviewed before design work by reviewers who had no part in it, eac
      - high
      - ``make signoff`` takes both levels through their GDS and views in one run of the flow before the sign-off command runs, and runs no sign-off if the flow does not finish.
      - ``make signoff`` from a clean checkout (run record 14).
-     - See run record 14.
+     - The clean run of 4bad375 made both levels through GDS and views first. The run of 6717e7a stopped at the flow's check, and ran no sign-off on that build.
    * - C3
      - The core clock mux stood where the tree builder left it, beside ``clk`` on one placement and at the north edge on another.
      - medium
      - The top's floorplan places it, found by name, 7 um east of ``clk`` in the middle of the south channel, and it is held while the tree is built. Its loads are the top's own registers, which span the die; the slices hang on their own muxes beside ``clk``.
      - Run record 14: the slices' offset from the top's mean and port-register skew.
-     - The top's tree came about 50 ps faster, and the slices came late; delay cells behind the core mux now meet that (run record 14).
+     - The top's tree came about 50 ps faster, and the slices came up to 28 ps late; with delay cells behind the core mux they lie within 5.5 ps of the top's mean at SS. Port-register skew reads 46.1 ps on the release build (limit 35.45 ps), on pass-through stage 2 registers, and fails (open).
    * - C4
      - The thinnest margins are on the grant inputs, and the port hold margin was one figure set from an earlier build.
      - medium
      - The margin is set by mode (14, 14 and 18 ps in mission, shift and capture mode), from the offsets that run record 13 measured, plus the 5 ps that the ECO's hold repair aims past zero. The ECO's hold repair and pads keep 8 ps of setup, since sign-off reads the top flat.
      - Run record 14: the grant paths and the offsets on the closing build.
-     - See run record 14.
+     - Sign-off passes the grant inputs (setup +1.3 ps, hold +8.0 ps). Flat hold at FF misses by 0.6 ps in shift and 9.4 ps in capture, since the slices come 17 to 29 ps before the top's registers at FF; the closing build's offsets are 13.1, 11.1 and 16.5 ps, larger than the margin's basis (open). A scratch build with the slices' trees in SLVT passes flat timing.
    * - C5
      - The top's SLVT share rose from 12.8% to 19.9% with no trace of where.
      - low
@@ -156,7 +156,7 @@ The plan was reviewed before design work by reviewers who had no part in it, eac
      - low
      - One list of the level's clock muxes, taken once; the footprint procedure in ``flow/clocks.tcl``, used by the mux swap; a first-match search for the delay cell nearest a mux.
      - Both levels through the flow and sign-off (run record 14).
-     - Done at commit 0dd0f70.
+     - Done at commit 0dd0f70; the release build's flow ran with it.
    * - C7
      - Each SRAM counts its Liberty power and the specification's estimate, about 3.8 mW plus 3 mW when active.
      - low

@@ -123,9 +123,9 @@ Clocks
 
 ``clk`` and ``hclk`` are asynchronous to each other. Every crossing between them passes a two-flop synchronizer on a request/acknowledge handshake, so the chip may run them from unrelated sources. Both must run while a reset is applied (see Resets).
 
-``clk`` enters at the middle of the south edge, where the clock muxes of the core and of the four slices stand together, so that slice and top registers see the same mean arrival. The port budgets count from that mean arrival at the block's registers. The Liberty models carry the latency from each clock port to the earliest and latest register behind it at each corner. On record 13 the mean register arrival lies 390 ps after the ``clk`` pin at SS in mission mode, the latest of the top's 1,842 port registers 25.4 ps after that mean (limit 35.45 ps), and the slices within 4.3 ps of it.
+``clk`` enters at the middle of the south edge, where the clock muxes of the core and of the four slices stand together, so that slice and top registers see the same mean arrival at SS. The port budgets count from that mean arrival at the block's registers. The Liberty models carry the latency from each clock port to the earliest and latest register behind it at each corner. On the release build (run record 14) the mean register arrival lies 408 ps after the ``clk`` pin at SS in mission mode, and the slices lie within 5.5 ps of the top's own mean there. The latest of the top's 1,842 port registers, a pass-through stage 2 register on the north edge, lies 46.1 ps after that mean, over the 35.45 ps limit (see Errata).
 
-The four test clocks enter at the south end of the west edge and run to the clock muxes beside ``clk`` on delay-matched routes. The 1.25 ns offsets in shift come from the tester, and the block adds no delay line. At the flops each phase must lie within 125 ps (10%) of k x 1.25 ns. On record 13 the slices' scan flops lie within 13 ps of their phases and the top's within 32 ps of slice 0's, at both corners. In the test modes the registers see the test clocks about 170 to 220 ps later than they see ``clk`` in mission mode at SS, because the test clocks travel about 290 um from the west edge to the muxes (specification, Clocks and test).
+The four test clocks enter at the south end of the west edge and run to the clock muxes beside ``clk`` on delay-matched routes. The 1.25 ns offsets in shift come from the tester, and the block adds no delay line. At the flops each phase must lie within 125 ps (10%) of k x 1.25 ns. On the release build (run record 15) the slices' scan flops lie within 24 ps of their phases and the top's within 55 ps of slice 0's mean, at both corners. In the test modes the registers see the test clocks about 170 to 220 ps later than they see ``clk`` in mission mode at SS, because the test clocks travel about 290 um from the west edge to the muxes (specification, Clocks and test).
 
 Test
 ----
@@ -198,7 +198,7 @@ The tester must keep these rules:
      - 0
      - 896 to 897 (chains 32 to 46), fewer on chain 47
 
-There are 48 chains. Each slice holds eight chains of 803 to 804 flops, balanced within the slice, and the top puts one register on the slice's own clock in front of each, so seen from the ports a slice chain is one flop longer. The top's 16 chains run on ``test_clk0``. Fifteen hold 896 to 897 flops, and chain 47 holds only the fabric registers (chain figures from run 07). No chain crosses a phase, and none holds more than 1,000 flops. A pattern therefore needs 897 shift cycles. Every ``scan_in`` and ``scan_out`` of a slice's chains is timed against that slice's own test clock, and the top's against ``test_clk0``.
+There are 48 chains. Each slice holds eight chains of 803 to 804 flops, balanced within the slice, and the top puts one register on the slice's own clock in front of each, so seen from the ports a slice chain is one flop longer. The top's 16 chains run on ``test_clk0``. Fifteen hold 896 to 897 flops, and chain 47 holds only the fabric registers (chain figures from the release build). No chain crosses a phase, and none holds more than 1,000 flops. A pattern therefore needs 897 shift cycles. Every ``scan_in`` and ``scan_out`` of a slice's chains is timed against that slice's own test clock, and the top's against ``test_clk0``.
 
 Resets
 ------
@@ -289,21 +289,21 @@ Inside the block, sign-off applies 5% on-chip variation (0.95 early, 1.05 late) 
 Timing results
 ~~~~~~~~~~~~~~
 
-.. list-table:: Worst slack on record 13
+.. list-table:: Worst slack on the release build (run record 14)
    :header-rows: 1
 
    * - Check
      - ``srg_slice``
      - ``srg``
    * - Setup, SS, mission mode (sign-off)
-     - +33.3 ps
-     - +6.7 ps
+     - +32.9 ps
+     - +1.3 ps
    * - Hold, FF, all modes (sign-off)
-     - +5.1 ps
-     - +10.0 ps
+     - +8.1 ps
+     - +8.0 ps
    * - Flat timing across the hierarchy
      -
-     - setup +8.5 ps at SS in mission mode, hold +9.4 ps in shift and +2.8 ps in capture at FF
+     - setup +3.3 ps at SS in mission mode; hold at FF +5.9 ps in mission mode, -0.6 ps in shift and -9.4 ps in capture, on the grant inputs (see Errata)
 
 Power and IR drop
 -----------------
@@ -318,13 +318,13 @@ Power is taken by sign-off at the typical corner, on the final netlist with extr
      - ``srg`` with its four slices
      - Run
    * - Loss burst
-     - 79.47 mW
-     - 390.2 mW
-     - records 11 (slice) and 13 (top)
+     - 79.68 mW
+     - 389.7 mW
+     - record 14
    * - Shift
-     - 15.7 mW
-     - 81.6 mW
-     - records 11 (slice) and 13 (top)
+     - 15.8 mW
+     - 81.0 mW
+     - record 14
 
 Two instances in a loss burst at once draw twice the top's figure.
 
@@ -338,17 +338,17 @@ The static drop limit is 3% of the supply per rail at 1.25 times each load, so 2
      - ``srg`` (limit 1.8%)
      - Run
    * - Loss burst
-     - 0.389%
-     - 1.33% ``VDD`` (9.28 mV), 1.74% ``VSS`` (12.1 mV)
-     - records 11 (slice) and 13 (top)
+     - 0.398% ``VDD``, 0.423% ``VSS``
+     - 3.48% ``VDD`` (24.4 mV, over the limit on one rail at the north edge), 1.78% ``VSS`` (12.5 mV)
+     - record 14
    * - Shift
-     - 0.068% ``VDD``, 0.078% ``VSS``
-     - 0.28% ``VDD``, 0.34% ``VSS``
-     - record 13
+     - 0.080% ``VDD``, 0.081% ``VSS``
+     - 1.28% ``VDD``, 0.37% ``VSS``
+     - record 14
 
-The worst drop from a bump to a slice cell is therefore at most about 1.74% + 0.39% = 2.13% at the loss burst, against 2.4%.
+The worst drop from a bump to a slice cell is therefore at most about 1.78% + 0.42% = 2.20% at the loss burst, against 2.4%. The top's ``VDD`` figure of 3.48% lies on the top row's rail at the north edge, outside the slices (see Errata).
 
-Every power and drop figure is an estimate on a typical-only SRAM model, and it overstates the SRAMs. Sign-off adds each SRAM instance's estimate from the power configuration (3 mW for each 256x64 and 128x64 and 6 mW for the 64x256 output buffer at the loss burst, 0.2 mW for each in shift) to the power that the macro's Liberty view already gives for the same activity. The Liberty view gives about 3.8 mW for an active SRAM at 1.41 GHz (record 11), so an active 256x64 counts about 6.8 mW where the specification's estimate alone is 3 mW. In the top's figures each slice counts its own sign-off power, 79.47 mW at the loss burst and 15.7 mW in shift. The SRAM timing views are typical only, which is why their cells take the 10% derate.
+Every power and drop figure is an estimate on a typical-only SRAM model, and it overstates the SRAMs. Sign-off adds each SRAM instance's estimate from the power configuration (3 mW for each 256x64 and 128x64 and 6 mW for the 64x256 output buffer at the loss burst, 0.2 mW for each in shift) to the power that the macro's Liberty view already gives for the same activity. The Liberty view gives about 3.8 mW for an active SRAM at 1.41 GHz (record 11), so an active 256x64 counts about 6.8 mW where the specification's estimate alone is 3 mW. In the top's figures each slice counts its own sign-off power, 79.68 mW at the loss burst and 15.8 mW in shift. The SRAM timing views are typical only, which is why their cells take the 10% derate.
 
 Hand-off views
 --------------
@@ -401,8 +401,11 @@ Errata
      - The SRAM timing views are typical only. Sign-off derates them by 10% in all modes and corners.
      - SRAM paths are not checked against a real slow or fast SRAM view.
    * - E4
-     - Flat hold in capture at the fast corner passes by 2.8 ps, on the grant inputs, whose setup in mission mode leaves no room for more delay (record 13).
-     - Little hold margin remains on ``grant_*`` in capture if the chip's test clock leads the block's.
+     - Flat hold at the fast corner misses by 0.6 ps in shift and 9.4 ps in capture on the grant inputs, counted from the mean over all registers; sign-off, which counts from the top's own registers, passes them by 8.0 ps (record 14).
+     - The grant inputs' hold budget in the test modes is not met as specified; the chip must give ``grant_*`` 10 ps more hold in capture at FF.
+   * - E8
+     - The release build is not signed off at the top: the latest port register lies 46.1 ps after the mean (limit 35.45 ps), and the ``VDD`` drop reads 3.48% (limit 1.8%) along the top row's rail at the north edge between x = 160 and 240 um (record 14).
+     - Port budgets of the pass-through outputs are 11 ps tighter than stated; the drop figure holds only for that stretch of rail.
    * - E5
      - A bearer has one segment entry. A segment of a second SDU while the entry is in use, or one that neither overlaps nor touches the stored range, is dropped and counted (``CNT_SEG_DROPPED``), and the sender repeats it after the NACK.
      - More retransmissions under heavy segmentation than a receiver that keeps all segments.
@@ -413,4 +416,4 @@ Errata
      - The three SPEF files are one extraction, since the kit has one set of rules.
      - Corner-specific wire resistance and capacitance are not represented.
 
-Figures in these notes come from the build of record 13, apart from the outline and the bump table, which belong to the present outline. Both levels passed sign-off (SIGNOFF PASS) on the build of record 13.
+Figures in these notes come from the release build, commit 4bad375 (run records 14 to 16), unless a row names another record. The slice passed sign-off there (SIGNOFF PASS); the top did not (erratum E8).

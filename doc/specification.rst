@@ -273,7 +273,7 @@ The phase at the flops must lie within 125 ps (10%) of k x 1.25 ns at every corn
 Power
 -----
 
-M8 and M9 carry power only, with wide straps. Bumps sit on M9 at a 50 um pitch for each rail, and the VDD and VSS arrays are offset by 25 um. The top's M7 straps land on each slice's M6 power pins. Slice grids use M1/M2 rails and M5/M6 straps, and M5 crosses the SRAMs' M4 power pins. In the slice the M5 straps are centred between the two macro columns, so that the SRAM clock buffers at the row ends sit near a strap, a strap pair stands just inside the rows on both sides of the segment SRAM, and that SRAM has M5 straps of its own at half the pitch. With the first grid the slice's drop was 0.664% against its 0.6% share, and it is 0.389% on the recorded sign-off run (an estimate, as the end of this section explains). The top's M6 straps keep 0.25 um clear of the slices' edges.
+M8 and M9 carry power only, with wide straps. Bumps sit on M9 at a 50 um pitch for each rail, and the VDD and VSS arrays are offset by 25 um. The top's M7 straps land on each slice's M6 power pins. Slice grids use M1/M2 rails and M5/M6 straps, and M5 crosses the SRAMs' M4 power pins. In the slice the M5 straps are centred between the two macro columns, so that the SRAM clock buffers at the row ends sit near a strap, a strap pair stands just inside the rows on both sides of the segment SRAM, and that SRAM has M5 straps of its own at half the pitch. With the first grid the slice's drop was 0.664% against its 0.6% share, and it is 0.423% on the release build's recorded sign-off run (an estimate, as the end of this section explains). The top's M6 straps keep 0.25 um clear of the slices' edges.
 
 The static drop limit is 3% at 1.25 times the load, so 2.4% at the simulated load. The drops of the two levels add, and we share the budget as 1.8% for the top (bumps to slice pins and top cells) and 0.6% for a slice (slice pins to cells). The top gets the larger share because its M8 and M9 can be widened (review finding R9). Each level is analyzed at two loads:
 
@@ -284,20 +284,20 @@ Both are fed at the bump positions.
 
 M8 and M9 straps are 2 um wide, the most the rule deck allows. M9 runs a group of seven straps of one net, 1.25 um apart, through each bump column, so a bump's 16 um pad lands on five of them. M8 alternates VDD and VSS every 3 um, so every M9 group and every M7 strap meets both nets every 6 um. With one M9 strap per bump column and two M8 straps per bump pitch, the top read 4.01% (VDD) and 6.86% (VSS). Most of what remains lies where the slices' current enters their M6 pins.
 
-Every power and drop figure of the block is an estimate on a typical-only SRAM model, and it overstates the SRAMs. Sign-off adds each SRAM instance's figure from the level's power configuration (``macro_mw``: 3 mW for each 256x64 and 128x64 and 6 mW for the 64x256 at the workload, 0.2 mW for each in shift) to the power that the macro's Liberty view already gives for the same activity. That view gives about 3.8 mW for an active SRAM at 1.41 GHz (run record 11), so an active 256x64 counts about 6.8 mW where the estimate above is 3 mW. The top counts each slice at the power of the slice's own recorded sign-off run, and in shift at the slice's shift figure (15.7 mW). The SRAMs' timing views are typical only too, and their cells take a 10% derate in every mode for that reason.
+Every power and drop figure of the block is an estimate on a typical-only SRAM model, and it overstates the SRAMs. Sign-off adds each SRAM instance's figure from the level's power configuration (``macro_mw``: 3 mW for each 256x64 and 128x64 and 6 mW for the 64x256 at the workload, 0.2 mW for each in shift) to the power that the macro's Liberty view already gives for the same activity. That view gives about 3.8 mW for an active SRAM at 1.41 GHz (run record 11), so an active 256x64 counts about 6.8 mW where the estimate above is 3 mW. The top counts each slice at the power of the slice's own recorded sign-off run, and in shift at the slice's shift figure (15.8 mW). The SRAMs' timing views are typical only too, and their cells take a 10% derate in every mode for that reason.
 
-.. list-table:: Power and static drop at the typical corner, build of run record 13 (estimates)
+.. list-table:: Power and static drop at the typical corner, release build of run record 14 (estimates)
    :header-rows: 1
 
    * - Load
      - srg_slice
      - srg with its four slices
    * - Workload (loss burst)
-     - 79.47 mW, 0.389%
-     - 390.2 mW, 1.33% VDD, 1.74% VSS
+     - 79.68 mW, 0.398% VDD, 0.423% VSS
+     - 389.7 mW, 3.48% VDD (over the limit along the north edge's top rail), 1.78% VSS
    * - Shift
-     - 15.7 mW, 0.068% VDD, 0.078% VSS
-     - 81.6 mW, 0.28% VDD, 0.34% VSS
+     - 15.8 mW, 0.080% VDD, 0.081% VSS
+     - 81.0 mW, 1.28% VDD, 0.37% VSS
 
 Sizes
 -----

@@ -136,3 +136,119 @@ The slices come early at FF because their own trees are LVT, while the top's tre
 * sign-off's slack check alone on that layout passing with setup +10.7 ps and hold +9.8 ps (60 of 60 items), where the build of this run reads +1.3 ps and +8.0 ps.
 
 This was not taken into the release. It changes the slice's layout and both levels' sign-off runs, and a whole clean run did not fit in the time left; it is the first item for the next round.
+
+The clean run
+-------------
+
+``make signoff`` ran once in a fresh clone of commit 4bad375 with an empty build folder, from 19:51 to 21:47 UTC (1 h 56 min; the flow took about 40 min of it). It ended with exit status 2. The verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS srg_slice-func: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL srg_slice-shift (not signed off): 1 passed; failed: record; not run: ...
+   SIGNOFF FAIL srg-func (not signed off): 28 passed; failed: ir, clocks; not applicable: frozen, antenna, faults, record
+   SIGNOFF FAIL srg-shift (not signed off): 1 passed; failed: record; not run: ...
+
+The slice passes, goals included. Both shift-power variants pass their drop check, and fail only the record check: ``make signoff`` asked them to record their figures, and a run of the drop check alone has none to record ("the checks that ran gave no figure"). Commit 6c73da8 takes ``--record`` off those two runs. The top fails two checks:
+
+* ``clocks``: the latest of the top's 1,842 port registers lies 46.1 ps after their mean at SS in mission mode (limit 35.45 ps), a pass-through stage 2 register on the north edge (``u_pass_stage2.out_tag[1]``), 8 registers over; 37.6 ps at TT.
+* ``ir``: the ``VDD`` drop reads 3.48% at the loss burst (limit 1.8%), 24.4 mV on the top row's rail at the north edge between x = 160 and 240 um, where 596 of the 597 cell terminals below 690 mV (a 1.4% drop) lie. The north edge holds the pass-through output pins on M5 there. We did not trace why that rail is cut off from the M5 straps on this die and was not on the 577.584 um one.
+
+Excerpts of each level's check groups:
+
+.. code-block:: text
+
+   srg_slice
+   slack     pass setup/func/SS: 0.032911 ns (at least 0), u_cascade.g_window[29].group_offset[2]$_DFFE_PP_/QN to u_cascade.encoded_start[1][8]$_DFFE_PP_/D
+   slack     pass hold/capture/FF: 0.008138 ns (at least 0), cfg_init_bearer[2] to u_init.bearer[2]$_DFFE_PP_/D
+   clocks    pass port_skew/func/SS/core_clk: 0.013356 ns (at most 0.03545); 0 of 1110 port registers over
+   ir        pass drop/VDD: 0.39771 % (at most 0.6); drop/VSS: 0.42257 % (at most 0.6)
+   power     pass total: 79.68 mW on the run test=workload, mode func, corner TT
+   goals     pass die_area_um2: 17816 (at most 17900)
+   srg_slice-shift ir pass drop/VDD: 0.080429 %, drop/VSS: 0.081 % (at most 0.6)
+
+   srg
+   slack     pass setup/func/SS: 0.001346 ns (at least 0), grant_bytes[6] to u_build.u_admit.u_grants.head[1]$_DFFE_PP_/D
+   slack     pass hold/capture/FF: 0.008037 ns (at least 0), grant_bytes[1] to u_build.u_admit.u_grants.ring[31]$_DFFE_PP_/D
+   clocks    fail port_skew/func/SS/core_clk: 0.046077 ns (at most 0.03545), u_pass_stage2.out_tag[1]$_DFF_P_/CLK at 0.4536, mean 0.4076; 8 of 1842 port registers over
+   clocks    pass slew/func/TT: 23.618 ps (at most 60); 0 of 13666 pins over
+   ir        fail drop/VDD: 3.4801 % (at most 1.8), 24.4 mV at output40841 (220.293, 203.85)
+   ir        pass drop/VSS: 1.7843 % (at most 1.8), 12.5 mV at u_slice1 (171.72, 100.143)
+   power     pass total: 389.7 mW on the run test=workload, mode func, corner TT
+   crossings pass synchroniser/u_regs_fabric*config_request: 3 crossings
+   goals     pass die_area_um2: 1.1535e+05 (at most 1.157e+05)
+   lvs       pass opens: 0 of 70672 nets open; drc pass deck: ran 258 rules
+   srg-shift ir pass drop/VDD: 1.2821 % (at output40841), drop/VSS: 0.37371 % (at most 1.8)
+
+The project's own checks on the same build, in the same call:
+
+.. code-block:: text
+
+   reset-sim slice_rtl, top_rtl, slice_netlist, top_netlist: PASS
+   scan-sim slice: PASS; scan-sim top: PASS; scan-sim phases: PASS (within 0.125 ns of k x 1.250 ns)
+   PASS setup: func slow WNS 3.3 ps;    PASS hold: func fast WNS 5.9 ps
+   PASS hold: shift slow WNS 19.6 ps;   FAIL hold: shift fast WNS -0.6 ps, TNS -1.5 ps, failing endpoints: srg to srg 4
+   PASS setup: capture slow WNS 939.4 ps; FAIL hold: capture fast WNS -9.4 ps, TNS -70.7 ps, failing endpoints: srg to srg 16
+   PASS utilization: 63.64% (6640.0 um2 of cells in 10433.4 um2 of free rows), wanted 60% to 66%
+   PASS slvt_share: 8936 of 68440 cells in SLVT (13.06%, at most 32%)
+   PASS hold_buffer_area: 3783 hold buffers, 283.0 of 10549.8 um2 of cells (2.68%, under 7%)
+
+The flat hold misses are on the grant inputs (``grant_bytes`` to ``u_build.u_admit.u_grants.ring``). Flat timing counts the port budgets from the mean over all registers, which at FF lies 11 to 17 ps before the top's own (above), while sign-off counts them from the top's own registers and passes the same endpoint by +8.0 ps. The scratch build with the slices' trees in SLVT passes both.
+
+.. list-table:: Record 13 (build of 913aa4a) against this run (build of 4bad375)
+   :header-rows: 1
+
+   * - Figure
+     - Record 13
+     - This run
+   * - Slice outline, routed utilization
+     - 18,360.5 um2, 60.0%
+     - 17,816 um2, 63.6%
+   * - Top outline
+     - 117,740 um2
+     - 115,352 um2
+   * - Slice setup / hold (sign-off)
+     - +33.3 / +5.1 ps
+     - +32.9 / +8.1 ps
+   * - Top setup / hold (sign-off)
+     - +6.7 / +10.0 ps
+     - +1.3 / +8.0 ps
+   * - Port-register skew, top (limit 35.45 ps)
+     - 25.4 ps
+     - 46.1 ps (fails)
+   * - Drop, slice (limit 0.6%)
+     - 0.389%
+     - 0.398% VDD, 0.423% VSS
+   * - Drop, top (limit 1.8%)
+     - 1.33% VDD, 1.74% VSS
+     - 3.48% VDD (fails), 1.78% VSS
+   * - Drop in shift, slice and top
+     - 0.068% / 0.078%, 0.28% / 0.34%
+     - 0.080% / 0.081%, 1.28% / 0.37%
+   * - Power at the loss burst, slice and top (estimates)
+     - 79.47 mW, 390.2 mW
+     - 79.68 mW, 389.7 mW
+   * - Flat timing: setup func SS / hold shift FF / hold capture FF
+     - +8.5 / +9.4 / +2.8 ps
+     - +3.3 / -0.6 (4) / -9.4 (16) ps
+   * - SLVT share, slice and top
+     - 13.7%, 19.9%
+     - 13.7%, 13.1%
+   * - Hold buffers, slice and top
+     - 1.04%, 2.16%
+     - 1.13%, 2.68%
+   * - Synthesized cells, top
+     - 54,267
+     - 54,148
+
+runs/signoff.csv holds the figures of the two whole runs, written by ``--record``.
+
+Noticed and left alone
+----------------------
+
+* The top's placement is sensitive: with the old groups, a change of one cell's place in the floorplan moved placed WNS from +19.9 to -152 ps. With the wide-net gates grouped, two netlists placed at +19.9 ps, but a third draw has not been tried.
+* The GDS merge wrote a GDS from a DEF cut to 2,000 bytes without an error (scratch run of review finding C1); sign-off's LVS would refuse such a GDS, and the flow does not.
+* The RVT fast-corner Liberty gives no A to Y arc for XOR2 and XNOR2 (STA-1122, "passed by"), so the flow's sessions time no fast-corner hold through those RVT cells.
+* The delay cells behind the core clock mux take the name of the slices' delay cells (``block_clock_delay_``).
+* The port hold margin was not set again from the closing build's offsets; the offsets and the reason are given above.
+* The handed-off SDCs source the sign-off command's ``sdc.tcl`` for their port budgets, which an integrator without that command cannot read.

@@ -396,3 +396,43 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      - 0
      - 0
      -
+   * - :doc:`14_outline_and_clean_signoff`
+     - srg_slice
+     - 4bad375, clean clone (release 1.0)
+     - ``make signoff``: whole sign-off run, recorded (SIGNOFF PASS), and the release run (SIGNOFF PASS)
+     - +32.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 6,640 (routed)
+   * - :doc:`14_outline_and_clean_signoff`
+     - srg
+     - 4bad375, clean clone (release 1.0)
+     - ``make signoff``: whole sign-off run, recorded (SIGNOFF FAIL: port-register skew 46.1 ps, drop 3.48% VDD)
+     - +1.3 (sign-off), +3.3 (flat)
+     - 0
+     - +8.0 (sign-off), -9.4 (flat, capture)
+     - 0
+     - 0
+     - 10,550 (routed)
+   * - :doc:`15_shift_phases`
+     - srg
+     - 4bad375
+     - scan shift simulation on the final netlists
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`16_release_1_0`
+     - srg
+     - 4bad375
+     - release 1.0: ``make signoff``, the slice's release run, ``make handoff``
+     -
+     -
+     -
+     -
+     -
+     -
