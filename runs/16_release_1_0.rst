@@ -79,4 +79,4 @@ Not run
 
 * The top's release run (``signoff run signoff/srg.toml --release``). Its whole run had failed two checks, and a release run holds the same checks and more, so it could only fail; it was left out to keep the time.
 * ``make check-fail-handoff`` on this build; it ran on the build of 913aa4a.
-* CI on this commit. ``.ci/run`` passed from a clean clone of 9f98b31 with an empty HOME ("=== make ci: pass"); 4bad375 changes only the committed copy of the top's bump feed points, which CI does not read.
+* CI on this commit itself. ``.ci/run`` passed from clean clones with an empty HOME ("=== make ci: pass") of 9f98b31, whose flow is that of 4bad375, and of 75ecd2f, which adds to 4bad375 the fix to the shift variants in ``make signoff`` and the documents of this release.
