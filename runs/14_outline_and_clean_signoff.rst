@@ -134,6 +134,7 @@ The slices come early at FF because their own trees are LVT, while the top's tre
 * the slices -2.9 to +5.8 ps from the top's mean at SS after the second ECO round;
 * flat timing passing in every mode and corner: setup +13.3 ps at SS in mission mode, hold +9.1 ps (mission mode and shift) and +7.0 ps (capture) at FF;
 * sign-off's slack check alone on that layout passing with setup +10.7 ps and hold +9.8 ps (60 of 60 items), where the build of this run reads +1.3 ps and +8.0 ps.
+* sign-off's clocks check alone passing (27 of 27 items), port-register skew 24.6 ps at SS in mission mode; its drop check did not run, since that scratch build had no slice GDS.
 
 This was not taken into the release. It changes the slice's layout and both levels' sign-off runs, and a whole clean run did not fit in the time left; it is the first item for the next round.
 
