@@ -188,6 +188,10 @@ floorplan-check:
 	  SETTINGS=flow/$(LEVEL)/settings.tcl PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_DIR)/srg_slice.lef \
 	  $(RUN_OPENROAD) scripts/check_floorplan.tcl
 
+# The flow's slack judgement on a stage's figures with one test-mode hold miss
+check-fail-flow-slack:
+	tclsh scripts/check_flow_slack_case.tcl
+
 # EQUIVALENCE
 # The last netlist that the flow wrote for the level against its RTL
 include tools/equivalence.mk
@@ -223,6 +227,7 @@ ci:
 	  $(MAKE) LEVEL=$$level floorplan-check || status=1; \
 	done; \
 	scripts/check_floorplan_case.sh || status=1; \
+	$(MAKE) check-fail-flow-slack || status=1; \
 	$(MAKE) equivalence-all || status=1; \
 	$(MAKE) LEVEL=srg equivalence-fault || status=1; \
 	$(MAKE) reset-sim || status=1; \
@@ -259,4 +264,4 @@ clean-level:
 	rm -rf $(LEVEL_DIR)
 
 .PHONY: synth floorplan place slice-views slice-gds picture checks synth-all place-all final-all ci-flow
-.PHONY: floorplan-check equivalence-all ci signoff clean-level
+.PHONY: floorplan-check check-fail-flow-slack equivalence-all ci signoff clean-level

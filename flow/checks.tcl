@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] slack_checks.tcl]
 set reached $::env(REACHED)
 set stage_database [dict get {place place cts cts groute groute route route eco eco eco2 eco2 eco3 eco3 finish final} $reached]
 read_stage $stage_database
@@ -139,16 +140,8 @@ if {$reached eq "finish" && [file exists $level_dir/final_rcx.spef]} {
   dict set figures setup_wns_slow_ns [expr {[sta::worst_slack -max] / 1000.0}]
   dict set figures hold_wns_slow_ns [expr {[sta::worst_slack -min] / 1000.0}]
 }
-set slacks {}
-foreach name {wns_ns setup_wns_slow_ns setup_wns_fast_ns hold_wns_slow_ns hold_wns_fast_ns} {
-  if {[dict exists $figures $name]} {
-    set value [dict get $figures $name]
-    lappend slacks $name $value
-    if {$value < 0 && ![listed $stage_key]} {
-      lappend failures [format "%s %.3f ns after %s is not listed in signoff/pending as %s" $name $value $reached $stage_key]
-    }
-  }
-}
+lassign [judge_slacks $figures $pending_text $stage_key $reached] slacks slack_failures
+lappend failures {*}$slack_failures
 
 # ROUTING
 # A level that stopped before detailed routing fails unless that is listed.
