@@ -66,10 +66,13 @@ set hold_setup_guard 15
 set eco_hold_setup_guard 8
 
 # Hold kept on the paths from the input ports at the fast corner, by mode
-# (ps). On the build of run record 13, flat timing put the mean over all
-# registers 8.8 ps (mission mode), 8.7 ps (shift) and 12.3 ps (capture)
-# before the top's own mean there. Each margin adds the 5 ps that the ECO's
-# hold repair aims past zero, rounded up to whole ps.
+# (ps). Sign-off counts the port budgets from the mean over the top's and
+# the slices' registers, the ECO from the top's own mean. On the build of
+# run record 13 the first came 8.8 ps (mission mode), 8.7 ps (shift) and
+# 12.3 ps (capture) before the second at the fast corner, and each margin
+# adds the 5 ps that the ECO's hold repair aims past zero. With the slices'
+# trees in SLVT the offsets fell to 6.5, 1.7 (first test clock) and 7.6 ps
+# (run record 17), inside these margins.
 set port_hold_margin {func 14 shift 14 capture 18}
 
 # CLOCK TREE

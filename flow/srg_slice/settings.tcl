@@ -21,3 +21,10 @@ set layer_adjustments {M2 0.35 M3 0.25 M4-M6 0.15}
 
 # PLACEMENT
 set placement_density 0.68
+
+# CLOCK TREE
+# SLVT buffers, as at the top. With LVT the slices' registers came 17 to
+# 29 ps before the top's at the fast corner while matching them at the slow
+# one, and flat hold on the grant inputs missed by up to 9.4 ps (run record
+# 14). With SLVT the two trees scale alike between the corners.
+set clock_vt SL
