@@ -1027,10 +1027,16 @@ module srg_window
   logic        other_blocked;
 
   // Work that may still push a find holds a place in its slice's queue from the first stage on.
+  // A timer check holds its place from the holding register on, because the pinned find that would
+  // free a place can only leave through that register.
+  logic [3:0] held_place;
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
+      held_place[k] = other_valid && !take_other && other_may_find && (other_bearer[8:7] == 2'(k));
       find_room[k] = ({1'b0, queue_count[k]} + {1'b0, queue_reserved[k]} +
-                      {2'd0, op_valid && op_may_find && (op_bearer[8:7] == 2'(k))}) < 3'(FIND_DEPTH);
+                      {2'd0, op_valid && op_may_find && (op_bearer[8:7] == 2'(k))} +
+                      {2'd0, held_place[k]}) < 3'(FIND_DEPTH);
     end
   end
 
@@ -1057,8 +1063,7 @@ module srg_window
 
   assign issue_head = track[0].valid && track[0].judged && head_done && !take_head && !head_blocked &&
                       grant_space && (!head_may_find || find_room[track[0].bearer[8:7]]);
-  assign issue_other = !issue_head && other_valid && !take_other && !other_blocked && grant_space &&
-                       (!other_may_find || find_room[other_bearer[8:7]]);
+  assign issue_other = !issue_head && other_valid && !take_other && !other_blocked && grant_space;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
@@ -1102,13 +1107,24 @@ module srg_window
   logic [5:0] other_ready;
   logic [2:0] other_choice;
   logic       other_found;
+  logic [1:0] sweep_slice [2];
+  logic [1:0] sweep_room;
+
+  // A timer check waits for a place in its slice's find queue, and the head takes a place first.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      sweep_slice[b] = {1'(b), sweep_address[b][7]};
+      sweep_room[b] = find_room[sweep_slice[b]] &&
+                      !(issue_head && head_may_find && (track[0].bearer[8:7] == sweep_slice[b]));
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       other_ready[k] = (find_state[k] == FIND_PINNED);
     end
-    other_ready[4] = sweep_pinned[0];
-    other_ready[5] = sweep_pinned[1];
+    other_ready[4] = sweep_pinned[0] && sweep_room[0];
+    other_ready[5] = sweep_pinned[1] && sweep_room[1];
     other_choice = 3'd0;
     other_found = 1'b0;
     for (int i = 0; i < 12; i++) begin
