@@ -891,7 +891,8 @@ module srg_tb;
         apply_init(now);
       end
     end
-    if (!init_window && shadow == 0 && !pdu_ready && now - sweep_done_cycle > 4 && !bank_crowded(now)) begin
+    if (!init_window && shadow == 0 && !pdu_ready && now - sweep_done_cycle > 4 && !bank_crowded(now) &&
+        !finds_crowded()) begin
       fail("pdu_ready low with nothing to hold it");
     end
     if (!init_window && !grant_ready && expected.size() == 0 && now - sweep_done_cycle > 4) begin
@@ -1337,6 +1338,138 @@ module srg_tb;
     wait_pdus();
   endtask
 
+  // CROWDED FINDS AND TIMER CHECKS
+  // Expiry finds, advance finds and timer checks of one slice meet in the window unit's find
+  // queue and holding register. Every expiry and advance must finish, and the unit must drain.
+  localparam int CROWD_LOW_CYCLES = 256;
+  int crowd_first = 0;
+  int crowd_last = -1;
+  int crowd_requests = 0;
+  bit crowd_burst = 0;
+  int crowd_low = 0;
+
+  // Arrivals whose advances need finds of one slice may fill the tracker while they wait for places
+  // in the find queue. pdu_ready may then be low, but only for a while.
+  function automatic bit finds_crowded();
+    return crowd_burst;
+  endfunction
+
+  always @(negedge clk) begin
+    if (monitor_on && grant_req_valid && grant_req_ready && int'(grant_req_bearer) >= crowd_first &&
+        int'(grant_req_bearer) <= crowd_last) begin
+      crowd_requests++;
+    end
+    crowd_low = (crowd_burst && !pdu_ready && shadow == 0) ? crowd_low + 1 : 0;
+    if (crowd_low == CROWD_LOW_CYCLES) begin
+      fail($sformatf("pdu_ready low for %0d cycles while arrivals wait for finds", crowd_low));
+      finish_run();
+    end
+  end
+
+  // An initialization must finish and pdu_ready come back, as it can only once the unit is idle
+  task automatic expect_drain(int bearer, logic [17:0] sn);
+    int waited;
+    init_bearer(bearer, sn);
+    waited = 0;
+    while (!pdu_ready && waited < 64) begin
+      next_cycle();
+      waited++;
+    end
+    if (!pdu_ready) begin
+      fail("pdu_ready still low 64 cycles after an initialization");
+    end
+  endtask
+
+  // 48 bearers of slice 0 with SN 0 missing, SN 1 and SN 4 received. Each t-Reassembly expires,
+  // restarts and expires again.
+  task automatic crowd_expiries();
+    logic [31:0] expired_before;
+    logic [31:0] expired_after;
+    int waited;
+    wait_expiries();
+    set_timer(1);
+    ahb_read(REG_CNT_EXPIRED, expired_before);
+    crowd_first = 56;
+    crowd_last = 103;
+    crowd_requests = 0;
+    for (int b = crowd_first; b <= crowd_last; b++) begin
+      send_desc(make_desc(b, 18'd1));
+    end
+    for (int b = crowd_first; b <= crowd_last; b++) begin
+      send_desc(make_desc(b, 18'd4));
+    end
+    waited = 0;
+    while (crowd_requests < 96 && waited < 6 * 2048) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    if (crowd_requests != 96) begin
+      fail($sformatf("%0d of 96 t-Reassembly expiries requested on slice 0", crowd_requests));
+    end
+    ahb_read(REG_CNT_EXPIRED, expired_after);
+    if (expired_after - expired_before != 32'd96) begin
+      fail($sformatf("%0d of 96 t-Reassembly expiries counted on slice 0", expired_after - expired_before));
+    end
+    crowd_last = -1;
+    expect_drain(crowd_first, 18'd0);
+    set_timer(2);
+  endtask
+
+  // 8 bearers of each slice of window bank 1, each with its SNs x+1 to x+k-1 received across its
+  // word end and x missing, so the timer runs. Then x of every bearer at the full rate, so that
+  // each advance needs a find. Every fourth bearer of the bank keeps a timer running as well, so
+  // the bank's sweep finds running timers of a crowded slice wherever it stands.
+  task automatic crowd_advances();
+    int bearers [16];
+    logic [17:0] low [16];
+    int span [16];
+    int longest;
+    set_timer(255);
+    for (int b = 259; b < 512; b += 4) begin
+      send_desc(make_desc(b, 18'd1));
+    end
+    longest = 0;
+    for (int i = 0; i < 16; i++) begin
+      bearers[i] = 256 + 128 * (i % 2) + 16 * (i / 2);
+      low[i] = 18'(512 * (1 + int'($urandom % 400)) - 1 - int'($urandom % 24));
+      span[i] = 30 + int'($urandom % 91);
+      if (span[i] > longest) begin
+        longest = span[i];
+      end
+      init_bearer(bearers[i], low[i]);
+    end
+    for (int n = 1; n < longest; n++) begin
+      for (int i = 0; i < 16; i++) begin
+        if (n < span[i]) begin
+          send_desc(make_desc(bearers[i], low[i] + 18'(n)));
+        end
+      end
+    end
+    crowd_burst = 1;
+    for (int i = 0; i < 16; i++) begin
+      send_desc(make_desc(bearers[i], low[i]));
+    end
+    wait_cycles(1000);
+    crowd_burst = 0;
+    for (int i = 0; i < 16; i++) begin
+      send_grant(bearers[i], 100);
+    end
+    wait_pdus();
+    for (int i = 0; i < 16; i++) begin
+      if (!ack_known[bearers[i]] || last_complete_ack[bearers[i]] != low[i] + 18'(span[i])) begin
+        fail($sformatf("bearer %0d: RX_Next stops at %0d, short of %0d", bearers[i],
+                       last_complete_ack[bearers[i]], low[i] + 18'(span[i])));
+      end
+    end
+
+    // SN 0 stops the other timers
+    for (int b = 259; b < 512; b += 4) begin
+      send_desc(make_desc(b, 18'd0));
+    end
+    expect_drain(bearers[0], 18'd0);
+    set_timer(2);
+  endtask
+
   // WINDOWS
   task automatic run_windows();
     int bearers [5];
@@ -1488,6 +1621,9 @@ module srg_tb;
     send_grant(41, 4095);
     send_grant(41, 7);
     wait_pdus();
+
+    crowd_expiries();
+    crowd_advances();
   endtask
 
   // REORDERING
