@@ -149,12 +149,12 @@ Arrival descriptors
 
 ``pdu_ready`` is low in the three cycles after each accepted descriptor, so at most one descriptor is accepted every four cycles. It is also low while the core reset or the initialization sweep after it is in progress, while a bearer initialization is pending, and while the top's table of arrivals in flight is full (which needs arrivals of one bank to wait on grant, find or sweep slots).
 
-An accepted descriptor is in the window when ``(SN - RX_Next) mod 2^18 < 1024``. RX_Next is the value that the window state holds when the descriptor's window word is read, two cycles after acceptance. An advance caused by one of the two previous descriptors of the same bearer may not yet be in it. A descriptor outside the window is counted (``CNT_OUT_OF_WINDOW``) and changes nothing else, and so is a duplicate below RX_Next. A descriptor below RX_Next but inside the lagging window is a duplicate of a received SDU and changes nothing. A dropped segment changes neither RX_Next_Highest nor t-Reassembly.
+An accepted descriptor is in the window when ``(SN - RX_Next) mod 2^18 < 1024``. RX_Next is the value that the window state holds when the descriptor's window word is read, two cycles after acceptance. An advance caused by one of the two previous descriptors of the same bearer may not yet be in it. A descriptor outside the window is counted (``CNT_OUT_OF_WINDOW``) and changes nothing else, and so is a duplicate below RX_Next. A descriptor below RX_Next but inside the lagging window is a duplicate of a received SDU and changes nothing.
 
-A descriptor in the window is handled as TS 38.322 section 5.2.3.2 says:
+A descriptor in the window is handled as TS 38.322 section 5.2.3.2 says. A descriptor whose bytes were all received before is discarded and changes nothing. That is the case when its SN is complete, and for a segment whose range lies inside the range that the segment entry holds for its SN. Every other descriptor in the window is placed:
 
 * SI 00 sets the SN's receive bit. If the bearer's segment entry holds the same SN, the entry is freed.
-* A segment goes to the bearer's one segment entry. If the entry is free, it takes the SN and the byte range ``[SO, SO+length)``. If it holds the same SN and the new range overlaps or touches the stored one, the ranges are joined. A last segment (SI 10) marks the end as known. Once the stored range starts at byte 0 and the end is known, the SDU is complete: the receive bit is set and the entry is freed. A segment for another SN while the entry is in use, or one whose range neither overlaps nor touches the stored one, is dropped and counted (``CNT_SEG_DROPPED``). The sender repeats it after the NACK.
+* A segment goes to the bearer's one segment entry. If the entry is free, it takes the SN and the byte range ``[SO, SO+length)``. If it holds the same SN and the new range overlaps or touches the stored one, the ranges are joined. A last segment (SI 10) marks the end as known. Once the stored range starts at byte 0 and the end is known, the SDU is complete: the receive bit is set and the entry is freed. A segment for another SN while the entry is in use, or one whose range neither overlaps nor touches the stored one, is dropped and counted (``CNT_SEG_DROPPED``). The sender repeats it after the NACK. A dropped segment still counts as placed for RX_Next_Highest and t-Reassembly, and its SDU as having missing byte segments.
 * RX_Next_Highest becomes SN + 1 when the SN is at or above it.
 * When the SDU is complete and SN equals RX_Next, RX_Next moves to the first SN above it that is not complete. When SN equals RX_Highest_Status, RX_Highest_Status moves the same way.
 * t-Reassembly is stopped and started as section 5.2.3.2.3 says, with the one segment entry standing for "missing byte segments".
@@ -164,7 +164,7 @@ Two descriptors of one bearer are handled in acceptance order. Descriptors of di
 Poll
 ~~~~
 
-A descriptor with the poll bit set and SN below RX_Highest_Status, or outside the window, raises a grant request for its bearer at once. Otherwise the poll is held in the bearer's window word (one pending flag) and a grant request is raised when RX_Highest_Status reaches RX_Next_Highest, or at the next t-Reassembly expiry, whichever comes first.
+A descriptor with the poll bit set raises a grant request for its bearer at once when its SN is below RX_Highest_Status or outside the window, or when the descriptor is discarded. Otherwise the poll is held in the bearer's window word (one pending flag) and a grant request is raised when RX_Highest_Status reaches RX_Next_Highest, or at the next t-Reassembly expiry, whichever comes first.
 
 Grant requests
 --------------
@@ -320,7 +320,33 @@ The top drives ``arr_*`` from its descriptor register in cycle 0. The slice load
 
 With window base ``B = arr_rx_next``, the bit at 10-bit position ``p = {word, bit}`` stands for ``z = B + ((p - B[9:0]) mod 1024)``, and it reads received when it equals ``z[10]``.
 
-``arr_done_*`` follows within four cycles of the write, once for each verdict and in arrival order. ``arr_done_set`` says the SDU became complete. ``arr_done_seg_drop`` says a segment was dropped. ``arr_done_hole`` says that the segment entry, after the merge, holds ``arr_sn`` with missing bytes before its highest received byte. When ``arr_done_set`` is high, ``[run_lo, run_hi)`` is the run of received SNs around ``arr_sn`` in the merged word, cut at the ends of its piece (see Scan order); ``lo_open`` and ``hi_open`` say that the run reached the piece's start or end, so that it may go on. ``run_hi`` is the first SN above ``arr_sn`` that reads missing, or the piece's end.
+``arr_done_*`` follows within four cycles of the write, once for each verdict and in arrival order. Three bits give the outcome of the arrival, and all three are low when ``arr_keep`` was low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``set``
+     - ``seg_drop``
+     - ``hole``
+     - Outcome
+   * - 1
+     - 0
+     - 0
+     - The PDU completed its SDU, and its receive bit was written.
+   * - 0
+     - 0
+     - 0 or 1
+     - The segment was stored in the segment entry. ``hole`` says that the entry, after the merge, holds ``arr_sn`` with missing bytes before its highest received byte.
+   * - 0
+     - 1
+     - 1
+     - The segment was dropped, because the entry holds another SN or a range that the segment neither overlaps nor touches.
+   * - 1
+     - 1
+     - 0
+     - All bytes of the PDU were received before: its SN reads received, or it is a segment inside the range that the entry holds for its SN. The PDU is discarded, and the bitmap word and the entry are written back unchanged.
+
+When ``arr_done_set`` is high, ``[run_lo, run_hi)`` is the run of received SNs in the merged word that contains ``arr_sn``, or that ends at it when ``arr_sn`` reads missing, cut at the ends of its piece (see Scan order). ``lo_open`` and ``hi_open`` say that the run reached the piece's start or end, so that it may go on. ``run_hi`` is the first SN at or above ``arr_sn`` that reads missing, or the piece's end.
 
 Requests
 ~~~~~~~~

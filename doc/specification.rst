@@ -8,6 +8,7 @@ The ports, registers and transfer rules are in the interface document (doc/inter
 The RTL is frozen at commit 77027fa. A later change to it needs a reason from a report, a review or a failing test, and names it. Changes since the freeze:
 
 * The slice's bitmap port and run cascade take ``test_mode``, and their internal assertions rest in test mode, as the slice's contract checks already did. Reason: the top's gate-level shift run on the recorded sign-off run (build of 7d06956) stopped on the bitmap port's slot assertion, because the top's scan chains drive the slice's inputs at will while it shifts. The slice's netlist is unchanged.
+* The arrival rules of TS 38.322 sections 5.2.3.2.2 and 5.2.3.2.3. A PDU whose bytes were all received before is discarded, and a dropped segment counts as placed. The slice's ports keep their widths, and its arrival result gives the discard as ``set`` with ``seg_drop``. Reason: bench cases of the segments run that failed on the frozen RTL. A segment of a received SN held the segment entry for good, a repeated SDU started the timer, polls on discarded PDUs waited, and a bearer whose segments were dropped got no report.
 
 Function
 --------
@@ -57,7 +58,7 @@ Bearer ``b`` (0 to 511) belongs to slice ``b[8:7]``, which keeps for it a 1,024-
    * - 27:12
      - hi, one past the last received byte
 
-The offsets are 11 bits because each variable can lie from 0 to 1,024 SNs above RX_Next. An entry is busy exactly while valid is set. Valid is cleared whenever its SN completes, whole or by segments, and by initialization. RX_Next never passes an SN that is not complete, so a valid entry always lies in the window and the busy test needs no bitmap read.
+The offsets are 11 bits because each variable can lie from 0 to 1,024 SNs above RX_Next. An entry is busy exactly while valid is set. Valid is cleared whenever its SN completes, whole or by segments, and by initialization. A PDU whose bytes were all received before is discarded, so the entry never takes an SN that is complete. RX_Next never passes an SN that is not complete, so a valid entry always lies in the window and the busy test needs no bitmap read.
 
 Lap parity
 ~~~~~~~~~~
@@ -113,12 +114,12 @@ t-Reassembly
 
 A tick is ``TICK_DIV + 1`` core cycles and the time base is an 8-bit tick count. Each bearer stores its running flag and start tick. A sweep reads every bearer's word in idle slots. A bank has 256 words and gets at least one slot in four, so a sweep takes at most 1,024 cycles. With ``TICK_DIV`` at least 2,047 a timer is seen expired within one tick of its expiry. Expiry runs TS 38.322 section 5.2.3.2.4: a find gives the new RX_Highest_Status, the timer restarts if RX_Next_Highest is still above it (plus one), and a grant request is raised.
 
-Starting and stopping follow section 5.2.3.2.3, with the segment entry standing for the missing byte segments. Bits 61 and 62 of the window word keep whether the SDU just below RX_Next_Highest, and the one just below RX_Next_Status_Trigger, has such a hole. Only an arrival of the held SN can change the entry, so the arrival results keep both bits current. The stop rule uses the trigger's bit, and the start and restart rules use the other. A timer that has been running for 256 ticks or more cannot be told from a fresh one, which is why ``T_REASSEMBLY`` is limited to 255 ticks.
+Starting and stopping follow section 5.2.3.2.3, with the segment entry standing for the missing byte segments. A dropped segment counts as placed, and its SDU as having missing bytes, because the sender repeats its bytes only after a NACK. A discarded PDU runs no timer rule. Bits 61 and 62 of the window word keep whether the SDU just below RX_Next_Highest, and the one just below RX_Next_Status_Trigger, has such a hole. Only an arrival of the held SN can change the entry, so the arrival results keep both bits current. The stop rule uses the trigger's bit, and the start and restart rules use the other. A timer that has been running for 256 ticks or more cannot be told from a fresh one, which is why ``T_REASSEMBLY`` is limited to 255 ticks.
 
 Poll
 ~~~~
 
-A poll for an SN below RX_Highest_Status, or outside the window, raises a grant request at once. Otherwise the pending flag in the window word is set. The request is raised when RX_Highest_Status reaches RX_Next_Highest, or at the next expiry. This is later than section 5.3.4 asks when RX_Highest_Status passes the polled SN but stops short of RX_Next_Highest. The exact rule needs the polled SN, and the window word has no room for it. This difference is listed as an open item.
+A poll for an SN below RX_Highest_Status or outside the window, or on a discarded PDU, raises a grant request at once. Otherwise the pending flag in the window word is set. The request is raised when RX_Highest_Status reaches RX_Next_Highest, or at the next expiry. This is later than section 5.3.4 asks when RX_Highest_Status passes the polled SN but stops short of RX_Next_Highest. The exact rule needs the polled SN, and the window word has no room for it. This difference is listed as an open item.
 
 Scans
 ~~~~~

@@ -112,8 +112,10 @@ module srg_slice_arrival (
   logic [63:0]  entry;
   logic [63:0]  merged_entry;
   logic [511:0] word;
+  logic         received;
   logic         complete;
   logic         dropped;
+  logic         discarded;
   logic         hole;
   logic         verdict;
   logic         keep;
@@ -122,6 +124,7 @@ module srg_slice_arrival (
   // Only the word needs the last-write check.
   assign entry = segment_read_data;
   assign word = bitmap_hit ? bitmap_last_write : bitmap_read_data;
+  assign received = word[stage3_sn[8:0]] == stage3_sn[10];
 
   srg_slice_segment u_segment (
     .entry      (entry),
@@ -129,9 +132,11 @@ module srg_slice_arrival (
     .si         (stage3_si),
     .offset     (stage3_so),
     .end_offset (stage3_end),
+    .received   (received),
     .next_entry (merged_entry),
     .complete   (complete),
     .dropped    (dropped),
+    .discarded  (discarded),
     .hole       (hole)
   );
 
@@ -168,8 +173,8 @@ module srg_slice_arrival (
     if (verdict) begin
       stage4_bearer <= stage3_bearer;
       stage4_sn <= stage3_sn;
-      stage4_set <= keep && complete;
-      stage4_drop <= keep && dropped;
+      stage4_set <= keep && (complete || discarded);
+      stage4_drop <= keep && (dropped || discarded);
       stage4_hole <= keep && hole;
       stage4_base <= arr_base;
     end

@@ -7,9 +7,11 @@ module srg_slice_segment
   input  logic [1:0]  si,
   input  logic [15:0] offset,
   input  logic [16:0] end_offset,       // offset plus length
+  input  logic        received,         // the SN reads received in the merged word
   output logic [63:0] next_entry,
   output logic        complete,
   output logic        dropped,
+  output logic        discarded,
   output logic        hole
 );
 
@@ -30,15 +32,20 @@ module srg_slice_segment
   logic whole;
   logic same;
   logic touching;
+  logic covered;
   logic take;
   logic extend;
 
   assign whole = si == SI_FULL;
   assign same = entry_valid && entry_sn == sn;
   assign touching = {1'b0, offset} <= {1'b0, entry_high} && end_offset >= {1'b0, entry_low};
+  assign covered = same && offset >= entry_low && end_offset <= {1'b0, entry_high};
   assign take = !whole && !entry_valid;
-  assign extend = !whole && same && touching;
-  assign dropped = !whole && entry_valid && !(same && touching);
+  assign extend = !whole && same && touching && !covered;
+
+  // A PDU whose bytes were all received before is discarded
+  assign discarded = received || (!whole && covered);
+  assign dropped = !discarded && !whole && entry_valid && !(same && touching);
 
   // JOINED RANGE
   logic        merged_last;
@@ -53,20 +60,26 @@ module srg_slice_segment
   assign merged_high = (extend && {1'b0, entry_high} > end_offset) ? entry_high : end_offset[15:0];
   assign segment_complete = (take || extend) && merged_low == 16'd0 && merged_last;
 
+  // The receive bit is left out here, which keeps its 512-bit select off the bitmap write data.
+  // An SDU received before then has its bit written again with the parity that it already holds.
   assign complete = whole || segment_complete;
 
   // NEXT ENTRY
   always_comb begin
     next_entry = entry;
-    if (whole && same) begin
-      next_entry = 64'd0;
-    end else if (segment_complete) begin
-      next_entry = 64'd0;
-    end else if (take || extend) begin
-      next_entry = {1'b1, merged_last, sn, merged_low, merged_high, 12'd0};
+    if (!discarded) begin
+      if (whole && same) begin
+        next_entry = 64'd0;
+      end else if (segment_complete) begin
+        next_entry = 64'd0;
+      end else if (take || extend) begin
+        next_entry = {1'b1, merged_last, sn, merged_low, merged_high, 12'd0};
+      end
     end
   end
 
-  assign hole = next_entry[63] && next_entry[61:44] == sn && next_entry[43:28] != 16'd0;
+  // A dropped segment leaves its SDU with bytes missing below the last byte sent
+  assign hole = dropped ||
+                (!discarded && next_entry[63] && next_entry[61:44] == sn && next_entry[43:28] != 16'd0);
 
 endmodule

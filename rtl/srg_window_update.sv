@@ -127,6 +127,7 @@ module srg_window_update (
   logic        advance;
   logic        status_in_run;
   logic        status_forward;
+  logic        discarded;
   logic        placed;
   logic        highest_update;
   logic [7:0]  t_effective;
@@ -150,7 +151,10 @@ module srg_window_update (
   assign status_in_run = run_valid && high_ahead && (s2_high[10:0] > s2_status_offset) &&
                          (low_reached || (low_small && (s2_low[10:0] <= s2_status_offset)));
   assign status_forward = s2_is_expiry && high_small && (s2_high[10:0] > s2_status_offset);
-  assign placed = s2_is_done && s2_keep && !s2_seg_drop;
+  // A dropped segment counts as placed, as the standard would have stored it. Only a PDU whose
+  // bytes were all received before is discarded, and the slice marks it with set and seg_drop.
+  assign discarded = s2_is_done && s2_keep && s2_set && s2_seg_drop;
+  assign placed = s2_is_done && s2_keep && !discarded;
   assign highest_update = placed && (s2_sn[17:10] == 8'd0) &&
                           ({1'b0, s2_sn[9:0]} >= s2_highest_offset);
   assign t_effective = (t_reassembly == 8'd0) ? 8'd1 : t_reassembly;
@@ -174,6 +178,7 @@ module srg_window_update (
   logic        s3_advance;
   logic        s3_status_in_run;
   logic        s3_placed;
+  logic        s3_discarded;
   logic        s3_expired;
   logic [10:0] s3_delta;
   logic [10:0] s3_status_relative;
@@ -193,7 +198,7 @@ module srg_window_update (
     s3_bearer <= s2_bearer;
     s3_keep <= s2_keep;
     s3_poll <= s2_poll;
-    s3_seg_drop <= s2_seg_drop;
+    s3_seg_drop <= s2_seg_drop && !s2_set;
     s3_hole <= s2_hole;
     s3_hi_open <= s2_hi_open;
     s3_may_find <= s2_may_find;
@@ -206,6 +211,7 @@ module srg_window_update (
     s3_advance <= advance;
     s3_status_in_run <= status_in_run;
     s3_placed <= placed;
+    s3_discarded <= discarded;
     s3_expired <= s2_is_sweep && s2_running && (s2_elapsed >= t_effective);
     s3_delta <= advance ? s2_high[10:0] : 11'd0;
     if (status_in_run || status_forward) begin
@@ -316,8 +322,8 @@ module srg_window_update (
       s4_hole_highest <= hole_highest;
       s4_hole_trigger <= hole_trigger;
     end
-    s4_poll_now <= s3_is_done && s3_poll && (!s3_keep || sn_below_status);
-    s4_poll_hold <= s3_is_done && s3_poll && s3_keep && !sn_below_status;
+    s4_poll_now <= s3_is_done && s3_poll && (!s3_keep || s3_discarded || sn_below_status);
+    s4_poll_hold <= s3_is_done && s3_poll && s3_keep && !s3_discarded && !sn_below_status;
     s4_evaluate_timer <= s3_placed || s3_advance;
     s4_find_continue <= (s3_advance || s3_status_in_run) && s3_hi_open && high_below_highest;
   end

@@ -107,6 +107,7 @@ package srg_ref_model_pkg;
     int segment_lo [BEARERS];
     int segment_hi [BEARERS];
     bit segment_end [BEARERS];
+    bit [WINDOW-1:0] segment_hole [BEARERS];  // hole left by the last PDU placed for each SN
 
     // HISTORY FOR THE LAGGING BASE AND QUIET CHECKS
     logic [17:0] base_history [BEARERS][2];
@@ -169,6 +170,7 @@ package srg_ref_model_pkg;
       segment_lo[b] = 0;
       segment_hi[b] = 0;
       segment_end[b] = 0;
+      segment_hole[b] = '0;
       base_history[b][0] = sn;
       base_history[b][1] = sn;
       accept_history[b][0] = -1000;
@@ -204,8 +206,9 @@ package srg_ref_model_pkg;
       return in_window(b, sn) && received[b][sn[9:0]];
     endfunction
 
+    // Missing bytes below the last received byte. A dropped segment leaves them, since its bytes are lost.
     function bit hole_at(int b, logic [17:0] sn);
-      return segment_valid[b] && segment_sn[b] == sn && segment_lo[b] > 0;
+      return segment_hole[b][sn[9:0]];
     endfunction
 
     function logic [17:0] first_missing_from(int b, logic [17:0] sn);
@@ -294,27 +297,22 @@ package srg_ref_model_pkg;
       timer_start_late[b] = late;
     endfunction
 
-    // Section 5.2.3.2.3 after a PDU is placed; returns 1 when it changed anything
-    function bit timer_update(int b, longint now);
-      bit changed;
+    // Section 5.2.3.2.3 after a PDU is placed
+    function void timer_update(int b, longint now);
       int unsigned trigger;
       int unsigned highest;
-      changed = 0;
       trigger = offset(b, status_trigger[b]);
       highest = offset(b, rx_next_highest[b]);
       if (timer_running[b]) begin
         if (trigger == 0 || (trigger == 1 && !hole_at(b, rx_next[b])) || trigger > WINDOW) begin
           timer_running[b] = 0;
-          changed = 1;
         end
       end
       if (!timer_running[b]) begin
         if (highest > 1 || (highest == 1 && hole_at(b, rx_next[b]))) begin
           start_timer(b, now, now + 16);
-          changed = 1;
         end
       end
-      return changed;
     endfunction
 
     function void arrival(logic [63:0] desc, longint now);
@@ -357,59 +355,57 @@ package srg_ref_model_pkg;
       base = rx_next[b];
       sn_position = offset(b, sn);
       status_before = offset(b, rx_highest_status[b]);
-      duplicate = is_received(b, sn);
+
+      // Section 5.2.3.2.2: a PDU whose bytes were all received before is discarded, and a poll
+      // on it is answered at once
+      duplicate = is_received(b, sn) ||
+                  (si != 2'b00 && segment_valid[b] && segment_sn[b] == sn && so >= segment_lo[b] &&
+                   so + length <= segment_hi[b]);
+      if (duplicate) begin
+        if (poll) begin
+          raise_request(b, now);
+        end
+        return;
+      end
+
+      // Placed: a segment that the one entry cannot hold is dropped, but counts as placed
       dropped = 0;
       joined = 0;
-      if (si != 2'b00 && !duplicate && segment_valid[b]) begin
+      if (si != 2'b00 && segment_valid[b]) begin
         joined = segment_sn[b] == sn && so <= segment_hi[b] && so + length >= segment_lo[b];
         dropped = !joined;
       end
-      if (duplicate && si != 2'b00) begin
-        open_case("segment of a received SN");
-      end
-      if (dropped && sn_position >= offset(b, rx_next_highest[b])) begin
-        open_case("dropped segment at or above RX_Next_Highest");
-      end
-
       if (sn_position >= offset(b, rx_next_highest[b])) begin
         rx_next_highest[b] = sn + 1;
       end
 
       if (si == 2'b00) begin
-        if (!duplicate) begin
+        complete(b, sn, now);
+      end else if (dropped) begin
+        count_segment_dropped++;
+      end else begin
+        if (!segment_valid[b]) begin
+          segment_valid[b] = 1;
+          segment_sn[b] = sn;
+          segment_lo[b] = so;
+          segment_hi[b] = so + length;
+          segment_end[b] = 0;
+        end else begin
+          segment_lo[b] = so < segment_lo[b] ? so : segment_lo[b];
+          segment_hi[b] = so + length > segment_hi[b] ? so + length : segment_hi[b];
+        end
+        if (si == 2'b10) begin
+          segment_end[b] = 1;
+        end
+        if (segment_lo[b] == 0 && segment_end[b]) begin
           complete(b, sn, now);
         end
-      end else if (!duplicate) begin
-        if (dropped) begin
-          count_segment_dropped++;
-        end else begin
-          if (!segment_valid[b]) begin
-            segment_valid[b] = 1;
-            segment_sn[b] = sn;
-            segment_lo[b] = so;
-            segment_hi[b] = so + length;
-            segment_end[b] = 0;
-          end else begin
-            segment_lo[b] = so < segment_lo[b] ? so : segment_lo[b];
-            segment_hi[b] = so + length > segment_hi[b] ? so + length : segment_hi[b];
-          end
-          if (si == 2'b10) begin
-            segment_end[b] = 1;
-          end
-          if (segment_lo[b] == 0 && segment_end[b]) begin
-            complete(b, sn, now);
-          end
-        end
       end
+      segment_hole[b][sn[9:0]] = dropped || (segment_valid[b] && segment_sn[b] == sn && segment_lo[b] > 0);
 
-      if (timer_update(b, now) && (duplicate || dropped)) begin
-        open_case("timer change on a duplicate or a dropped segment");
-      end
+      timer_update(b, now);
 
       if (poll) begin
-        if (duplicate || dropped) begin
-          open_case("poll on a duplicate or a dropped segment");
-        end
         if (sn_position < sn_offset(rx_highest_status[b], base)) begin
           if (sn_position >= status_before && rx_highest_status[b] != rx_next_highest[b]) begin
             open_case("poll on the SN that moved RX_Highest_Status");

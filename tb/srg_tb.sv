@@ -1728,6 +1728,79 @@ module srg_tb;
     end
   endtask
 
+  // DISCARDED PDUS AND DROPPED SEGMENTS
+  // TS 38.322 section 5.3.4 answers a poll on a discarded PDU at once
+  task automatic expect_request(int bearer);
+    int waited;
+    waited = 0;
+    while (model.request_outstanding[bearer] && waited < 64) begin
+      next_cycle();
+      waited++;
+    end
+    if (model.request_outstanding[bearer]) begin
+      fail($sformatf("poll of bearer %0d not answered at once", bearer));
+    end
+  endtask
+
+  task automatic run_arrival_rules();
+    // Bearer 80: a segment of a received SN, then a segment of x+1
+    send_desc(make_desc(80, 18'd2));
+    send_desc(make_desc(80, 18'd2, 2'b01, 0, 50));
+    send_desc(make_desc(80, 18'd1, 2'b01, 0, 10));
+
+    // Bearer 81: one expiry takes RX_Highest_Status to RX_Next_Highest
+    send_desc(make_desc(81, 18'd1));
+    send_desc(make_desc(81, 18'd2));
+
+    // Polls on a received SN and on byte ranges inside the stored one
+    send_desc(make_desc(82, 18'd1));
+    send_desc(make_desc(82, 18'd3));
+    send_desc(make_desc(82, 18'd1, 2'b00, 0, 100, 1));
+    expect_request(82);
+    send_desc(make_desc(83, 18'd1));
+    send_desc(make_desc(83, 18'd5, 2'b01, 0, 200));
+    send_desc(make_desc(83, 18'd5, 2'b01, 0, 100, 1));
+    expect_request(83);
+    send_desc(make_desc(84, 18'd0, 2'b01, 0, 200));
+    send_desc(make_desc(84, 18'd0, 2'b01, 0, 100, 1));
+    expect_request(84);
+
+    // Bearer 85: bytes 0 to 15 of x, then x+1 in three segments that the busy entry drops
+    send_desc(make_desc(85, 18'd0, 2'b01, 0, 16));
+    send_desc(make_desc(85, 18'd1, 2'b01, 0, 16));
+    send_desc(make_desc(85, 18'd1, 2'b11, 16, 16));
+    send_desc(make_desc(85, 18'd1, 2'b10, 32, 8, 1));
+    wait_expiries();
+    model_expect(80, 100, 18'd3, 2, 18'd0);
+    model_expect(85, 100, 18'd2, 2, 18'd0);
+    grant_and_wait(80, 100);
+    grant_and_wait(85, 100);
+
+    // x and x+1 complete, RX_Next passes x+2, and a middle segment of x+4 takes the free entry
+    send_desc(make_desc(80, 18'd0));
+    send_desc(make_desc(80, 18'd1));
+    send_desc(make_desc(80, 18'd4, 2'b11, 100, 50));
+
+    // The repeated whole SDU starts no timer
+    send_desc(make_desc(81, 18'd1));
+
+    // The sender repeats x+1, its poll now below RX_Highest_Status
+    send_desc(make_desc(85, 18'd1, 2'b01, 0, 16));
+    send_desc(make_desc(85, 18'd1, 2'b11, 16, 16));
+    send_desc(make_desc(85, 18'd1, 2'b10, 32, 8, 1));
+    expect_request(85);
+
+    // Long enough for a timer that the repeated SDU might have started to expire
+    wait_cycles(4 * (model.tick_div + 1));
+    wait_expiries();
+    model_expect(80, 100, 18'd5, 3, 18'd3);
+    for (int b = 80; b <= 85; b++) begin
+      send_grant(b, 100);
+    end
+    wait_pdus();
+    check_counters();
+  endtask
+
   task automatic run_segments();
     // A segment, then the whole PDU, then a segmented SDU for the next SN
     send_each_slice(make_desc(20, 18'd0, 2'b01, 0, 100));
@@ -1799,6 +1872,7 @@ module srg_tb;
     grant_each_slice(22, 100);
     grant_each_slice(25, 100);
     wait_pdus();
+    run_arrival_rules();
   endtask
 
   // BEARER INITIALIZATION
