@@ -169,7 +169,7 @@ A descriptor with the poll bit set raises a grant request for its bearer at once
 Grant requests
 --------------
 
-``grant_req_valid`` asks the MAC for a downlink grant for ``grant_req_bearer``. A bearer has at most one outstanding request: a second trigger while its request waits is merged into it. Requests leave in the order in which they were raised. Triggers are a poll (above) and t-Reassembly expiry.
+``grant_req_valid`` asks the MAC for a downlink grant for ``grant_req_bearer``. A bearer has at most one outstanding request: a second trigger while its request waits is merged into it. Requests leave in the order in which they were raised. Triggers are a poll (above) and t-Reassembly expiry. The request of an expiry is raised once RX_Highest_Status has moved for it, so a grant taken after the request is built from the new value.
 
 Grants and STATUS PDUs
 ----------------------

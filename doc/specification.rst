@@ -8,7 +8,7 @@ The ports, registers and transfer rules are in the interface document (doc/inter
 The RTL is frozen at commit 77027fa. A later change to it needs a reason from a report, a review or a failing test, and names it. Changes since the freeze:
 
 * The slice's bitmap port and run cascade take ``test_mode``, and their internal assertions rest in test mode, as the slice's contract checks already did. Reason: the top's gate-level shift run on the recorded sign-off run (build of 7d06956) stopped on the bitmap port's slot assertion, because the top's scan chains drive the slice's inputs at will while it shifts. The slice's netlist is unchanged.
-* The arrival rules of TS 38.322 sections 5.2.3.2.2 and 5.2.3.2.3. A PDU whose bytes were all received before is discarded, and a dropped segment counts as placed. The slice's ports keep their widths, and its arrival result gives the discard as ``set`` with ``seg_drop``. Reason: bench cases of the segments run that failed on the frozen RTL. A segment of a received SN held the segment entry for good, a repeated SDU started the timer, polls on discarded PDUs waited, and a bearer whose segments were dropped got no report.
+* The arrival rules of TS 38.322 sections 5.2.3.2.2 to 5.2.3.2.4 and 5.3.4. A PDU whose bytes were all received before is discarded, a dropped segment counts as placed, an expiry raises its request with its find result, a timer starts only once an advance is final, and a build does not read the word of a bearer whose advance waits for a find. The slice's ports keep their widths, and its arrival result gives the discard as ``set`` with ``seg_drop``. Reason: bench cases that failed on the frozen RTL. In the segments run, a segment of a received SN held the segment entry for good, a repeated SDU started the timer, polls on discarded PDUs waited, a bearer whose segments were dropped got no report, and a timer started at a word end. In the grants run, a grant just after an expiry's request, or during an advance's find, reported the state from before the expiry or a word end as ACK_SN.
 
 Function
 --------
@@ -112,9 +112,9 @@ Each window bank is single-ported. Arrivals take at most two cycles in four of o
 t-Reassembly
 ~~~~~~~~~~~~
 
-A tick is ``TICK_DIV + 1`` core cycles and the time base is an 8-bit tick count. Each bearer stores its running flag and start tick. A sweep reads every bearer's word in idle slots. A bank has 256 words and gets at least one slot in four, so a sweep takes at most 1,024 cycles. With ``TICK_DIV`` at least 2,047 a timer is seen expired within one tick of its expiry. Expiry runs TS 38.322 section 5.2.3.2.4: a find gives the new RX_Highest_Status, the timer restarts if RX_Next_Highest is still above it (plus one), and a grant request is raised.
+A tick is ``TICK_DIV + 1`` core cycles and the time base is an 8-bit tick count. Each bearer stores its running flag and start tick. A sweep reads every bearer's word in idle slots. A bank has 256 words and gets at least one slot in four, so a sweep takes at most 1,024 cycles. With ``TICK_DIV`` at least 2,047 a timer is seen expired within one tick of its expiry. Expiry runs TS 38.322 section 5.2.3.2.4. A find gives the new RX_Highest_Status, the timer restarts if RX_Next_Highest is still above it (plus one), and the grant request is raised only then.
 
-Starting and stopping follow section 5.2.3.2.3, with the segment entry standing for the missing byte segments. A dropped segment counts as placed, and its SDU as having missing bytes, because the sender repeats its bytes only after a NACK. A discarded PDU runs no timer rule. Bits 61 and 62 of the window word keep whether the SDU just below RX_Next_Highest, and the one just below RX_Next_Status_Trigger, has such a hole. Only an arrival of the held SN can change the entry, so the arrival results keep both bits current. The stop rule uses the trigger's bit, and the start and restart rules use the other. A timer that has been running for 256 ticks or more cannot be told from a fresh one, which is why ``T_REASSEMBLY`` is limited to 255 ticks.
+Starting and stopping follow section 5.2.3.2.3, with the segment entry standing for the missing byte segments. A dropped segment counts as placed, and its SDU as having missing bytes, because the sender repeats its bytes only after a NACK. A discarded PDU runs no timer rule. While a find continues an advance, RX_Next stands at a word end, so the timer can stop there but starts only when the find result is written. Bits 61 and 62 of the window word keep whether the SDU just below RX_Next_Highest, and the one just below RX_Next_Status_Trigger, has such a hole. Only an arrival of the held SN can change the entry, so the arrival results keep both bits current. The stop rule uses the trigger's bit, and the start and restart rules use the other. A timer that has been running for 256 ticks or more cannot be told from a fresh one, which is why ``T_REASSEMBLY`` is limited to 255 ticks.
 
 Poll
 ~~~~
@@ -157,7 +157,8 @@ Window state (``srg_window``):
 * Each bank keeps a table of eight words in flight. An accepted arrival pins an entry. Its result, a find result or a timer check passes through a four-stage read-modify-write pipeline and is written back. Reads merge with the table, so a later arrival of the same bearer sees the newest values.
 * The window SRAM address, enable and write pins pass a registered-select 2:1 mux after their registers: the descriptor register in an arrival's cycle, the port register otherwise. This takes ``pdu_valid`` off the long paths, and it is the one place where a macro input does not come straight from a register.
 * RX_Next and RX_Highest_Status move to a run's end when the run contains them, forward only. A run that ends below RX_Next is ignored.
-* An advance that reaches a piece end sends a find over ``[run_hi, RX_Next + 1024)`` when ``run_hi`` is below RX_Next_Highest. Expiry has two phases: the sweep stops the timer, raises the grant request, counts the expiry and sends a find over ``[trigger, RX_Next_Highest)``; the find result moves RX_Highest_Status and restarts the timer when RX_Next_Highest is above RX_Highest_Status + 1.
+* An advance that reaches a piece end sends a find over ``[run_hi, RX_Next + 1024)`` when ``run_hi`` is below RX_Next_Highest. Expiry has two phases: the sweep stops the timer, counts the expiry and sends a find over ``[trigger, RX_Next_Highest)``; the find result moves RX_Highest_Status, restarts the timer when RX_Next_Highest is above RX_Highest_Status + 1, and raises the grant request. When that range is empty, the sweep does all of it.
+* A build does not take the window word of a bearer while a find that continues an advance of that bearer is out, since RX_Next and RX_Highest_Status may then stand at a word end. A read that overlaps such a find is repeated. The bearers of these finds are kept per slice, in the order in which the slice answers them.
 * The four slices share one set of request registers, each with its own ``req_valid``, which takes about 130 nets out of the south channel over the last slice. A request is loaded only for a slice that showed ``req_ready`` at the last edge with no transfer, so it transfers at the next edge and never holds the bus while another slice waits. Slices take turns in round robin, so the bus carries one request every two cycles.
 * A slice has one find in flight. Within a slice finds go first, but a build never waits behind more than one find.
 * ``pdu_ready`` is also low while the arrival tracker or a bank table is full.

@@ -834,6 +834,77 @@ module srg_window
     end
   end
 
+  // ADVANCES IN FLIGHT
+  // An advance that reaches a word end writes RX_Next, and RX_Highest_Status if its run held it, as
+  // that word end, and a find continues it. Each slice keeps the bearers of these finds in the order
+  // in which it answers them, so that no build reads such a word. A slice holds at most two queued
+  // finds, one in flight and two on their way through the update, so six entries never fill.
+  localparam int ADVANCE_DEPTH = 6;
+
+  logic [6:0]               advance_bearer [4][ADVANCE_DEPTH];
+  logic [ADVANCE_DEPTH-1:0] advance_valid [4];
+  logic [ADVANCE_DEPTH-1:0] advance_slot [4];  // first free entry
+  logic                     update_advance_done;
+  logic                     build_partial;       // the build's bearer waits for a find of an advance
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        advance_valid[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (update_find_valid && !update_find_expiry && (update_find_bearer[8:7] == 2'(k))) begin
+          advance_valid[k] <= {advance_valid[k][ADVANCE_DEPTH-2:0], 1'b1};
+        end else if (update_advance_done && (update_find_bearer[8:7] == 2'(k))) begin
+          advance_valid[k] <= {1'b0, advance_valid[k][ADVANCE_DEPTH-1:1]};
+        end
+      end
+    end
+  end
+
+  // The oldest entry sits at the bottom. A find and a find result leave the update pipeline in
+  // different cycles, since each is an operation of its own.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      advance_slot[k] = {advance_valid[k][ADVANCE_DEPTH-2:0], 1'b1} & ~advance_valid[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (update_advance_done && (update_find_bearer[8:7] == 2'(k))) begin
+        for (int i = 0; i < ADVANCE_DEPTH - 1; i++) begin
+          advance_bearer[k][i] <= advance_bearer[k][i + 1];
+        end
+      end
+      if (update_find_valid && !update_find_expiry && (update_find_bearer[8:7] == 2'(k))) begin
+        for (int i = 0; i < ADVANCE_DEPTH; i++) begin
+          if (advance_slot[k][i]) begin
+            advance_bearer[k][i] <= update_find_bearer[6:0];
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    logic [1:0] slice;
+    slice = build_bearer[8:7];
+    build_partial = 1'b0;
+    for (int i = 0; i < ADVANCE_DEPTH; i++) begin
+      if (advance_valid[slice][i] && (advance_bearer[slice][i] == build_bearer[6:0])) begin
+        build_partial = 1'b1;
+      end
+    end
+  end
+
+  property advance_room;
+    @(posedge clk) disable iff (!local_rst_n)
+      (update_find_valid && !update_find_expiry) |-> !advance_valid[update_find_bearer[8:7]][ADVANCE_DEPTH-1];
+  endproperty
+  assert property (advance_room);
+
   // BUILD START
   typedef enum logic [2:0] {
     BUILD_IDLE,
@@ -850,10 +921,11 @@ module srg_window
   logic [3:0]   build_launch;
   logic [3:0]   req_transfer;
   logic         build_result;
+  logic         build_stale;                // a find of an advance was out since the grant
 
   assign bld_start_ready = (build_state == BUILD_IDLE) && core_ready;
-  assign build_request[0] = (build_state == BUILD_WAIT) && !build_bearer[8];
-  assign build_request[1] = (build_state == BUILD_WAIT) && build_bearer[8];
+  assign build_request[0] = (build_state == BUILD_WAIT) && !build_bearer[8] && !build_partial;
+  assign build_request[1] = (build_state == BUILD_WAIT) && build_bearer[8] && !build_partial;
   assign build_result = (result_valid[0] && (result_kind[0] == READ_BUILD)) ||
                         (result_valid[1] && (result_kind[1] == READ_BUILD));
 
@@ -873,7 +945,9 @@ module srg_window
           end
         end
         BUILD_READ: begin
-          if (build_result) begin
+          if (build_result && (build_stale || build_partial)) begin
+            build_state <= BUILD_WAIT;
+          end else if (build_result) begin
             build_state <= BUILD_READY;
           end
         end
@@ -888,6 +962,17 @@ module srg_window
           end
         end
       endcase
+    end
+  end
+
+  // A word read while such a find was out may hold the word end, so it is read again.
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      build_stale <= 1'b0;
+    end else if (|build_grant) begin
+      build_stale <= 1'b0;
+    end else if (build_partial) begin
+      build_stale <= 1'b1;
     end
   end
 
@@ -1258,7 +1343,8 @@ module srg_window
     .find_to         (update_find_to),
     .find_rx_next    (update_find_rx_next),
     .expired         (update_expired),
-    .segment_dropped (update_segment_dropped)
+    .segment_dropped (update_segment_dropped),
+    .advance_done    (update_advance_done)
   );
 
   // GRANT REQUESTS

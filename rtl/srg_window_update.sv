@@ -43,7 +43,8 @@ module srg_window_update (
   output logic [17:0]   find_to,
   output logic [17:0]   find_rx_next,
   output logic          expired,
-  output logic          segment_dropped
+  output logic          segment_dropped,
+  output logic          advance_done         // a find result for an advance is written
 );
 
   localparam logic [1:0] KIND_DONE = 2'd0;
@@ -229,6 +230,7 @@ module srg_window_update (
   // THIRD STAGE: OFFSETS FROM THE NEW RX_NEXT
   logic [10:0] s3_trigger_offset;
   logic        s3_is_done;
+  logic        s3_is_advance;
   logic        sn_below_status;
   logic        sn_small;
   logic        high_below_highest;
@@ -236,11 +238,13 @@ module srg_window_update (
   logic        hole_trigger;
   logic        sn_ends_highest;
   logic        sn_ends_trigger;
+  logic        find_continue;
 
   assign s3_trigger_offset = s3_word[50:40];
   assign hole_highest = s3_word[61];
   assign hole_trigger = s3_word[62];
   assign s3_is_done = (s3_kind == KIND_DONE);
+  assign s3_is_advance = (s3_kind == KIND_ADVANCE);
   assign sn_small = (s3_sn[17:11] == 7'd0);
   assign sn_below_status = s3_sn[17] || (sn_small && (s3_sn[10:0] < s3_status_relative));
   assign high_below_highest = (s3_high[17:11] == 7'd0) && (s3_high[10:0] < s3_highest_relative);
@@ -250,6 +254,7 @@ module srg_window_update (
   // can change the entry, because a segment of another SN is dropped while the entry is busy.
   assign sn_ends_highest = (s3_highest_relative != 11'd0) && (s3_sn == {7'd0, s3_highest_relative - 11'd1});
   assign sn_ends_trigger = (s3_trigger_offset != 11'd0) && (s3_sn == {7'd0, s3_trigger_offset - 11'd1});
+  assign find_continue = (s3_advance || s3_status_in_run) && s3_hi_open && high_below_highest;
 
   logic        s4_valid;
   logic [1:0]  s4_kind;
@@ -324,8 +329,8 @@ module srg_window_update (
     end
     s4_poll_now <= s3_is_done && s3_poll && (!s3_keep || s3_discarded || sn_below_status);
     s4_poll_hold <= s3_is_done && s3_poll && s3_keep && !s3_discarded && !sn_below_status;
-    s4_evaluate_timer <= s3_placed || s3_advance;
-    s4_find_continue <= (s3_advance || s3_status_in_run) && s3_hi_open && high_below_highest;
+    s4_evaluate_timer <= s3_placed || s3_advance || s3_is_advance;
+    s4_find_continue <= find_continue;
   end
 
   // FOURTH STAGE: TIMER, POLL AND REQUESTS
@@ -342,6 +347,7 @@ module srg_window_update (
   logic        start_after_arrival;
   logic        start_after_expiry;
   logic        sweep_direct;
+  logic        expiry_final;
   logic        status_reached;
   logic        poll_pending;
   logic        raise;
@@ -365,14 +371,19 @@ module srg_window_update (
   // Stop and start rules of t-Reassembly, with the segment entry standing for missing byte segments
   assign keep_running = s4_running && !s4_trigger_passed &&
                         !((s4_trigger_left == 11'd1) && !s4_hole_trigger);
-  assign start_after_arrival = !keep_running &&
+
+  // While a find continues an advance, RX_Next is only the end of a word. The timer may stop there,
+  // since the find only moves RX_Next further, but it starts only when the find result is written.
+  assign start_after_arrival = !keep_running && !s4_find_continue &&
                                ((s4_highest > 11'd1) || ((s4_highest == 11'd1) && s4_hole_highest));
   assign start_after_expiry = !s4_running &&
                               ((s4_highest > (s4_status + 11'd1)) ||
                                ((s4_highest == (s4_status + 11'd1)) && s4_hole_highest));
 
   // An empty range from the trigger to RX_Next_Highest needs no find.
+  // The expiry is reported once RX_Highest_Status has moved, at the sweep or at the find result.
   assign sweep_direct = s4_expired && (s4_trigger_offset == s4_highest_offset);
+  assign expiry_final = sweep_direct || s4_is_expiry;
 
   always_comb begin
     running_next = s4_running;
@@ -408,8 +419,8 @@ module srg_window_update (
 
   assign status_reached = (status_next == s4_highest);
   assign poll_pending = s4_poll_pending || s4_poll_hold;
-  assign raise = s4_poll_now || (poll_pending && status_reached) || s4_expired;
-  assign poll_next = poll_pending && !status_reached && !s4_expired;
+  assign raise = s4_poll_now || (poll_pending && status_reached) || expiry_final;
+  assign poll_next = poll_pending && !status_reached && !expiry_final;
 
   assign write_valid = s4_valid;
   assign write_entry = s4_entry;
@@ -433,6 +444,7 @@ module srg_window_update (
 
   assign expired = s4_valid && s4_expired;
   assign segment_dropped = s4_valid && s4_is_done && s4_seg_drop;
+  assign advance_done = s4_valid && s4_is_advance;
 
   assign busy_valid = {s3_valid, s2_valid, op_valid};
   assign busy_entry = {s3_entry, s2_entry, op_entry};

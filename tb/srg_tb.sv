@@ -1728,7 +1728,7 @@ module srg_tb;
     end
   endtask
 
-  // DISCARDED PDUS AND DROPPED SEGMENTS
+  // DISCARDED PDUS, DROPPED SEGMENTS AND PARTIAL STATE
   // TS 38.322 section 5.3.4 answers a poll on a discarded PDU at once
   task automatic expect_request(int bearer);
     int waited;
@@ -1742,7 +1742,31 @@ module srg_tb;
     end
   endtask
 
+  task automatic wait_next_expiry(int bearer, int limit = 20000);
+    longint seen;
+    int waited;
+    seen = model.expired_at[bearer];
+    waited = 0;
+    while (model.expired_at[bearer] == seen) begin
+      next_cycle();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no expiry of bearer %0d", bearer));
+        break;
+      end
+    end
+  endtask
+
+  // A grant that the bench takes as exact although the bearer is not quiet
+  task automatic grant_exact(int bearer, int bytes);
+    send_grant(bearer, bytes, 0);
+    expected[expected.size() - 1].exact = 1;
+  endtask
+
   task automatic run_arrival_rules();
+    // Bearer 86: x missing and x+1 to x+599 received, for one expiry
+    send_sns(86, 18'd1, 599);
+
     // Bearer 80: a segment of a received SN, then a segment of x+1
     send_desc(make_desc(80, 18'd2));
     send_desc(make_desc(80, 18'd2, 2'b01, 0, 50));
@@ -1773,8 +1797,16 @@ module srg_tb;
     wait_expiries();
     model_expect(80, 100, 18'd3, 2, 18'd0);
     model_expect(85, 100, 18'd2, 2, 18'd0);
+    model_expect(86, 100, 18'd600, 1, 18'd0);
     grant_and_wait(80, 100);
     grant_and_wait(85, 100);
+    grant_and_wait(86, 100);
+
+    // x, whose run crosses a word end, then x+602, x+603 and x+1023, one every four cycles
+    send_desc(make_desc(86, 18'd0));
+    send_desc(make_desc(86, 18'd602));
+    send_desc(make_desc(86, 18'd603));
+    send_desc(make_desc(86, 18'd1023));
 
     // x and x+1 complete, RX_Next passes x+2, and a middle segment of x+4 takes the free entry
     send_desc(make_desc(80, 18'd0));
@@ -1790,15 +1822,53 @@ module srg_tb;
     send_desc(make_desc(85, 18'd1, 2'b10, 32, 8, 1));
     expect_request(85);
 
-    // Long enough for a timer that the repeated SDU might have started to expire
-    wait_cycles(4 * (model.tick_div + 1));
+    // Both expiries of bearer 86 outlast a timer that the repeated SDU might have started
+    wait_next_expiry(86);
+    wait_cycles(QUIET_CYCLES);
+    model_expect(86, 100, 18'd604, 1, 18'd600, 2);
+    grant_and_wait(86, 100);
     wait_expiries();
     model_expect(80, 100, 18'd5, 3, 18'd3);
-    for (int b = 80; b <= 85; b++) begin
+    model_expect(86, 100, 18'd1024, 3, 18'd600, 2);
+    for (int b = 80; b <= 86; b++) begin
       send_grant(b, 100);
     end
     wait_pdus();
     check_counters();
+  endtask
+
+  task automatic run_grant_timing();
+    int delays [5];
+    logic [17:0] ack;
+    delays = '{0, 3, 10, 16, 40};
+    set_timer(1);
+
+    // x missing, x+1 then x+4: the expiry's find moves RX_Highest_Status to x+2
+    foreach (delays[i]) begin
+      send_desc(make_desc(96 + i, 18'd1));
+      send_desc(make_desc(96 + i, 18'd4));
+      wait_next_expiry(96 + i);
+      model_expect(96 + i, 100, 18'd2, 1, 18'd0);
+      wait_cycles(delays[i]);
+      grant_exact(96 + i, 100);
+      wait_pdus();
+    end
+
+    // x four SNs below a word end and x+1 to x+12 received, then x with a grant while its find runs
+    for (int delay = 8; delay <= 24; delay += 2) begin
+      init_bearer(101, 18'd508);
+      send_sns(101, 18'd509, 12);
+      wait_cycles(QUIET_CYCLES);
+      send_desc(make_desc(101, 18'd508));
+      wait_cycles(delay - 1);
+      send_grant(101, 100, 0);
+      wait_pdus();
+      ack = last_complete_ack[101];
+      if (ack != 18'd508 && ack != 18'd521) begin
+        fail($sformatf("grant %0d cycles after x: ACK_SN %0d, neither x nor the first missing SN", delay, ack));
+      end
+    end
+    set_timer(2);
   endtask
 
   task automatic run_segments();
@@ -1969,6 +2039,7 @@ module srg_tb;
       send_grant(bearers[i % 4], 512);
     end
     wait_pdus();
+    run_grant_timing();
   endtask
 
   // LOSS BURST
