@@ -9,6 +9,7 @@ The RTL is frozen at commit 77027fa. A later change to it needs a reason from a 
 
 * The slice's bitmap port and run cascade take ``test_mode``, and their internal assertions rest in test mode, as the slice's contract checks already did. Reason: the top's gate-level shift run on the recorded sign-off run (build of 7d06956) stopped on the bitmap port's slot assertion, because the top's scan chains drive the slice's inputs at will while it shifts. The slice's netlist is unchanged.
 * The arrival rules of TS 38.322 sections 5.2.3.2.2 to 5.2.3.2.4 and 5.3.4. A PDU whose bytes were all received before is discarded, a dropped segment counts as placed, an expiry raises its request with its find result, a timer starts only once an advance is final, and a build does not read the word of a bearer whose advance waits for a find. The slice's ports keep their widths, and its arrival result gives the discard as ``set`` with ``seg_drop``. Reason: bench cases that failed on the frozen RTL. In the segments run, a segment of a received SN held the segment entry for good, a repeated SDU started the timer, polls on discarded PDUs waited, a bearer whose segments were dropped got no report, and a timer started at a word end. In the grants run, a grant just after an expiry's request, or during an advance's find, reported the state from before the expiry or a word end as ACK_SN.
+* The pass-through stages have no reset, so the bus carries every beat through a core reset. Reason: with the valid flops cleared by the core reset, the bench's resets run lost 76 of 677 beats over core resets of 12.5 and 40 ns.
 
 Function
 --------
@@ -203,7 +204,7 @@ Resets
      - Effect
      - Minimum length
    * - ``rst_n`` alone
-     - Clears the core logic, the counters and every transfer in flight in the core. ``pdu_ready``, ``grant_ready``, ``status_valid`` and ``grant_req_valid`` fall as soon as ``rst_n`` falls. The initialization sweep runs again, and the readies stay low until it is done. The fabric registers keep their values and are copied to the core again as soon as the fabric sees the core out of reset. A pending ``INIT_CMD`` is cancelled.
+     - Clears the core logic, the counters and every transfer in flight in the core. ``pdu_ready``, ``grant_ready``, ``status_valid`` and ``grant_req_valid`` fall as soon as ``rst_n`` falls. The initialization sweep runs again, and the readies stay low until it is done. The fabric registers keep their values and are copied to the core again as soon as the fabric sees the core out of reset. A pending ``INIT_CMD`` is cancelled. The pass-through bus has no reset and carries every beat through, two cycles after it entered.
      - 12.5 ns (5 ``hclk`` cycles, about 18 ``clk`` cycles), with both clocks running
    * - ``hresetn`` alone
      - Returns the fabric registers to their reset values and copies them to the core. ``ahb_hreadyout`` is high while ``hresetn`` is low, and low from the rise of ``hresetn`` until its synchronizer releases (two ``hclk`` edges), so no address phase is taken while the fabric logic is still in reset. A master must not address the block before it has seen ``ahb_hreadyout`` high after ``hresetn`` rises. The core keeps its state, and a command that the core has already taken runs to completion.

@@ -162,7 +162,6 @@ module srg (
 
   srg_passthru u_pass_stage1 (
     .clk       (core_clock),
-    .rst_n     (core_reset_n),
     .scan_en   (scan_en),
     .in_valid  (pt_in_valid),
     .in_tag    (pt_in_tag),
@@ -174,7 +173,6 @@ module srg (
 
   srg_passthru u_pass_stage2 (
     .clk       (core_clock),
-    .rst_n     (core_reset_n),
     .scan_en   (scan_en),
     .in_valid  (pass_valid),
     .in_tag    (pass_tag),

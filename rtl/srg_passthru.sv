@@ -1,7 +1,6 @@
 // One register stage of the south-to-north pass-through bus.
 module srg_passthru (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic         scan_en,
   input  logic         in_valid,
   input  logic [7:0]   in_tag,
@@ -16,12 +15,10 @@ module srg_passthru (
   localparam int LANE_BITS = 64;
 
   // VALID
+  // No reset: the bus has no ready and its neighbours fix its latency, so it carries every beat
+  // through a core reset. It is known two cycles after pt_in_valid is.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= in_valid;
-    end
+    out_valid <= in_valid;
   end
 
   // TAG

@@ -203,6 +203,7 @@ module srg_tb;
   logic [511:0] pt_stage1_data;
   logic [511:0] pt_stage2_data;
   int pt_hold_off = 0;
+  bit pt_through_resets = 0;              // traffic goes on while the core is in reset
 
   // Fabric domain
   bit ahb_data_phase = 0;
@@ -1010,7 +1011,7 @@ module srg_tb;
   initial begin
     forever begin
       next_cycle();
-      if (pt_enable && rst_n && !core_in_reset && pt_hold_off == 0) begin
+      if (pt_enable && (pt_through_resets || (rst_n && !core_in_reset && pt_hold_off == 0))) begin
         pt_in_valid = ($urandom % 100) < pt_valid_percent;
       end else begin
         pt_in_valid = 1'b0;
@@ -2149,10 +2150,85 @@ module srg_tb;
     end
   endtask
 
+  // PASS-THROUGH ACROSS CORE RESETS
+  bit pt_watch_on = 0;
+  int pt_beats = 0;
+  int pt_beats_lost = 0;
+  int pt_beats_wrong = 0;
+
+  // Compares pt_out at each falling edge with pt_in two falling edges earlier
+  task automatic watch_pass_through();
+    logic valid_seen [2];
+    logic [7:0] tag_seen [2];
+    logic [511:0] data_seen [2];
+    int samples;
+    samples = 0;
+    while (pt_watch_on) begin
+      @(negedge clk);
+      if (samples >= 2) begin
+        if (valid_seen[1]) begin
+          pt_beats++;
+          if (pt_out_valid !== 1'b1) begin
+            pt_beats_lost++;
+          end else if (pt_out_tag !== tag_seen[1] || pt_out_data !== data_seen[1]) begin
+            pt_beats_wrong++;
+          end
+        end else if (pt_out_valid !== 1'b0) begin
+          pt_beats_wrong++;
+        end
+      end
+      valid_seen[1] = valid_seen[0];
+      tag_seen[1] = tag_seen[0];
+      data_seen[1] = data_seen[0];
+      valid_seen[0] = pt_in_valid;
+      tag_seen[0] = pt_in_tag;
+      data_seen[0] = pt_in_data;
+      samples++;
+    end
+  endtask
+
+  // The core monitor's own pass-through model stops during a reset, so it is held off while
+  // the bus carries traffic through one.
+  task automatic pass_through_resets();
+    int percent;
+    percent = pt_valid_percent;
+    pt_valid_percent = 90;
+    pt_through_resets = 1;
+    pt_beats = 0;
+    pt_beats_lost = 0;
+    pt_beats_wrong = 0;
+    pt_watch_on = 1;
+    fork
+      watch_pass_through();
+      begin
+        wait_cycles(20);
+        core_reset(12.5);
+        pt_hold_off = 1000000;
+        wait_sweep();
+        core_reset(40.0);
+        pt_hold_off = 1000000;
+        wait_cycles(20);
+        pt_watch_on = 0;
+      end
+    join
+    $display("RESETS pass-through: %0d beats, %0d lost, %0d wrong over core resets of 12.5 and 40 ns",
+             pt_beats, pt_beats_lost, pt_beats_wrong);
+    if (pt_beats_lost != 0 || pt_beats_wrong != 0) begin
+      fail($sformatf("pass-through lost %0d and changed %0d of %0d beats across core resets", pt_beats_lost,
+                     pt_beats_wrong, pt_beats));
+    end
+    pt_through_resets = 0;
+    pt_valid_percent = percent;
+    pt_hold_off = 6;
+    wait_sweep();
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     int unsigned count_before;
     bit aborted;
+
+    pass_through_resets();
 
     // Core reset alone, mid-traffic, with accesses in the first cycle after it
     traffic_on = 1;
