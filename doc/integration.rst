@@ -216,7 +216,7 @@ Resets
      - ``pdu_ready``, ``grant_ready``, ``grant_req_valid`` and ``status_valid`` fall as soon as ``rst_n`` falls, since the port itself gates them. After release the block initializes every bearer and keeps the readies low until that is done (``STATE`` bit 0). Fabric registers keep their values.
    * - ``hresetn`` alone
      - 10 ns (4 ``hclk`` cycles), with ``clk`` running
-     - ``ahb_hreadyout`` is high while ``hresetn`` is low and low for two ``hclk`` edges after it rises. The master must not address the block before it sees ``ahb_hreadyout`` high again. The core keeps its state.
+     - ``ahb_hreadyout`` is high while ``hresetn`` is low, so the block must not be addressed then. It may be addressed from the first ``hclk`` edge after ``hresetn`` rises, and a transfer in the first two ``hclk`` cycles waits in its data phase with ``ahb_hreadyout`` low. The core keeps its state.
    * - both
      - the longer of the two
      - as both of the above

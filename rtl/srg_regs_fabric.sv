@@ -110,8 +110,11 @@ module srg_regs_fabric (
   logic phase_word;
   logic [11:0] phase_address;
 
+  // The bus may address the block in the first cycle after hresetn rises, while the synchronized
+  // reset is still low, so the flops that take the address phase are cleared by the port itself.
+  // Their inputs are idle while the bus leaves reset, so the port's release needs no synchronizer here.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_in_n) begin
       phase_valid <= 1'b0;
     end else if (ahb_hready) begin
       phase_valid <= ahb_hsel && ahb_htrans[1];
@@ -194,23 +197,25 @@ module srg_regs_fabric (
   assign count_done = count_pending && ((count_request && count_acknowledge_sync) || !core_running);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_in_n) begin
       count_pending <= 1'b0;
-      count_request <= 1'b0;
       ready <= 1'b1;
-    end else begin
-      if (counter_start && core_running) begin
-        count_pending <= 1'b1;
-        ready <= 1'b0;
-      end else if (count_done) begin
-        count_pending <= 1'b0;
-        ready <= 1'b1;
-      end
-      if (count_pending && !count_request && !count_acknowledge_sync && core_running) begin
-        count_request <= 1'b1;
-      end else if (count_acknowledge_sync || !core_running) begin
-        count_request <= 1'b0;
-      end
+    end else if (counter_start && core_running) begin
+      count_pending <= 1'b1;
+      ready <= 1'b0;
+    end else if (count_done) begin
+      count_pending <= 1'b0;
+      ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_request <= 1'b0;
+    end else if (count_pending && !count_request && !count_acknowledge_sync && core_running) begin
+      count_request <= 1'b1;
+    end else if (count_acknowledge_sync || !core_running) begin
+      count_request <= 1'b0;
     end
   end
 
@@ -296,7 +301,7 @@ module srg_regs_fabric (
   // RESPONSE
   // HREADYOUT is high while hresetn is low, which the synchronous clear of ready reaches only at the
   // next edge. It is low from the release of hresetn until the synchronized reset follows, so that
-  // the master holds its first address phase until the registers can take it.
+  // a transfer taken in that time waits in its data phase until the registers leave reset.
   assign ahb_hreadyout = !reset_in_n || (rst_n && ready);
   assign ahb_hresp = 1'b0;
 

@@ -82,7 +82,11 @@ module srg_tb;
   logic [47:0] scan_in = '0;
   logic [47:0] scan_out;
 
-  assign ahb_hready = ahb_hreadyout;
+  // On a shared bus HREADY comes from the interconnect, high unless this block's data phase waits
+  bit shared_bus = 0;
+  bit shared_data_phase = 0;
+
+  assign ahb_hready = (shared_bus && !shared_data_phase) || ahb_hreadyout;
 
   srg dut (
     .clk              (clk),
@@ -2223,12 +2227,90 @@ module srg_tb;
     wait_sweep();
   endtask
 
+  // FIRST ACCESS AFTER A FABRIC RESET
+  // A master on a shared bus sees HREADY from the interconnect, so it can address the block in
+  // the first cycle after hresetn rises without having seen ahb_hreadyout.
+  task automatic shared_bus_transfer(bit write, logic [11:0] address, logic [31:0] write_data,
+                                     output logic [31:0] read_data);
+    bit ready;
+    int waited;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    @(posedge hclk);
+    #(HCLK_NS / 4.0);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 12'($urandom);
+    shared_data_phase = 1;
+    ahb_data_phase = 1;
+    ahb_hwdata = write_data;
+    waited = 0;
+    do begin
+      @(negedge hclk);
+      ready = ahb_hreadyout;
+      read_data = ahb_hrdata;
+      @(posedge hclk);
+      waited++;
+    end while (!ready && waited < 400);
+    shared_data_phase = 0;
+    ahb_data_phase = 0;
+    #(HCLK_NS / 4.0);
+    ahb_hwdata = $urandom;
+    if (!ready) begin
+      fail($sformatf("AHB transfer to 0x%03h hangs after a fabric reset", address));
+    end
+  endtask
+
+  // Each fabric reset length, with the address phase at the first and at the second edge after release
+  task automatic first_access_after_fabric_reset();
+    real lengths [2] = '{FABRIC_RESET_NS, 17.5};
+    logic [31:0] data;
+    logic [31:0] value;
+    int unsigned count;
+    send_sns(8, model.rx_next[8], 3);
+    wait_cycles(QUIET_CYCLES);
+    count = model.count_accepted;
+    shared_bus = 1;
+    for (int k = 0; k < 4; k++) begin
+      value = 32'(40 + k);
+      fabric_reset(lengths[k / 2]);
+      ahb_aligned = 0;
+      if (k % 2 == 1) begin
+        next_hclk();
+      end
+      shared_bus_transfer(1, REG_T_REASSEMBLY, value, data);
+      ahb_read(REG_T_REASSEMBLY, data);
+      $display("RESETS fabric reset %0.1f ns, write at edge %0d after release: T_REASSEMBLY reads 0x%02h, wrote 0x%02h",
+               lengths[k / 2], 1 + k % 2, data, value);
+      if (data !== value) begin
+        fail($sformatf("write in the first cycle after a fabric reset lost, T_REASSEMBLY reads 0x%02h", data));
+      end
+      fabric_reset(lengths[k / 2]);
+      ahb_aligned = 0;
+      if (k % 2 == 1) begin
+        next_hclk();
+      end
+      shared_bus_transfer(0, REG_CNT_ACCEPTED, '0, data);
+      $display("RESETS fabric reset %0.1f ns, counter read at edge %0d after release: %0d, expected %0d",
+               lengths[k / 2], 1 + k % 2, data, count);
+      if (data !== count) begin
+        fail($sformatf("counter read in the first cycle after a fabric reset returns %0d, expected %0d", data, count));
+      end
+    end
+    shared_bus = 0;
+    set_timer(2);
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     int unsigned count_before;
     bit aborted;
 
     pass_through_resets();
+    first_access_after_fabric_reset();
 
     // Core reset alone, mid-traffic, with accesses in the first cycle after it
     traffic_on = 1;
