@@ -11,6 +11,7 @@ The RTL is frozen at commit 77027fa. A later change to it needs a reason from a 
 * The arrival rules of TS 38.322 sections 5.2.3.2.2 to 5.2.3.2.4 and 5.3.4. A PDU whose bytes were all received before is discarded, a dropped segment counts as placed, an expiry raises its request with its find result, a timer starts only once an advance is final, and a build does not read the word of a bearer whose advance waits for a find. The slice's ports keep their widths, and its arrival result gives the discard as ``set`` with ``seg_drop``. Reason: bench cases that failed on the frozen RTL. In the segments run, a segment of a received SN held the segment entry for good, a repeated SDU started the timer, polls on discarded PDUs waited, a bearer whose segments were dropped got no report, and a timer started at a word end. In the grants run, a grant just after an expiry's request, or during an advance's find, reported the state from before the expiry or a word end as ACK_SN.
 * The pass-through stages have no reset, so the bus carries every beat through a core reset. Reason: with the valid flops cleared by the core reset, the bench's resets run lost 76 of 677 beats over core resets of 12.5 and 40 ns.
 * The AHB-Lite slave's address-phase registers are cleared by ``hresetn`` itself rather than by its synchronizer, so an address phase in the first cycle after ``hresetn`` rises is taken and waits in its data phase. Reason: with ``ahb_hready`` from an interconnect, the resets run lost a write of ``T_REASSEMBLY`` at the first and at the second ``hclk`` edge after ``hresetn`` rose, and a counter read there returned 0.
+* The core takes no counter value while in reset. Reason: the reset cleared the core's held flag while the fabric's request was still up, so ``count_value`` reloaded from the cleared counters while the fabric could still capture it, and the resets run read 0 two and three ``hclk`` edges after ``rst_n`` fell.
 
 Function
 --------
@@ -216,7 +217,7 @@ Resets
 
 The core reset's length covers the fabric's view of it: the fabric synchronizes the core-in-reset flag, and a counter read that is already waiting must end (within 4 ``hclk`` cycles) before the core leaves reset. The copy of the configuration after a core reset needs ``hclk`` running.
 
-A fabric read of a counter while the fabric sees the core in reset completes at once with 0 and an OKAY response, and ``INIT_CMD`` writes are ignored then.
+A fabric read of a counter while the fabric sees the core in reset completes at once with 0 and an OKAY response, and ``INIT_CMD`` writes are ignored then. The core holds a count that it has taken unchanged through its reset, so a counter read that meets a core reset returns that count or 0, never a mix. The fabric sees the core in reset two ``hclk`` edges after ``rst_n`` falls at the earliest, so a read that ends by the third edge returns the count.
 
 Floorplan
 ---------

@@ -113,7 +113,9 @@ module srg_regs_core (
   logic count_held;                        // value taken, until the request falls
   logic [31:0] count_selected;
 
-  assign count_take = count_request_sync && !count_held;
+  // No take during a core reset: the reset clears count_held while the fabric still holds its
+  // request, and the fabric can still capture count_value for two of its edges.
+  assign count_take = count_request_sync && !count_held && rst_n;
 
   always_comb begin
     case (count_index)

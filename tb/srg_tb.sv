@@ -2304,6 +2304,51 @@ module srg_tb;
     set_timer(2);
   endtask
 
+  // COUNTER READ MEETING A CORE RESET
+  // The fabric cannot see the core in reset before the second hclk edge after rst_n falls, so a
+  // read that ends by the third edge was answered from the core's value and must return the count.
+  int hclk_edges = 0;
+
+  always @(posedge hclk) begin
+    hclk_edges++;
+  end
+
+  task automatic counter_read_core_reset();
+    logic [31:0] data;
+    int unsigned count;
+    int fall_edge;
+    int end_edge;
+    int after;
+    for (int k = 0; k < 20; k++) begin
+      send_sns(8, model.rx_next[8], 2);
+      wait_cycles(QUIET_CYCLES);
+      count = model.count_accepted;
+      next_hclk();
+      ahb_aligned = 1;
+      fork
+        begin
+          ahb_read(REG_CNT_ACCEPTED, data);
+          end_edge = hclk_edges;
+        end
+        begin
+          align_core();
+          wait_cycles(k);
+          fall_edge = hclk_edges;
+          core_reset(12.5);
+        end
+      join
+      after = end_edge - fall_edge;
+      $display("RESETS core reset %0d core cycles into a counter read: read ends %0d hclk edges after the fall, returns %0d of %0d",
+               k, after, data, count);
+      if (data !== count && (data !== 0 || after <= 3)) begin
+        fail($sformatf("counter read met by a core reset returns %0d, %0d hclk edges after the fall (count %0d)",
+                       data, after, count));
+      end
+      wait_sweep();
+    end
+    set_timer(2);
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     int unsigned count_before;
@@ -2311,6 +2356,7 @@ module srg_tb;
 
     pass_through_resets();
     first_access_after_fabric_reset();
+    counter_read_core_reset();
 
     // Core reset alone, mid-traffic, with accesses in the first cycle after it
     traffic_on = 1;
