@@ -2234,6 +2234,7 @@ module srg_tb;
                                      output logic [31:0] read_data);
     bit ready;
     int waited;
+    shared_bus = 1;
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = address;
@@ -2257,6 +2258,7 @@ module srg_tb;
     end while (!ready && waited < 400);
     shared_data_phase = 0;
     ahb_data_phase = 0;
+    shared_bus = 0;
     #(HCLK_NS / 4.0);
     ahb_hwdata = $urandom;
     if (!ready) begin
@@ -2273,7 +2275,6 @@ module srg_tb;
     send_sns(8, model.rx_next[8], 3);
     wait_cycles(QUIET_CYCLES);
     count = model.count_accepted;
-    shared_bus = 1;
     for (int k = 0; k < 4; k++) begin
       value = 32'(40 + k);
       fabric_reset(lengths[k / 2]);
@@ -2300,7 +2301,6 @@ module srg_tb;
         fail($sformatf("counter read in the first cycle after a fabric reset returns %0d, expected %0d", data, count));
       end
     end
-    shared_bus = 0;
     set_timer(2);
   endtask
 
@@ -2315,6 +2315,7 @@ module srg_tb;
 
   task automatic counter_read_core_reset();
     logic [31:0] data;
+    logic [31:0] next_data;
     int unsigned count;
     int fall_edge;
     int end_edge;
@@ -2329,6 +2330,10 @@ module srg_tb;
         begin
           ahb_read(REG_CNT_ACCEPTED, data);
           end_edge = hclk_edges;
+
+          // The next read starts after the fall, so the core holds no count for it
+          ahb_aligned = 1;
+          ahb_read(REG_CNT_ACCEPTED, next_data);
         end
         begin
           align_core();
@@ -2343,6 +2348,10 @@ module srg_tb;
       if (data !== count && (data !== 0 || after <= 3)) begin
         fail($sformatf("counter read met by a core reset returns %0d, %0d hclk edges after the fall (count %0d)",
                        data, after, count));
+      end
+
+      if (next_data !== 0) begin
+        fail($sformatf("counter read started %0d hclk edges after a core reset fell returns %0d", after + 1, next_data));
       end
       wait_sweep();
     end
