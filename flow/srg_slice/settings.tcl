@@ -1,7 +1,11 @@
 # FLOORPLAN
-# Width follows from the synthesized area unless given here (um).
+# Width follows from the synthesized area unless given here (um). The
+# outline is held since the RTL freeze. The later repairs added about
+# 100 um2 of synthesized cells, which would have widened the slice by three
+# steps, past its area goal, and the rows of this width take them at about
+# 65%, inside the band around 63% (run record 17).
 set die_height 180.09
-set die_width {}
+set die_width 98.928
 set core_margin 1.35
 # Routed over synthesized cell area: 6,583 over 5,718 um2 on the slice of
 # run record 13, from the tree, repair and the ECO rounds
