@@ -147,9 +147,9 @@ Arrival descriptors
      - spare
      - Ignored
 
-``pdu_ready`` is low in the three cycles after each accepted descriptor, so at most one descriptor is accepted every four cycles. It is also low while the core reset or the initialization sweep after it is in progress, while a bearer initialization is pending, and while the top's table of arrivals in flight is full (which needs arrivals of one bank to wait on grant, find or sweep slots).
+``pdu_ready`` is low in the three cycles after each accepted descriptor, so at most one descriptor is accepted every four cycles. It is also low while the core reset or the initialization sweep after it is in progress, while a bearer initialization is pending, while the top's table of arrivals in flight is full (which needs arrivals of one bank to wait on grant, find or sweep slots), and while the grant-request queue is full (the MAC taking no requests) once four descriptors wait behind it.
 
-An accepted descriptor is in the window when ``(SN - RX_Next) mod 2^18 < 1024``. RX_Next is the value that the window state holds when the descriptor's window word is read, two cycles after acceptance. An advance caused by one of the two previous descriptors of the same bearer may not yet be in it. A descriptor outside the window is counted (``CNT_OUT_OF_WINDOW``) and changes nothing else, and so is a duplicate below RX_Next. A descriptor below RX_Next but inside the lagging window is a duplicate of a received SDU and changes nothing.
+An accepted descriptor is in the window when ``(SN - RX_Next) mod 2^18 < 1024``. RX_Next is the value that the window state holds when the descriptor's window word is read, two cycles after acceptance. An advance is in the window word once its arrival result, and the find that continues it past a 512-SN word end, have been applied. Until then later descriptors of the bearer are judged against the older RX_Next. Builds read the same window word, so the RX_Next used is never older than that of a STATUS PDU already built, and only SNs that a peer following TS 38.322 cannot yet send are affected. A descriptor outside the window is counted (``CNT_OUT_OF_WINDOW``) and changes nothing else apart from its poll bit (see Poll), and so is a duplicate below RX_Next. A descriptor below RX_Next but inside the lagging window is a duplicate of a received SDU and changes nothing.
 
 A descriptor in the window is handled as TS 38.322 section 5.2.3.2 says. A descriptor whose bytes were all received before is discarded and changes nothing. That is the case when its SN is complete, and for a segment whose range lies inside the range that the segment entry holds for its SN. Every other descriptor in the window is placed:
 
@@ -164,7 +164,7 @@ Two descriptors of one bearer are handled in acceptance order. Descriptors of di
 Poll
 ~~~~
 
-A descriptor with the poll bit set raises a grant request for its bearer at once when its SN is below RX_Highest_Status or outside the window, or when the descriptor is discarded. Otherwise the poll is held in the bearer's window word (one pending flag) and a grant request is raised when RX_Highest_Status reaches RX_Next_Highest, or at the next t-Reassembly expiry, whichever comes first.
+A descriptor with the poll bit set raises a grant request for its bearer at once when its SN is below RX_Highest_Status as the descriptor leaves it, when it is outside the window, or when the descriptor is discarded. Otherwise the poll is held in the bearer's window word (one pending flag) and a grant request is raised as soon as RX_Highest_Status equals RX_Next_Highest (at once if it already does), or at the next t-Reassembly expiry, whichever comes first.
 
 Grant requests
 --------------
@@ -176,7 +176,7 @@ Grants and STATUS PDUs
 
 A grant names a bearer and a byte budget ``grant_bytes`` (3 to 4,095). A grant below 3 bytes is served as 3. ``grant_ready`` is high while the grant queue has room and no bearer initialization is pending.
 
-For each grant the block builds one STATUS PDU (TS 38.322 section 6.2.2.5, 18-bit SN) of at most ``grant_bytes`` bytes from the bearer's state when the build starts. The scan covers ``[RX_Next, RX_Highest_Status)``. Each run of missing SNs gives one NACK_SN entry, with E3 and a NACK range when the run is longer than one SN, split every 255 SNs. The SN held in the segment entry, if it lies in the scanned range and is not complete, is given instead by NACK_SN entries with E2 and SOstart/SOend: ``0`` to ``lo-1`` when bytes before the stored range are missing, and ``hi`` to ``0xFFFF`` when the end is not known. Entries are taken in ascending SN order while they fit. ACK_SN is the NACK_SN of the first entry that does not fit, or RX_Highest_Status when all fit. E1 of the header and of each entry tells whether another entry follows.
+For each grant the block builds one STATUS PDU (TS 38.322 section 6.2.2.5, 18-bit SN) of at most ``grant_bytes`` bytes from the bearer's state when the build starts. The scan covers ``[RX_Next, RX_Highest_Status)``. Each run of missing SNs gives one NACK_SN entry, with E3 and a NACK range when the run is longer than one SN, split every 255 SNs. A piece of one SN is a NACK_SN without E3. The SN held in the segment entry, if it lies in the scanned range and is not complete, is given instead by NACK_SN entries with E2 and SOstart/SOend: ``0`` to ``lo-1`` when bytes before the stored range are missing, and ``hi`` to ``0xFFFF`` when the end is not known. Entries are taken in ascending SN order while they fit. ACK_SN is the NACK_SN of the first entry that does not fit, or RX_Highest_Status when all fit. E1 of the header and of each entry tells whether another entry follows.
 
 PDUs leave on the STATUS port in grant order. A PDU is sent as ``ceil(status_len / 32)`` rows. Byte ``k`` of the PDU is ``status_data[8*(k mod 32) +: 8]`` of row ``k / 32``, and the first bit on air is bit 7 of byte 0. Bytes past ``status_len`` in the last row are zero. ``status_bearer`` and ``status_len`` hold for the whole PDU, and ``status_last`` marks its last row.
 
@@ -209,7 +209,7 @@ Only word accesses (``ahb_hsize`` = 2) are defined. Every other size, and any ad
      - ``T_REASSEMBLY``
      - RW
      - 0x00000010
-     - Bits 7:0: t-Reassembly in ticks (1 to 255; 0 is taken as 1)
+     - Bits 7:0: t-Reassembly in ticks (1 to 255, 0 is taken as 1). A timer started during tick n expires at the start of tick n+T, after T-1 to T ticks (with T = 1, possibly a small part of a tick), and the sweep sees the expiry within 1,024 cycles while the grant-request queue has room and the slice's find queue has a place (see the specification, t-Reassembly).
    * - 0x008
      - ``TICK_DIV``
      - RW
@@ -224,7 +224,7 @@ Only word accesses (``ahb_hsize`` = 2) are defined. Every other size, and any ad
      - ``INIT_SN``
      - RW
      - 0
-     - Bits 17:0: RX_Next after initialization
+     - Bits 17:0: RX_Next after initialization. A command takes ``INIT_SN`` as it stood at its ``INIT_CMD`` write.
    * - 0x020
      - ``CNT_ACCEPTED``
      - RO
@@ -351,9 +351,9 @@ When ``arr_done_set`` is high, ``[run_lo, run_hi)`` is the run of received SNs i
 Requests
 ~~~~~~~~
 
-A slice serves one request at a time, in order. The top drives the same request fields to all four slices and raises ``req_valid`` for one slice at a time. ``req_ready`` is high when it can take one, and low in the cycle after each transfer. ``cfg_init_ready`` is low in the cycle after each transfer too.
+A slice takes requests in order. A find may finish while the records of an earlier build are still being sent. The top drives the same request fields to all four slices and raises ``req_valid`` for one slice at a time. ``req_ready`` is high when it can take one, and low in the cycle after each transfer. ``cfg_init_ready`` is low in the cycle after each transfer too.
 
-* A find (``req_kind`` = 0) returns on ``rec_find_*`` the first SN in ``[req_from, req_to)`` that reads missing, or ``req_to`` if none does. ``req_to - req_from`` is 1 to 1,024.
+* A find (``req_kind`` = 0) returns on ``rec_find_*`` the first SN in ``[req_from, req_to)`` that reads missing, or ``req_to`` if none does. ``req_to - req_from`` is 1 to 1,024, and ``req_to`` is at most ``req_rx_next + 1,024``.
 * A build (``req_kind`` = 1) scans ``[req_from, req_to)`` and sends a header record and then range records, all with ``req_tag``. ``req_from`` equals the window base, and an empty range (``req_to = req_from``) sends the header alone with ``rec_last`` set.
 
 Both use the window base ``req_rx_next``. Scan reads take the bitmap port only in cycles that no arrival uses, so arrivals never wait.

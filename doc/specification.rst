@@ -8,6 +8,7 @@ The ports, registers and transfer rules are in the interface document (doc/inter
 The RTL is frozen at commit 77027fa. A later change to it needs a reason from a report, a review or a failing test, and names it. Changes since the freeze:
 
 * The slice's bitmap port and run cascade take ``test_mode``, and their internal assertions rest in test mode, as the slice's contract checks already did. Reason: the top's gate-level shift run on the recorded sign-off run (build of 7d06956) stopped on the bitmap port's slot assertion, because the top's scan chains drive the slice's inputs at will while it shifts. The slice's netlist is unchanged.
+* A check of a running timer takes its place in its slice's find queue before it enters the holding register that it shares with find results, and keeps it until it issues. Reason: in the windows run, running timers and finds that crowded one slice locked the window unit, so expiries stopped and ``pdu_ready``, ``grant_ready`` and ``INIT_CMD`` stayed stuck until a core reset.
 * The arrival rules of TS 38.322 sections 5.2.3.2.2 to 5.2.3.2.4 and 5.3.4. A PDU whose bytes were all received before is discarded, a dropped segment counts as placed, an expiry raises its request with its find result, a timer starts only once an advance is final, and a build does not read the word of a bearer whose advance waits for a find. The slice's ports keep their widths, and its arrival result gives the discard as ``set`` with ``seg_drop``. Reason: bench cases that failed on the frozen RTL. In the segments run, a segment of a received SN held the segment entry for good, a repeated SDU started the timer, polls on discarded PDUs waited, a bearer whose segments were dropped got no report, and a timer started at a word end. In the grants run, a grant just after an expiry's request, or during an advance's find, reported the state from before the expiry or a word end as ACK_SN.
 * The pass-through stages have no reset, so the bus carries every beat through a core reset. Reason: with the valid flops cleared by the core reset, the bench's resets run lost 76 of 677 beats over core resets of 12.5 and 40 ns.
 * The AHB-Lite slave's address-phase registers are cleared by ``hresetn`` itself rather than by its synchronizer, so an address phase in the first cycle after ``hresetn`` rises is taken and waits in its data phase. Reason: with ``ahb_hready`` from an interconnect, the resets run lost a write of ``T_REASSEMBLY`` at the first and at the second ``hclk`` edge after ``hresetn`` rose, and a counter read there returned 0.
@@ -103,7 +104,7 @@ The top accepts at most one descriptor every four cycles. In the cycle after acc
 
 An arrival uses the bitmap port in cycles 1 (read) and 4 (write). The next arrival reads in cycle 5 at the earliest, after the write, so two arrivals never overlap and the arrival itself never needs forwarding. Descriptor acceptance to bitmap write is five cycles, inside the limit of six.
 
-The verdict allows the write when the SN lies in ``[RX_Next, RX_Next + 1024)``. The window word used is the one read at edge 1, merged with the updates still in flight in the top, so an advance that an arrival of the same bearer caused two descriptors earlier may be missing. The only effect is that an SN just below the new RX_Next is written again, which is harmless because that bit already holds its parity, and that an SN exactly 1,024 above a lagging RX_Next is counted out of window. A sender cannot send such an SN before it has received a STATUS PDU built after the advance.
+The verdict allows the write when the SN lies in ``[RX_Next, RX_Next + 1024)``. The window word used is the one read at edge 1, merged with the updates still in flight in the top. An advance is in it once its arrival result, and the find that continues it past a word end, have been applied, so a later descriptor of the same bearer may be judged against the older RX_Next. The only effect is that an SN just below the new RX_Next is written again, which is harmless because that bit already holds its parity, and that an SN up to 1,024 above a lagging RX_Next is counted out of window. A sender cannot send such an SN before it has received a STATUS PDU built after the advance.
 
 The arrival result carries the run of received SNs around the arrival's SN in the merged word, cut at the ends of its piece. The top moves RX_Next to the run's end when the run contains RX_Next, and RX_Highest_Status the same way. This works in any arrival order because each arrival's merge sees every earlier arrival's bit (review finding R2). When the run reaches the end of its piece, the top sends the slice a find from the run's end. The top writes the arrival's own changes and the advance in one read-modify-write, so an arrival costs one read and one write of its window bank.
 
@@ -115,7 +116,7 @@ Each window bank is single-ported. Arrivals take at most two cycles in four of o
 t-Reassembly
 ~~~~~~~~~~~~
 
-A tick is ``TICK_DIV + 1`` core cycles and the time base is an 8-bit tick count. Each bearer stores its running flag and start tick. A sweep reads every bearer's word in idle slots. A bank has 256 words and gets at least one slot in four, so a sweep takes at most 1,024 cycles. With ``TICK_DIV`` at least 2,047 a timer is seen expired within one tick of its expiry. Expiry runs TS 38.322 section 5.2.3.2.4. A find gives the new RX_Highest_Status, the timer restarts if RX_Next_Highest is still above it (plus one), and the grant request is raised only then.
+A tick is ``TICK_DIV + 1`` core cycles and the time base is an 8-bit tick count. Each bearer stores its running flag and start tick. A sweep reads every bearer's word in idle slots. A bank has 256 words and gets at least one slot in four, so a sweep takes at most 1,024 cycles while the grant-request queue has room. A check of a running timer may send a find, so it also waits for a place in its slice's find queue, and finds that keep that queue full stretch the sweep. The sweep checks a timer against the ``T_REASSEMBLY`` in force at that check, and a new ``TICK_DIV`` takes effect at the next tick. With ``TICK_DIV`` at least 2,047 a timer is seen expired within one tick of its expiry while the grant-request queue has room. Expiry runs TS 38.322 section 5.2.3.2.4. A find gives the new RX_Highest_Status, the timer restarts if RX_Next_Highest is still above it (plus one), and the grant request is raised only then.
 
 Starting and stopping follow section 5.2.3.2.3, with the segment entry standing for the missing byte segments. A dropped segment counts as placed, and its SDU as having missing bytes, because the sender repeats its bytes only after a NACK. A discarded PDU runs no timer rule. While a find continues an advance, RX_Next stands at a word end, so the timer can stop there but starts only when the find result is written. Bits 61 and 62 of the window word keep whether the SDU just below RX_Next_Highest, and the one just below RX_Next_Status_Trigger, has such a hole. Only an arrival of the held SN can change the entry, so the arrival results keep both bits current. The stop rule uses the trigger's bit, and the start and restart rules use the other. A timer that has been running for 256 ticks or more cannot be told from a fresh one, which is why ``T_REASSEMBLY`` is limited to 255 ticks.
 
@@ -143,9 +144,9 @@ The top reads the bearer's window word and sends the build request with RX_Next 
 Initialization
 ~~~~~~~~~~~~~~
 
-After a core reset the top initializes every bearer (RX_Next 0, both bitmap words, the segment entry, the window word) before it raises ``pdu_ready`` or ``grant_ready``. Until then the SRAMs may hold anything, and nothing reads them.
+After a core reset the top initializes every bearer (RX_Next 0, both bitmap words, the segment entry, the window word). Until then the SRAMs may hold anything, and nothing reads them. Each ready rises when the sweep or a command is done, ``grant_ready`` up to one cycle before ``pdu_ready``. An ``INIT_CMD`` written after the core leaves reset but before its sweep ends runs once the sweep is done.
 
-An initialization command is a barrier. The top holds ``pdu_ready`` and ``grant_ready`` low, waits until no arrival, find or build is in flight in any slice, writes the bitmap words, the segment entry and the window word with the new RX_Next, drops the bearer's pending grant request, and releases the readies (review finding R5). Because nothing is in flight, no late result can reach the new session.
+An initialization command is a barrier. The top holds ``pdu_ready`` and ``grant_ready`` low, waits until no arrival, find or build is in flight in any slice (a build counts until its rows are written, and a PDU that waits on the STATUS port does not hold the command), writes the bitmap words, the segment entry and the window word with the new RX_Next, drops the bearer's pending grant request, and releases the readies (review finding R5). Because nothing is in flight, no late result can reach the new session.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -165,7 +166,7 @@ Window state (``srg_window``):
 * The four slices share one set of request registers, each with its own ``req_valid``, which takes about 130 nets out of the south channel over the last slice. A request is loaded only for a slice that showed ``req_ready`` at the last edge with no transfer, so it transfers at the next edge and never holds the bus while another slice waits. Slices take turns in round robin, so the bus carries one request every two cycles.
 * A slice has one find in flight. Within a slice finds go first, but a build never waits behind more than one find.
 * ``pdu_ready`` is also low while the arrival tracker or a bank table is full.
-* Every input from a slice passes a plain register before any logic, and every output to a slice comes straight from a register, because slice 0 sits about 480 um from the east region. The verdict still reaches the slice in its cycle 3. An arrival result reaches the window table at edge 14 for an arrival accepted at edge 0, so the third later descriptor of the same bearer sees its advance, with no cycle to spare.
+* Every input from a slice passes a plain register before any logic, and every output to a slice comes straight from a register, because slice 0 sits about 480 um from the east region. The verdict still reaches the slice in its cycle 3. An arrival result reaches the window table at edge 14 at the earliest for an arrival accepted at edge 0, so the third later descriptor of the same bearer is the first that can see its advance.
 * The window unit takes the core reset through one more register, so it enters and leaves reset one cycle after the rest of the core. During the reset sweep each bank takes an initialization write at most every second cycle.
 * The grant-request queue holds 32 bearers. A request already offered on the port stays valid through an initialization of its bearer.
 
