@@ -1859,16 +1859,19 @@ module srg_tb;
       wait_pdus();
     end
 
-    // x four SNs below a word end and x+1 to x+12 received, then x with a grant while its find runs
+    // x four SNs below a word end and x+1 to x+12 received, then x with a grant while its find runs.
+    // Each delay takes a bearer of its own, so that no earlier find of the same bearer is remembered.
     for (int delay = 8; delay <= 24; delay += 2) begin
-      init_bearer(101, 18'd508);
-      send_sns(101, 18'd509, 12);
+      int bearer;
+      bearer = 101 + (delay - 8) / 2;
+      init_bearer(bearer, 18'd508);
+      send_sns(bearer, 18'd509, 12);
       wait_cycles(QUIET_CYCLES);
-      send_desc(make_desc(101, 18'd508));
+      send_desc(make_desc(bearer, 18'd508));
       wait_cycles(delay - 1);
-      send_grant(101, 100, 0);
+      send_grant(bearer, 100, 0);
       wait_pdus();
-      ack = last_complete_ack[101];
+      ack = last_complete_ack[bearer];
       if (ack != 18'd508 && ack != 18'd521) begin
         fail($sformatf("grant %0d cycles after x: ACK_SN %0d, neither x nor the first missing SN", delay, ack));
       end
