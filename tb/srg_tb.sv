@@ -1876,6 +1876,47 @@ module srg_tb;
         fail($sformatf("grant %0d cycles after x: ACK_SN %0d, neither x nor the first missing SN", delay, ack));
       end
     end
+
+    // The same in slice 1, while whole SDUs of other bearers pass the update pipeline behind x, so
+    // that the table must hold the bearer whose find is out against the results that follow it
+    for (int delay = 8; delay <= 24; delay += 4) begin
+      int bearer;
+      int first_other;
+      bit x_sent;
+      bearer = 238 + (delay - 8) / 4;
+      first_other = 110 + 4 * ((delay - 8) / 4);
+      init_bearer(bearer, 18'd508);
+      send_sns(bearer, 18'd509, 12);
+      wait_cycles(QUIET_CYCLES);
+      x_sent = 0;
+      fork
+        begin
+          send_desc(make_desc(bearer, 18'd508));
+          x_sent = 1;
+          for (int other = first_other; other < first_other + 4; other++) begin
+            send_desc(make_desc(other, 18'd0));
+          end
+        end
+        begin
+          wait (x_sent);
+          wait_cycles(delay - 1);
+          send_grant(bearer, 100, 0);
+        end
+      join
+      wait_pdus();
+      ack = last_complete_ack[bearer];
+      if (ack != 18'd508 && ack != 18'd521) begin
+        fail($sformatf("grant %0d cycles after x in slice 1: ACK_SN %0d, neither x nor the first missing SN", delay, ack));
+      end
+    end
+
+    // A second trigger while the bearer's request waits is merged into it
+    request_stall_percent = 100;
+    send_desc(make_desc(121, 18'd9000, 2'b00, 0, 100, 1));
+    send_desc(make_desc(121, 18'd9001, 2'b00, 0, 100, 1));
+    wait_cycles(QUIET_CYCLES);
+    request_stall_percent = 0;
+    wait_cycles(QUIET_CYCLES);
     set_timer(2);
   endtask
 
