@@ -140,12 +140,19 @@ if {[info exists balance_clock]} {
 # The pass-through lanes cross the slices on M7 as dont_touch nets, which
 # repair_design leaves as they are, and with the vias' resistance two of
 # them ended over the slew limit (0.37 ns against 0.32 at SS). The driver of
-# each held net whose load is over its limit is made stronger, timed in
-# place, to the first cell of its kind (a faster threshold voltage, then a
-# larger size) that leaves 5% of the limit.
-proc size_held_drivers {} {
+# each held net whose load comes within 5% of its limit is made stronger,
+# timed in place, to the first cell of its kind (a faster threshold voltage,
+# then a larger size) that leaves 5% of that. Sign-off read one such load
+# 2 ps over the limit where this session read it under (run record 17).
+# The cells' Liberty limit (ps)
+set held_slew_limit 320
+
+# Loads of held nets within 5% of the limit, each with the limit judged
+proc held_slew_loads {} {
+  set_max_transition [expr {0.95 * $::held_slew_limit}] [current_design]
   with_output_to_variable text {report_check_types -max_slew -violators}
-  set sized 0
+  set_max_transition $::held_slew_limit [current_design]
+  set loads {}
   foreach line [split $text "\n"] {
     if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> name limit slew slack]} {
       continue
@@ -159,6 +166,18 @@ proc size_held_drivers {} {
     if {$driver eq "" || ![[[ord::get_db_block] findNet [get_full_name $net]] isDoNotTouch]} {
       continue
     }
+    lappend loads [list $name $limit]
+  }
+  return $loads
+}
+
+proc size_held_drivers {} {
+  set sized 0
+  foreach load [held_slew_loads] {
+    lassign $load name limit
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
     set cell [get_cells -of_objects $driver]
     set master [get_name [get_lib_cells -of_objects $cell]]
     if {![regexp {^(INV|BUF)x([0-9]+)[a-z]*_(ASAP7_75t_(?:SL|L|R))$} $master -> kind size suffix]} {
@@ -256,6 +275,10 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 if {$electrical > 0} {
   lappend misses "$electrical slew or capacitance violations"
 }
+set held_loads [llength [held_slew_loads]]
+if {$held_loads > 0} {
+  lappend misses "$held_loads held loads within 5% of the slew limit"
+}
 puts "eco: misses before: [expr {[llength $misses] ? [join $misses {, }] : {none}}]"
 
 if {[llength $misses] > 0 || $clock_cells_changed > 0} {
@@ -284,8 +307,8 @@ if {[llength $misses] > 0 || $clock_cells_changed > 0} {
   }
   if {$electrical > 0} {
     repair_design
-    size_held_drivers
   }
+  size_held_drivers
 
   if {[llength $late_holds] > 0} {
     remove_buffers {*}[get_cells $late_holds]
