@@ -10,8 +10,14 @@ set strap_width 2.0
 # BUMP LATTICE
 # VDD and VSS bumps alternate every 25 um in x and in y, centred on the die,
 # so that each rail has its own 50 um lattice offset from the other by 25 um.
+# A pad keeps half the lattice's gap between pads from the die edge, so that
+# the pads of two abutting blocks keep that gap too. Without it a 566.136 um
+# die took a 23rd column with its pads 0.068 um from the edges, which moved
+# every VDD bump 12.5 um and raised the top's VDD drop from 1.31% to 1.82%
+# (run record 17).
 proc lattice {length} {
-  set count [expr {int(floor(($length - $::bump_size) / $::bump_offset)) + 1}]
+  set clearance [expr {($::bump_offset - $::bump_size) / 2}]
+  set count [expr {int(floor(($length - $::bump_size - 2 * $clearance) / $::bump_offset)) + 1}]
   set first [expr {($length - ($count - 1) * $::bump_offset) / 2}]
   set places [dict create VDD {} VSS {}]
   for {set index 0} {$index < $count} {incr index} {
