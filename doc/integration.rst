@@ -16,8 +16,8 @@ Outline and pins
      - Area
      - Limit
    * - ``srg``
-     - 565.866 x 203.85 um
-     - about 115,280 um2
+     - 566.136 x 203.85 um
+     - 115,407 um2
      - 115,700 um2
    * - ``srg_slice``
      - 98.928 x 180.09 um
@@ -69,9 +69,9 @@ The block has one supply pair, ``VDD`` and ``VSS``. The grid is layered as follo
 * M7: 0.544 um straps at a 5.4 um pitch over the whole die, which land on each slice's M6 power pins.
 * M1 to M6: rails and straps of the top's channels and regions, and the slices' own grids.
 
-Bumps sit on M9 at a 50 um pitch for each rail. The ``VSS`` lattice is offset from the ``VDD`` lattice by 25 um in x and in y, and the combined lattice is centred on the die. Sign-off feeds each rail at these bump positions, and the drop figures below hold only for bumps placed there.
+Bumps sit on M9 at a 50 um pitch for each rail. The ``VSS`` lattice is offset from the ``VDD`` lattice by 25 um in x and in y, and the combined lattice is centred on the die, with every pad at least 4.5 um inside the die edge. Sign-off feeds each rail at these bump positions, and the drop figures below hold only for bumps placed there.
 
-.. list-table:: Bump centres on the 565.866 x 203.85 um outline
+.. list-table:: Bump centres on the 566.136 x 203.85 um outline
    :header-rows: 1
 
    * - Rail
@@ -79,11 +79,11 @@ Bumps sit on M9 at a 50 um pitch for each rail. The ``VSS`` lattice is offset fr
      - y (um)
      - Bumps
    * - ``VDD``
-     - 20.433 + 50 i, i = 0 to 10
+     - 20.568 + 50 i, i = 0 to 10
      - 14.425 + 50 j, j = 0 to 3
      - 44
    * - ``VSS``
-     - 45.433 + 50 i, i = 0 to 10
+     - 45.568 + 50 i, i = 0 to 10
      - 39.425 + 50 j, j = 0 to 3
      - 44
 

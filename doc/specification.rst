@@ -223,12 +223,12 @@ A fabric read of a counter while the fabric sees the core in reset completes at 
 Floorplan
 ---------
 
-The die is 565.4 x 203.9 um (2.8:1), long east-west. Four slices stand in one row, west to east in bearer order, with 11.664 um channels between them and between the last slice and the east region, and 11.88 um channels along the north and south edges. The east region holds the descriptor, grant and STATUS logic, the two window SRAMs, the output buffer, the merge, the packer and the core half of the register block. An 11.664 um west region holds the AHB slave with the fabric registers, and the fabric reset synchronizer.
+The die is long east-west, about 2.8:1, and its size follows from the regions below. Four slices stand in one row, west to east in bearer order, with 11.664 um channels between them and between the last slice and the east region, and 11.88 um channels along the north and south edges. The east region holds the descriptor, grant and STATUS logic, the two window SRAMs, the output buffer, the merge, the packer and the core half of the register block. An 11.664 um west region holds the AHB slave with the fabric registers, and the fabric reset synchronizer.
 
 * Slice: the eight bitmap SRAMs (16.72 x 42 um each) stand in two columns of four, along the west edge (mirrored) and the east edge, with their pins facing the cascade in the middle. The segment SRAM sits near the south edge beside the arrival logic. Four macros and their gaps set the height at 180.09 um.
 * Slice width: the routed cell area is the synthesized area plus scan, the clock tree, repair and the ECO rounds, 1.151 times on the slice of run record 13 (6,583 um2 for 5,718 um2), and the flow keeps 1.15. The rows must hold that at 63% utilization beside the macros. The macros stand against the core edges, so each takes its 1.08 um halo only inside the core, and a row is lost over a macro's whole width once the halo reaches into it. These rows come to 6,629 um2, which gives a slice 98.928 um wide, a multiple of 0.432 um so that its M5 pins land on the top's tracks, and 17,816 um2 of area. Counting full halos all round had given 101.952 um and a routed utilization of 60.0% (run record 13). The plan's first estimate of 132 um assumed 9,100 um2 of cells. Utilization is measured on the routed layout (review finding R10).
-* East region: sized from the area of its logic at 45% utilization, 111.834 um wide for the 7,591 um2 of synthesized cells in its group, the gates that join it by their neighbours included.
-* Die: 11.664 + 4 x 98.928 + 4 x 11.664 + 111.834 = 565.866 um wide, and 180.09 + 2 x 11.88 = 203.85 um high, 115,352 um2.
+* East region: sized from the area of its logic at 45% utilization, 112.104 um wide for the 7,617 um2 of synthesized cells in its group, the gates that join it by their neighbours included.
+* Die: 11.664 + 4 x 98.928 + 4 x 11.664 + 112.104 = 566.136 um wide, and 180.09 + 2 x 11.88 = 203.85 um high, 115,407 um2.
 * Slice pins sit on the north edge (records) and the south edge (arrivals, requests, clock, test), since the west and east edges hold macros. The slice routes M1 to M6 with its pins on M5.
 * East-west wiring runs only in the channels, on M2, M4 and M6. Over a slice the top has only M7, which runs north-south. The north and south channels along the last slice, and both ends of the east channel, hold no rows, so the buses that funnel there, and the last slice's own pins, keep their layers. Global routing reserves 10% of M2, 25% of M3 and 5% of M4 to M7 at the top, and 35%, 25% and 15% in the slice.
 * Pass-through: each bit's input pin on the south edge faces its output pin on the north edge, from the west region to the last slice. Stage 1 sits in the south channel and stage 2 in the north channel, so the cycle between them crosses a slice on M7. Each stage is held in one region per lane of 64 bits, over that lane's pins, because with the whole channel open the placer moved stage 2 flops up to 170 um sideways and their wires then ran along the north channel. The wires over the slices are left unbuffered, because repair otherwise sent them into the channels and back; where such a wire's far end is over the slew limit on the routed layout, the ECO makes its driver stronger in place. They keep to M7 with twice its spacing, since most of their load was coupling to the wires beside them, and their far ends reached 0.36 ns of slew with the normal spacing.
@@ -279,7 +279,7 @@ The phase at the flops must lie within 125 ps (10%) of k x 1.25 ns at every corn
 Power
 -----
 
-M8 and M9 carry power only, with wide straps. Bumps sit on M9 at a 50 um pitch for each rail, and the VDD and VSS arrays are offset by 25 um. The top's M7 straps land on each slice's M6 power pins. Slice grids use M1/M2 rails and M5/M6 straps, and M5 crosses the SRAMs' M4 power pins. In the slice the M5 straps are centred between the two macro columns, so that the SRAM clock buffers at the row ends sit near a strap, a strap pair stands just inside the rows on both sides of the segment SRAM, and that SRAM has M5 straps of its own at half the pitch. With the first grid the slice's drop was 0.664% against its 0.6% share, and it is 0.423% on the release build's recorded sign-off run (an estimate, as the end of this section explains). The top's M6 straps keep 0.25 um clear of the slices' edges.
+M8 and M9 carry power only, with wide straps. Bumps sit on M9 at a 50 um pitch for each rail, and the VDD and VSS arrays are offset by 25 um. The combined array is centred on the die, with each pad at least half the gap between pads (4.5 um) inside the die edge, so that the pads of abutting blocks keep that gap too. The top's M7 straps land on each slice's M6 power pins. Slice grids use M1/M2 rails and M5/M6 straps, and M5 crosses the SRAMs' M4 power pins. In the slice the M5 straps are centred between the two macro columns, so that the SRAM clock buffers at the row ends sit near a strap, a strap pair stands just inside the rows on both sides of the segment SRAM, and that SRAM has M5 straps of its own at half the pitch. With the first grid the slice's drop was 0.664% against its 0.6% share, and it is 0.423% on the release build's recorded sign-off run (an estimate, as the end of this section explains). The top's M6 straps keep 0.25 um clear of the slices' edges.
 
 The static drop limit is 3% at 1.25 times the load, so 2.4% at the simulated load. The drops of the two levels add, and we share the budget as 1.8% for the top (bumps to slice pins and top cells) and 0.6% for a slice (slice pins to cells). The top gets the larger share because its M8 and M9 can be widened (review finding R9). Each level is analyzed at two loads:
 
