@@ -289,21 +289,21 @@ Inside the block, sign-off applies 5% on-chip variation (0.95 early, 1.05 late) 
 Timing results
 ~~~~~~~~~~~~~~
 
-.. list-table:: Worst slack on the release build (run record 14)
+.. list-table:: Worst slack on the build of e3f2c54 (run record 17)
    :header-rows: 1
 
    * - Check
      - ``srg_slice``
      - ``srg``
    * - Setup, SS, mission mode (sign-off)
-     - +32.9 ps
-     - +1.3 ps
+     - +25.3 ps
+     - +6.4 ps
    * - Hold, FF, all modes (sign-off)
-     - +8.1 ps
-     - +8.0 ps
+     - +10.1 ps
+     - +9.9 ps
    * - Flat timing across the hierarchy
      -
-     - setup +3.3 ps at SS in mission mode; hold at FF +5.9 ps in mission mode, -0.6 ps in shift and -9.4 ps in capture, on the grant inputs (see Errata)
+     - setup -8.4 ps at SS in mission mode on ``u_window.arr_sn`` to slice 0; hold at FF +10.0 ps in mission mode, +5.4 ps in shift and -1.0 ps in capture, on the grant inputs (see Errata)
 
 Power and IR drop
 -----------------
@@ -318,13 +318,13 @@ Power is taken by sign-off at the typical corner, on the final netlist with extr
      - ``srg`` with its four slices
      - Run
    * - Loss burst
-     - 79.68 mW
-     - 389.7 mW
-     - record 14
+     - 79.75 mW
+     - 390.4 mW
+     - record 17
    * - Shift
      - 15.8 mW
-     - 81.0 mW
-     - record 14
+     - 81.4 mW
+     - record 17
 
 Two instances in a loss burst at once draw twice the top's figure.
 
@@ -338,17 +338,17 @@ The static drop limit is 3% of the supply per rail at 1.25 times each load, so 2
      - ``srg`` (limit 1.8%)
      - Run
    * - Loss burst
-     - 0.398% ``VDD``, 0.423% ``VSS``
-     - 3.48% ``VDD`` (24.4 mV, over the limit on one rail at the north edge), 1.78% ``VSS`` (12.5 mV)
-     - record 14
+     - 0.439% ``VDD``, 0.420% ``VSS``
+     - 1.515% ``VDD`` (10.6 mV), 1.793% ``VSS`` (12.6 mV)
+     - record 17
    * - Shift
-     - 0.080% ``VDD``, 0.081% ``VSS``
-     - 1.28% ``VDD``, 0.37% ``VSS``
-     - record 14
+     - 0.084% ``VDD``, 0.083% ``VSS``
+     - 0.391% ``VDD``, 0.357% ``VSS``
+     - record 17
 
-The worst drop from a bump to a slice cell is therefore at most about 1.78% + 0.42% = 2.20% at the loss burst, against 2.4%. The top's ``VDD`` figure of 3.48% lies on the top row's rail at the north edge, outside the slices (see Errata).
+The worst drop from a bump to a slice cell is therefore at most about 1.79% + 0.44% = 2.23% at the loss burst, against 2.4%.
 
-Every power and drop figure is an estimate on a typical-only SRAM model, and it overstates the SRAMs. Sign-off adds each SRAM instance's estimate from the power configuration (3 mW for each 256x64 and 128x64 and 6 mW for the 64x256 output buffer at the loss burst, 0.2 mW for each in shift) to the power that the macro's Liberty view already gives for the same activity. The Liberty view gives about 3.8 mW for an active SRAM at 1.41 GHz (record 11), so an active 256x64 counts about 6.8 mW where the specification's estimate alone is 3 mW. In the top's figures each slice counts its own sign-off power, 79.68 mW at the loss burst and 15.8 mW in shift. The SRAM timing views are typical only, which is why their cells take the 10% derate.
+Every power and drop figure is an estimate on a typical-only SRAM model, and it overstates the SRAMs. Sign-off adds each SRAM instance's estimate from the power configuration (3 mW for each 256x64 and 128x64 and 6 mW for the 64x256 output buffer at the loss burst, 0.2 mW for each in shift) to the power that the macro's Liberty view already gives for the same activity. The Liberty view gives about 3.8 mW for an active SRAM at 1.41 GHz (record 11), so an active 256x64 counts about 6.8 mW where the specification's estimate alone is 3 mW. In the top's figures each slice counts its own sign-off power, 79.75 mW at the loss burst and 15.8 mW in shift. The SRAM timing views are typical only, which is why their cells take the 10% derate.
 
 Hand-off views
 --------------
@@ -401,13 +401,10 @@ Errata
      - The SRAM timing views are typical only. Sign-off derates them by 10% in all modes and corners.
      - SRAM paths are not checked against a real slow or fast SRAM view.
    * - E4
-     - Flat hold at the fast corner misses by 0.6 ps in shift and 9.4 ps in capture on the grant inputs, counted from the mean over all registers; sign-off, which counts from the top's own registers, passes them by 8.0 ps (record 14).
-     - The grant inputs' hold budget in the test modes is not met as specified; the chip must give ``grant_*`` 10 ps more hold in capture at FF.
-   * - E8
-     - The release build is not signed off at the top: the latest port register lies 46.1 ps after the mean (limit 35.45 ps), and the ``VDD`` drop reads 3.48% (limit 1.8%) along the top row's rail at the north edge between x = 160 and 240 um (record 14).
-     - Port budgets of the pass-through outputs are 11 ps tighter than stated; the drop figure holds only for that stretch of rail.
+     - Flat timing across both levels misses setup at SS in mission mode by 8.4 ps from ``u_window.arr_sn`` to slice 0's arrival register, and hold at FF in capture by 1.0 ps on the grant inputs. Each level's own sign-off passes these paths (record 17).
+     - The path from the top to slice 0 lies inside the block, but timed flat it is 8.4 ps short at SS, so the block's setup there rests on the budgets between its levels. The chip must give ``grant_*`` 1 ps more hold in capture at FF.
    * - E5
-     - A bearer has one segment entry. A segment of a second SDU while the entry is in use, or one that neither overlaps nor touches the stored range, is dropped and counted (``CNT_SEG_DROPPED``), and the sender repeats it after the NACK.
+     - A bearer has one segment entry. A segment of a second SDU while the entry is in use, or one that neither overlaps nor touches the stored range, is dropped and counted (``CNT_SEG_DROPPED``), and the sender repeats it after the NACK. A dropped segment still moves RX_Next_Highest and runs the t-Reassembly rules, so that NACK follows.
      - More retransmissions under heavy segmentation than a receiver that keeps all segments.
    * - E6
      - The LEF abstract gives ``VDD`` and ``VSS`` pins only as 0.04 um strips where the straps meet the die edge, and the M9 straps over the block lie inside the obstruction.
@@ -416,4 +413,4 @@ Errata
      - The three SPEF files are one extraction, since the kit has one set of rules.
      - Corner-specific wire resistance and capacitance are not represented.
 
-Figures in these notes come from the release build, commit 4bad375 (run records 14 to 16), unless a row names another record. The slice passed sign-off there (SIGNOFF PASS); the top did not (erratum E8).
+Figures in these notes come from the build of e3f2c54 (run record 17) unless a row names another record. Both levels passed sign-off there (SIGNOFF PASS).

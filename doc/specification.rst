@@ -238,7 +238,7 @@ The die is long east-west, about 2.8:1, and its size follows from the regions be
 Clocks and test
 ---------------
 
-``core_clk`` enters at the middle of the south edge. The floorplan places the clock muxes of the four slices together beside the ``clk`` pin, and the core's mux 7 um east of the pin. The core's mux drives the top's own registers, which span the die (the pass-through stages along both channels, the window state and STATUS logic in the east region), so the middle of the die keeps the ends of both channels about equally far. All five muxes keep their places while the tree is built, so that the functional clock reaches each of them at once. Left free, the tree builder had kept the core's mux beside the pin on one placement and moved it to the north edge on another (run record 13). A slice's registers lie about 160 ps behind its clock pin at SS, more as the pin's slew grows (167 ps at 40 ps of slew), and the tree builder counts the slice's latest register (183 ps) in their place, so each slice gets delay cells (BUFx4f) right behind its mux, as many as bring its registers nearest the mean arrival of the core registers on the tree stage's estimate. The muxes and the delay cells are SLVT like the tree, so that their delay falls from SS to FF as the tree's does; with RVT muxes and delay cells trimmed to RVT and LVT, slices that met the mean at SS came up to 41 ps before it at FF. Routing moves each slice by some ps from the estimate, so the first ECO round adds or takes out delay cells beside the mux on the routed wires, and every round changes the threshold voltage of the delay cell nearest each mux, which keeps its wires. The tree's estimate misses most on its longest wires, which routed came up to 58 ps later than estimated; so the top's tree aims at 40 ps of slew, bounds the way between its cells and gives its upper levels a non-default rule (run record 13). Each level's own sign-off counts the port budgets from its own registers, while flat timing of the whole block counts them from all registers; both pass on the present build (README). ``fabric_clk`` serves only the west region, and its mux stands beside the ``hclk`` pin.
+``core_clk`` enters at the middle of the south edge. The floorplan places the clock muxes of the four slices together beside the ``clk`` pin, and the core's mux 7 um east of the pin. The core's mux drives the top's own registers, which span the die (the pass-through stages along both channels, the window state and STATUS logic in the east region), so the middle of the die keeps the ends of both channels about equally far. All five muxes keep their places while the tree is built, so that the functional clock reaches each of them at once. Left free, the tree builder had kept the core's mux beside the pin on one placement and moved it to the north edge on another (run record 13). A slice's registers lie about 160 ps behind its clock pin at SS, more as the pin's slew grows (167 ps at 40 ps of slew), and the tree builder counts the slice's latest register (183 ps) in their place, so each slice gets delay cells (BUFx4f) right behind its mux, as many as bring its registers nearest the mean arrival of the core registers on the tree stage's estimate. The muxes, the delay cells and the slices' own trees are SLVT like the top's tree, so that their delay falls from SS to FF as the tree's does; with RVT muxes and delay cells trimmed to RVT and LVT, slices that met the mean at SS came up to 41 ps before it at FF. Routing moves each slice by some ps from the estimate, so the first ECO round adds or takes out delay cells beside the mux on the routed wires, and every round changes the threshold voltage of the delay cell nearest each mux, which keeps its wires. The tree's estimate misses most on its longest wires, which routed came up to 58 ps later than estimated; so the top's tree aims at 40 ps of slew, bounds the way between its cells and gives its upper levels a non-default rule (run record 13). Each level's own sign-off counts the port budgets from its own registers, while flat timing of the whole block counts them from all registers; both pass on the present build (README). ``fabric_clk`` serves only the west region, and its mux stands beside the ``hclk`` pin.
 
 .. list-table:: Clock selection
    :header-rows: 1
@@ -274,7 +274,7 @@ Full scan uses ASAP7 scan flops, which have only QN and no asynchronous reset. E
 
 At the top, each slice's eight scan inputs pass a register on that slice's clock before they enter the slice, so seen from the ports a slice chain is one flop longer. The tester's scan input budgets count from the mean arrival of the registers that take them, and a slice's own registers cannot be seen at the top. Without these registers the top's first sign-off run missed hold in shift by up to 1.07 ns.
 
-The phase at the flops must lie within 125 ps (10%) of k x 1.25 ns at every corner. The four test clocks run from the west edge to the muxes beside the ``clk`` pin on delay-matched routes of BUFx12f repeaters, and the phase offsets come from the tester, not from delay lines. The top's tree and the test routes use SLVT buffers. Since the muxes stand 290 um from the west edge, the test clocks reach what lies behind the muxes 35 to 205 ps after the functional clock at SS before they are matched, and about 170 to 220 ps after it once matched, so the test modes carry that much more clock latency than mission mode. The pads that match them are BUFx2 in SLVT, whose delay falls from SS to FF about as the SLVT tree's does; they are matched at SS on the tree stage's estimate and not trimmed again on the routed wires. Every port path pays the 5% derates on the whole latency at both of its ends, so in shift and capture a port input needs a longer path to meet hold than in mission mode, whose setup wants the same path short. The flow repairs hold in all three modes at once, keeps 15 ps of setup slack while it does before routing and none in the ECO, and puts a delay cell on what repair leaves where the path's pins have setup slack to spare. At the fast corner the ECO keeps 18 ps of hold on the paths from the input ports, since flat timing counts their budgets from the mean over all registers, which lies 9 to 12 ps before the top's own mean there (run record 13): the slices' delay cells lose more delay from SS to FF than the tree's wires do.
+The phase at the flops must lie within 125 ps (10%) of k x 1.25 ns at every corner. The four test clocks run from the west edge to the muxes beside the ``clk`` pin on delay-matched routes of BUFx12f repeaters, and the phase offsets come from the tester, not from delay lines. The top's tree and the test routes use SLVT buffers. Since the muxes stand 290 um from the west edge, the test clocks reach what lies behind the muxes 35 to 205 ps after the functional clock at SS before they are matched, and about 170 to 220 ps after it once matched, so the test modes carry that much more clock latency than mission mode. The pads that match them are BUFx2 in SLVT, whose delay falls from SS to FF about as the SLVT tree's does; they are matched at SS on the tree stage's estimate and not trimmed again on the routed wires. Every port path pays the 5% derates on the whole latency at both of its ends, so in shift and capture a port input needs a longer path to meet hold than in mission mode, whose setup wants the same path short. The flow repairs hold in all three modes at once, keeps 15 ps of setup slack while it does before routing and none in the ECO, and puts a delay cell on what repair leaves where the path's pins have setup slack to spare. At the fast corner the ECO keeps 14 ps of hold on the paths from the input ports in mission mode and shift, and 18 ps in capture, since flat timing counts their budgets from the mean over all registers, which lay 9 to 12 ps before the top's own mean there with LVT slice trees (run record 13) and lies 2 to 8 ps before it with SLVT slice trees (run record 17).
 
 Power
 -----
@@ -292,18 +292,18 @@ M8 and M9 straps are 2 um wide, the most the rule deck allows. M9 runs a group o
 
 Every power and drop figure of the block is an estimate on a typical-only SRAM model, and it overstates the SRAMs. Sign-off adds each SRAM instance's figure from the level's power configuration (``macro_mw``: 3 mW for each 256x64 and 128x64 and 6 mW for the 64x256 at the workload, 0.2 mW for each in shift) to the power that the macro's Liberty view already gives for the same activity. That view gives about 3.8 mW for an active SRAM at 1.41 GHz (run record 11), so an active 256x64 counts about 6.8 mW where the estimate above is 3 mW. The top counts each slice at the power of the slice's own recorded sign-off run, and in shift at the slice's shift figure (15.8 mW). The SRAMs' timing views are typical only too, and their cells take a 10% derate in every mode for that reason.
 
-.. list-table:: Power and static drop at the typical corner, release build of run record 14 (estimates)
+.. list-table:: Power and static drop at the typical corner, build of run record 17 (estimates)
    :header-rows: 1
 
    * - Load
      - srg_slice
      - srg with its four slices
    * - Workload (loss burst)
-     - 79.68 mW, 0.398% VDD, 0.423% VSS
-     - 389.7 mW, 3.48% VDD (over the limit along the north edge's top rail), 1.78% VSS
+     - 79.75 mW, 0.439% VDD, 0.420% VSS
+     - 390.4 mW, 1.515% VDD, 1.793% VSS
    * - Shift
-     - 15.8 mW, 0.080% VDD, 0.081% VSS
-     - 81.0 mW, 1.28% VDD, 0.37% VSS
+     - 15.8 mW, 0.084% VDD, 0.083% VSS
+     - 81.4 mW, 0.391% VDD, 0.357% VSS
 
 Sizes
 -----

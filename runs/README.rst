@@ -436,3 +436,43 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      -
      -
      -
+   * - :doc:`17_functional_repairs_and_relayout`
+     - srg
+     - 899a986 with SLVT slice trees, scratch
+     - GDS; sign-off's slack, clocks and drop checks, flat timing
+     - +10.7 (sign-off), +13.3 (flat)
+     - 0
+     - +9.8 (sign-off), +7.0 (flat, capture)
+     - 0
+     - 0
+     -
+   * - :doc:`17_functional_repairs_and_relayout`
+     - srg
+     - repaired RTL with the derived slice width, scratch
+     - GDS (slice 100.224 um, over its outline goal)
+     - -11.1 (flow)
+     - -37 (flow)
+     - +1.5 (flow)
+     - 0
+     - 0
+     -
+   * - :doc:`17_functional_repairs_and_relayout`
+     - srg_slice
+     - 152462e, clean clone
+     - ``make signoff``: whole sign-off run, recorded (SIGNOFF PASS)
+     - +25.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 6,697 (routed)
+   * - :doc:`17_functional_repairs_and_relayout`
+     - srg
+     - e3f2c54, top rebuilt from its grid stage in the clean build folder
+     - whole sign-off run, recorded (SIGNOFF PASS)
+     - +6.4 (sign-off), -8.4 (flat)
+     - 0
+     - +9.9 (sign-off), -1.0 (flat, capture)
+     - 0
+     - 0
+     - 10,675 (routed)

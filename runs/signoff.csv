@@ -8,19 +8,19 @@ srg-func,bench_lone_build_first_row_cycles,173
 srg-func,bench_nack_ranges_per_cycle,4
 srg-func,bench_peak_builds,4
 srg-func,bench_r11_latency_cycles,42
-srg-func,cell_area_um2,10549.8
-srg-func,core_area_um2,115352
-srg-func,die_area_um2,115352
-srg-func,excepted_endpoints,3307
+srg-func,cell_area_um2,10674.5
+srg-func,core_area_um2,115407
+srg-func,die_area_um2,115407
+srg-func,excepted_endpoints,3373
 srg-func,exceptions,22
-srg-func,hold_slack_ns,0.008037
+srg-func,hold_slack_ns,0.009873
 srg-func,max_delays_ns,4.627
 srg-func,period_ns,0.709
-srg-func,power_mw,389.671
-srg-func,setup_slack_ns,0.001346
-srg-func,synth_cells,54148
-srg-func,timed_endpoints,101045
-srg-func,wire_length_um,889138
+srg-func,power_mw,390.433
+srg-func,setup_slack_ns,0.006425
+srg-func,synth_cells,53600
+srg-func,timed_endpoints,102403
+srg-func,wire_length_um,869287
 srg_slice-func,bench_burst_end_ns,10089
 srg_slice-func,bench_burst_start_ns,7778
 srg_slice-func,bench_cycles,15890
@@ -30,15 +30,15 @@ srg_slice-func,bench_lone_build_first_row_cycles,173
 srg_slice-func,bench_nack_ranges_per_cycle,4
 srg_slice-func,bench_peak_builds,4
 srg_slice-func,bench_r11_latency_cycles,42
-srg_slice-func,cell_area_um2,6639.95
+srg_slice-func,cell_area_um2,6697.02
 srg_slice-func,core_area_um2,17069.9
 srg_slice-func,die_area_um2,17815.9
 srg_slice-func,excepted_endpoints,8
 srg_slice-func,exceptions,5
-srg_slice-func,hold_slack_ns,0.008138
+srg_slice-func,hold_slack_ns,0.010081
 srg_slice-func,period_ns,0.709
-srg_slice-func,power_mw,79.6782
-srg_slice-func,setup_slack_ns,0.032911
-srg_slice-func,synth_cells,45514
+srg_slice-func,power_mw,79.7529
+srg_slice-func,setup_slack_ns,0.025325
+srg_slice-func,synth_cells,45850
 srg_slice-func,timed_endpoints,47575
-srg_slice-func,wire_length_um,451144
+srg_slice-func,wire_length_um,446878
