@@ -462,6 +462,22 @@ module srg_tb;
   endtask
 
   // AHB-LITE MASTER
+  // Data phase: write data held until ahb_hreadyout, or until a fabric reset
+  task automatic ahb_data(logic [31:0] write_data, int resets, output bit ready, output logic [31:0] read_data);
+    int waited;
+    ahb_data_phase = 1;
+    ahb_hwdata = write_data;
+    waited = 0;
+    do begin
+      @(negedge hclk);
+      ready = ahb_hreadyout;
+      read_data = ahb_hrdata;
+      @(posedge hclk);
+      waited++;
+    end while (!ready && waited < 400 && resets == fabric_reset_count);
+    ahb_data_phase = 0;
+  endtask
+
   task automatic ahb_transfer(bit write, logic [11:0] address, logic [31:0] write_data,
                               logic [2:0] size, output logic [31:0] read_data, output bit aborted);
     bit ready;
@@ -497,17 +513,7 @@ module srg_tb;
       aborted = 1;
       return;
     end
-    ahb_data_phase = 1;
-    ahb_hwdata = write_data;
-    waited = 0;
-    do begin
-      @(negedge hclk);
-      ready = ahb_hreadyout;
-      read_data = ahb_hrdata;
-      @(posedge hclk);
-      waited++;
-    end while (!ready && waited < 400 && resets == fabric_reset_count);
-    ahb_data_phase = 0;
+    ahb_data(write_data, resets, ready, read_data);
     #(HCLK_NS / 4.0);
     ahb_hwdata = $urandom;
     if (resets != fabric_reset_count) begin
@@ -2277,7 +2283,6 @@ module srg_tb;
   task automatic shared_bus_transfer(bit write, logic [11:0] address, logic [31:0] write_data,
                                      output logic [31:0] read_data);
     bit ready;
-    int waited;
     shared_bus = 1;
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
@@ -2290,18 +2295,8 @@ module srg_tb;
     ahb_htrans = 2'b00;
     ahb_haddr = 12'($urandom);
     shared_data_phase = 1;
-    ahb_data_phase = 1;
-    ahb_hwdata = write_data;
-    waited = 0;
-    do begin
-      @(negedge hclk);
-      ready = ahb_hreadyout;
-      read_data = ahb_hrdata;
-      @(posedge hclk);
-      waited++;
-    end while (!ready && waited < 400);
+    ahb_data(write_data, fabric_reset_count, ready, read_data);
     shared_data_phase = 0;
-    ahb_data_phase = 0;
     shared_bus = 0;
     #(HCLK_NS / 4.0);
     ahb_hwdata = $urandom;
