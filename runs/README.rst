@@ -468,6 +468,16 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      - 6,697 (routed)
    * - :doc:`17_functional_repairs_and_relayout`
      - srg
+     - 152462e, clean clone
+     - whole sign-off run, stopped after its failures (slew 0.3221 ns on a pass-through lane, drop 1.8159% VDD)
+     - +8.1 (flow)
+     - 0
+     - +9.8 (flow)
+     - 0
+     - 0
+     -
+   * - :doc:`17_functional_repairs_and_relayout`
+     - srg
      - e3f2c54, top rebuilt from its grid stage in the clean build folder
      - whole sign-off run, recorded (SIGNOFF PASS)
      - +6.4 (sign-off), -8.4 (flat)
