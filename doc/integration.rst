@@ -203,7 +203,7 @@ There are 48 chains. Each slice holds eight chains of 803 to 804 flops, balanced
 Resets
 ------
 
-``rst_n`` (core) and ``hresetn`` (fabric) are active low. Both are asserted asynchronously and released through a two-flop synchronizer in their own domain.
+``rst_n`` (core) and ``hresetn`` (fabric) are active low. Both are asserted asynchronously and released through a two-flop synchronizer in their own domain. ``hresetn`` must rise synchronously to ``hclk``, as AHB-Lite requires, because the AHB-Lite slave's address-phase registers take it without a synchronizer.
 
 .. list-table::
    :header-rows: 1

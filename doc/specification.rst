@@ -116,7 +116,7 @@ Each window bank is single-ported. Arrivals take at most two cycles in four of o
 t-Reassembly
 ~~~~~~~~~~~~
 
-A tick is ``TICK_DIV + 1`` core cycles and the time base is an 8-bit tick count. Each bearer stores its running flag and start tick. A sweep reads every bearer's word in idle slots. A bank has 256 words and gets at least one slot in four, so a sweep takes at most 1,024 cycles while the grant-request queue has room. A check of a running timer may send a find, so it also waits for a place in its slice's find queue, and finds that keep that queue full stretch the sweep. The sweep checks a timer against the ``T_REASSEMBLY`` in force at that check, and a new ``TICK_DIV`` takes effect at the next tick. With ``TICK_DIV`` at least 2,047 a timer is seen expired within one tick of its expiry while the grant-request queue has room. Expiry runs TS 38.322 section 5.2.3.2.4. A find gives the new RX_Highest_Status, the timer restarts if RX_Next_Highest is still above it (plus one), and the grant request is raised only then.
+A tick is ``TICK_DIV + 1`` core cycles and the time base is an 8-bit tick count. Each bearer stores its running flag and start tick. A sweep reads every bearer's word in idle slots. A bank has 256 words and gets at least one slot in four, so a sweep takes at most 1,024 cycles while the grant-request queue has room. A check of a running timer may send a find, so it also waits for a place in its slice's find queue, and finds that keep that queue full stretch the sweep. The sweep checks a timer against the ``T_REASSEMBLY`` in force at that check, and a new ``TICK_DIV`` takes effect at the next tick. With ``TICK_DIV`` at least 2,047 a timer is seen expired within one tick of its expiry while the grant-request queue has room and the slice's find queue has a place. Expiry runs TS 38.322 section 5.2.3.2.4. A find gives the new RX_Highest_Status, the timer restarts if RX_Next_Highest is still above it (plus one), and the grant request is raised only then.
 
 Starting and stopping follow section 5.2.3.2.3, with the segment entry standing for the missing byte segments. A dropped segment counts as placed, and its SDU as having missing bytes, because the sender repeats its bytes only after a NACK. A discarded PDU runs no timer rule. While a find continues an advance, RX_Next stands at a word end, so the timer can stop there but starts only when the find result is written. Bits 61 and 62 of the window word keep whether the SDU just below RX_Next_Highest, and the one just below RX_Next_Status_Trigger, has such a hole. Only an arrival of the held SN can change the entry, so the arrival results keep both bits current. The stop rule uses the trigger's bit, and the start and restart rules use the other. A timer that has been running for 256 ticks or more cannot be told from a fresh one, which is why ``T_REASSEMBLY`` is limited to 255 ticks.
 
@@ -198,7 +198,7 @@ The AHB-Lite slave and the register file run on ``fabric_clk``. Values for the c
 Resets
 ------
 
-``rst_n`` and ``hresetn`` are asserted asynchronously and released through a two-flop synchronizer in their own domain. All other registers use synchronous resets, and the AHB-Lite slave's address-phase registers take ``hresetn`` itself, so that they can take an address phase before the synchronizer releases. The bus is idle in the cycle in which ``hresetn`` rises, so their release needs no synchronizer. In test mode the synchronizers are bypassed to the reset ports.
+``rst_n`` and ``hresetn`` are asserted asynchronously and released through a two-flop synchronizer in their own domain. All other registers use synchronous resets, and the AHB-Lite slave's address-phase registers take ``hresetn`` itself, so that they can take an address phase before the synchronizer releases. ``hresetn`` rises synchronously to ``hclk``, as AHB-Lite requires, so their release needs no synchronizer. In test mode the synchronizers are bypassed to the reset ports.
 
 .. list-table::
    :header-rows: 1

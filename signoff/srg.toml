@@ -56,7 +56,7 @@ scheme = "other"
 from = ["hresetn"]
 to = ["u_regs_fabric.phase_valid*", "u_regs_fabric.count_pending*", "u_regs_fabric.ready*"]
 modes = ["func"]
-reason = "the address-phase registers take hresetn as a synchronous clear, so that the first address phase after its release is taken; the bus is idle in the cycle in which hresetn rises, so these registers load 0 on either side of the release, and hresetn is asserted asynchronously like the other resets"
+reason = "the address-phase registers take hresetn as a synchronous clear, so that the first address phase after its release is taken; hresetn rises synchronously to hclk, as AHB-Lite requires, so the release meets their setup and hold like any other synchronous input, and hresetn is asserted asynchronously like the other resets"
 
 [[crossing]]
 scheme = "reset"
