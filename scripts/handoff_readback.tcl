@@ -53,7 +53,7 @@ foreach macro $::env(MACROS) {
 read_lef $slice_views/$slice.lef
 
 # TIMING VIEWS
-# Every corner is read into the one session, and each scene names its own
+# Each corner given is read into the session, and each scene names its own
 # files. The macros have a typical view only, which serves every corner.
 set corner_libs [dict create]
 foreach corner $corners {
@@ -112,10 +112,11 @@ foreach corner $corners {
 read_sdc -mode $mode $top_views/${top}_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# With several corners in the session, the port budgets count from the one
-# register nearest the mean at every corner, where sign-off takes the
-# nearest at its only corner. A port path moves by the difference between
-# the two registers' latencies.
+# The port budgets count from the register nearest the mean. With several
+# corners in one session that is one register for all of them, where
+# sign-off takes the nearest at its only corner, and a port path then moves
+# by the difference between the two registers' latencies. The make target
+# therefore gives each session one corner.
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock pin
   puts "NOTE reference $clock: $pin"
