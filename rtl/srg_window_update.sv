@@ -250,8 +250,9 @@ module srg_window_update (
   assign high_below_highest = (s3_high[17:11] == 7'd0) && (s3_high[10:0] < s3_highest_relative);
 
   // The top sees the segment entry only through arrival results, so the word keeps two flags: a hole
-  // in the SDU just below RX_Next_Highest, and one just below the trigger. Only an arrival of that SN
-  // can change the entry, because a segment of another SN is dropped while the entry is busy.
+  // in the SDU just below RX_Next_Highest, and one just below the trigger. Only an arrival of that
+  // SN changes its SDU, so a flag takes the hole of an arrival of its SN and is kept otherwise. A
+  // dropped segment of another SN leaves a hole of its own and must not clear the flag.
   assign sn_ends_highest = (s3_highest_relative != 11'd0) && (s3_sn == {7'd0, s3_highest_relative - 11'd1});
   assign sn_ends_trigger = (s3_trigger_offset != 11'd0) && (s3_sn == {7'd0, s3_trigger_offset - 11'd1});
   assign find_continue = (s3_advance || s3_status_in_run) && s3_hi_open && high_below_highest;
@@ -317,14 +318,14 @@ module srg_window_update (
     end
     s4_trigger_left <= s3_trigger_offset - s3_delta;
     s4_trigger_passed <= (s3_trigger_offset <= s3_delta);
-    if (s3_placed && s3_hole) begin
-      s4_hole_highest <= sn_ends_highest;
-      s4_hole_trigger <= sn_ends_trigger;
-    end else if (s3_placed) begin
-      s4_hole_highest <= hole_highest && !sn_ends_highest;
-      s4_hole_trigger <= hole_trigger && !sn_ends_trigger;
+    if (s3_placed && sn_ends_highest) begin
+      s4_hole_highest <= s3_hole;
     end else begin
       s4_hole_highest <= hole_highest;
+    end
+    if (s3_placed && sn_ends_trigger) begin
+      s4_hole_trigger <= s3_hole;
+    end else begin
       s4_hole_trigger <= hole_trigger;
     end
     s4_poll_now <= s3_is_done && s3_poll && (!s3_keep || s3_discarded || sn_below_status);

@@ -1926,6 +1926,39 @@ module srg_tb;
     set_timer(2);
   endtask
 
+  // Holes that dropped segments leave must survive a dropped segment of another SN. Bearer 87 keeps
+  // t-Reassembly running with RX_Next just below the trigger, bearer 88 starts it with RX_Next just
+  // below RX_Next_Highest. A tick is 4,096 cycles, so every descriptor lands well inside one tick.
+  task automatic dropped_hole_timers();
+    set_timer(2, 4095);
+    init_bearer(87, 18'd4000);
+    init_bearer(88, 18'd6000);
+
+    // Bearer 87: the entry holds x, then x+2 and x+1 are dropped; x and x+1 complete
+    send_desc(make_desc(87, 18'd4000, 2'b01, 0, 10));
+    send_desc(make_desc(87, 18'd4002, 2'b01, 0, 10));
+    send_desc(make_desc(87, 18'd4002, 2'b10, 10, 10));
+    send_desc(make_desc(87, 18'd4001, 2'b01, 0, 10));
+    send_desc(make_desc(87, 18'd4000));
+    send_desc(make_desc(87, 18'd4001));
+
+    // Bearer 88: x+3 dropped behind x+2, then x+2 dropped and completed; x takes RX_Next to x+3
+    send_desc(make_desc(88, 18'd6001));
+    send_desc(make_desc(88, 18'd6002, 2'b01, 0, 10));
+    send_desc(make_desc(88, 18'd6003, 2'b01, 0, 10));
+    send_desc(make_desc(88, 18'd6002, 2'b11, 50, 10));
+    send_desc(make_desc(88, 18'd6002));
+    send_desc(make_desc(88, 18'd6000));
+
+    wait_cycles(20000);
+    model_expect(87, 4095, 18'd4003, 1, 18'd4002);
+    model_expect(88, 4095, 18'd6004, 1, 18'd6003);
+    send_grant(87, 4095);
+    send_grant(88, 4095);
+    wait_pdus();
+    set_timer(2);
+  endtask
+
   task automatic run_segments();
     // A segment, then the whole PDU, then a segmented SDU for the next SN
     send_each_slice(make_desc(20, 18'd0, 2'b01, 0, 100));
@@ -1998,6 +2031,7 @@ module srg_tb;
     grant_each_slice(25, 100);
     wait_pdus();
     run_arrival_rules();
+    dropped_hole_timers();
   endtask
 
   // BEARER INITIALIZATION
