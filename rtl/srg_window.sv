@@ -636,26 +636,37 @@ module srg_window
   logic [62:0] op_word;
   logic        update_grant_valid;
   logic [8:0]  update_grant_bearer;
+  logic        update_find_repeat;
+  logic        update_find_finish;
   logic        update_expired;
   logic        update_segment_dropped;
 
-  // FIND REGISTERS, one find in flight per slice
+  // FIND REGISTERS, one find per slice from its launch until its result is written
+  // A find result that an arrival carries to a piece end is not final, and its register launches
+  // the find that continues it. The register is held until then, so that find needs no queue place.
   typedef enum logic [2:0] {
     FIND_IDLE,
     FIND_FLIGHT,
     FIND_RESULT,
     FIND_READ,
-    FIND_PINNED
+    FIND_PINNED,
+    FIND_APPLY,
+    FIND_AGAIN
   } find_state_t;
 
   find_state_t find_state [4];
   logic [6:0]  find_bearer [4];
   logic        find_expiry [4];
   logic [17:0] find_from [4];
+  logic [17:0] find_to [4];
+  logic [17:0] find_rx_next [4];
   logic [17:0] find_result [4];
+  logic        find_open [4];              // the result ends at a piece end that an arrival reached
   logic [2:0]  find_index [4];
   logic [3:0]  find_launch;                // find request loaded into the slice channel
+  logic [3:0]  find_again;                 // the launch continues the register's own find
   logic [3:0]  find_taken;                 // pinned find moved into the update queue
+  logic [3:0]  find_done;                  // the register's find result left the update pipeline
 
   // find queues, entry 0 is the head
   logic [6:0]  queue_bearer [4][FIND_DEPTH];
@@ -682,9 +693,11 @@ module srg_window
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       reserve[k] = op_valid && op_may_find && (op_bearer[8:7] == 2'(k));
-      queue_push[k] = update_find_valid && (update_find_bearer[8:7] == 2'(k));
+      queue_push[k] = update_find_valid && !update_find_repeat && (update_find_bearer[8:7] == 2'(k));
       queue_release[k] = finish_may_find && (finish_slice == 2'(k));
-      queue_slot[k] = queue_count[k] - {1'b0, find_launch[k]};
+      queue_slot[k] = queue_count[k] - {1'b0, find_launch[k] && !find_again[k]};
+      find_again[k] = (find_state[k] == FIND_AGAIN);
+      find_done[k] = update_find_finish && (update_find_bearer[8:7] == 2'(k));
     end
   end
 
@@ -737,9 +750,21 @@ module srg_window
               find_state[k] <= FIND_PINNED;
             end
           end
-          default: begin
+          FIND_PINNED: begin
             if (find_taken[k]) begin
+              find_state[k] <= FIND_APPLY;
+            end
+          end
+          FIND_APPLY: begin
+            if (find_done[k] && update_find_valid) begin
+              find_state[k] <= FIND_AGAIN;
+            end else if (find_done[k]) begin
               find_state[k] <= FIND_IDLE;
+            end
+          end
+          default: begin
+            if (find_launch[k]) begin
+              find_state[k] <= FIND_FLIGHT;
             end
           end
         endcase
@@ -747,15 +772,52 @@ module srg_window
     end
   end
 
+  // OVERTAKEN FIND RESULTS
+  // A find result is computed from the bitmap as its last piece was read. An arrival of the result's
+  // SN that the read did not see is applied ahead of it, and its run does not hold the stale
+  // RX_Next or RX_Highest_Status. The result then moves to the run's end, in the find register or
+  // in the holding register, which the arrival's first stage always finds before the result issues.
+  // Hazard: this relies on the slice returning a find result less than nine cycles after the last
+  // read, while an arrival written after that read reaches the first stage at least ten cycles
+  // after it, so no arrival that overtakes a result is applied while the find is in flight.
+  logic        head_complete;
+  logic [3:0]  find_overtaken;
+  logic [17:0] find_result_next [4];
+  logic        find_open_next [4];
+
+  assign head_complete = take_head && track[0].keep && track[0].set && !track[0].seg_drop;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      find_overtaken[k] = head_complete && (track[0].bearer[8:7] == 2'(k)) &&
+                          ((find_state[k] == FIND_RESULT) || (find_state[k] == FIND_READ) ||
+                           (find_state[k] == FIND_PINNED)) &&
+                          (find_bearer[k] == track[0].bearer[6:0]) && (find_result[k] == track[0].sn);
+      find_result_next[k] = find_overtaken[k] ? track[0].run_hi : find_result[k];
+      find_open_next[k] = find_overtaken[k] ? track[0].hi_open : find_open[k];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (find_launch[k]) begin
+      if (find_launch[k] && !find_again[k]) begin
         find_bearer[k] <= queue_bearer[k][0];
         find_expiry[k] <= queue_expiry[k][0];
         find_from[k] <= queue_from[k][0];
+        find_to[k] <= queue_to[k][0];
+        find_rx_next[k] <= queue_rx_next[k][0];
+      end
+      if (find_done[k] && update_find_valid) begin
+        find_from[k] <= update_find_from;
+        find_to[k] <= update_find_to;
+        find_rx_next[k] <= update_find_rx_next;
       end
       if (found_valid[k]) begin
         find_result[k] <= found_sn[18*k +: 18];
+        find_open[k] <= 1'b0;
+      end else begin
+        find_result[k] <= find_result_next[k];
+        find_open[k] <= find_open_next[k];
       end
       if (result_valid[k / 2] && (result_kind[k / 2] == READ_FIND) && (result_select[k / 2] == 1'(k % 2))) begin
         find_index[k] <= result_index[k / 2];
@@ -771,7 +833,7 @@ module srg_window
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
-        queue_count[k] <= queue_count[k] + {1'b0, queue_push[k]} - {1'b0, find_launch[k]};
+        queue_count[k] <= queue_count[k] + {1'b0, queue_push[k]} - {1'b0, find_launch[k] && !find_again[k]};
         queue_reserved[k] <= queue_reserved[k] + {1'b0, reserve[k]} - {1'b0, queue_release[k]};
       end
     end
@@ -779,7 +841,7 @@ module srg_window
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (find_launch[k]) begin
+      if (find_launch[k] && !find_again[k]) begin
         queue_bearer[k][0] <= queue_bearer[k][1];
         queue_expiry[k][0] <= queue_expiry[k][1];
         queue_from[k][0] <= queue_from[k][1];
@@ -854,7 +916,8 @@ module srg_window
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
-        if (update_find_valid && !update_find_expiry && (update_find_bearer[8:7] == 2'(k))) begin
+        if (update_find_valid && !update_find_expiry && !update_find_repeat &&
+            (update_find_bearer[8:7] == 2'(k))) begin
           advance_valid[k] <= {advance_valid[k][ADVANCE_DEPTH-2:0], 1'b1};
         end else if (update_advance_done && (update_find_bearer[8:7] == 2'(k))) begin
           advance_valid[k] <= {1'b0, advance_valid[k][ADVANCE_DEPTH-1:1]};
@@ -878,7 +941,8 @@ module srg_window
           advance_bearer[k][i] <= advance_bearer[k][i + 1];
         end
       end
-      if (update_find_valid && !update_find_expiry && (update_find_bearer[8:7] == 2'(k))) begin
+      if (update_find_valid && !update_find_expiry && !update_find_repeat &&
+          (update_find_bearer[8:7] == 2'(k))) begin
         for (int i = 0; i < ADVANCE_DEPTH; i++) begin
           if (advance_slot[k][i]) begin
             advance_bearer[k][i] <= update_find_bearer[6:0];
@@ -901,9 +965,23 @@ module srg_window
 
   property advance_room;
     @(posedge clk) disable iff (!local_rst_n)
-      (update_find_valid && !update_find_expiry) |-> !advance_valid[update_find_bearer[8:7]][ADVANCE_DEPTH-1];
+      (update_find_valid && !update_find_expiry && !update_find_repeat) |->
+        !advance_valid[update_find_bearer[8:7]][ADVANCE_DEPTH-1];
   endproperty
   assert property (advance_room);
+
+  // A find that continues a find result leaves from the register that the result came from, so
+  // only arrivals and timer checks push into the queue, always into a place they held.
+  property result_from_register;
+    @(posedge clk) disable iff (!local_rst_n)
+      update_find_finish |-> (find_state[update_find_bearer[8:7]] == FIND_APPLY);
+  endproperty
+  assert property (result_from_register);
+
+  for (genvar k = 0; k < 4; k++) begin : g_queue_check
+    assert property (@(posedge clk) disable iff (!local_rst_n)
+      queue_push[k] |-> ({1'b0, queue_slot[k]} < 3'(FIND_DEPTH)));
+  end
 
   // BUILD START
   typedef enum logic [2:0] {
@@ -1011,7 +1089,8 @@ module srg_window
   assign bus_open = (req_valid & ~req_transfer) == 4'd0;
 
   for (genvar k = 0; k < 4; k++) begin : g_candidate
-    assign find_candidate[k] = (queue_count[k] != 2'd0) && (find_state[k] == FIND_IDLE);
+    assign find_candidate[k] = ((queue_count[k] != 2'd0) && (find_state[k] == FIND_IDLE)) ||
+                               (find_state[k] == FIND_AGAIN);
     assign build_candidate[k] = (build_state == BUILD_READY) && (build_bearer[8:7] == 2'(k));
     assign request_candidate[k] = (find_candidate[k] || build_candidate[k]) &&
                                   request_ready[k] && !req_transfer[k];
@@ -1073,6 +1152,13 @@ module srg_window
       req_to <= build_highest_status;
       req_rx_next <= build_rx_next;
       req_tag <= build_tag;
+    end else if (|(find_launch & find_again)) begin
+      req_kind <= REQ_FIND;
+      req_bearer <= find_bearer[request_slice];
+      req_from <= find_from[request_slice];
+      req_to <= find_to[request_slice];
+      req_rx_next <= find_rx_next[request_slice];
+      req_tag <= {1'b0, find_expiry[request_slice]};
     end else if (|find_launch) begin
       req_kind <= REQ_FIND;
       req_bearer <= queue_bearer[request_slice][0];
@@ -1092,6 +1178,7 @@ module srg_window
   logic [8:0]  other_bearer;
   logic [17:0] other_run_lo;
   logic [17:0] other_run_hi;
+  logic        other_open;
   logic [2:0]  other_turn;
   logic        take_other;
   logic        issue_head;
@@ -1224,6 +1311,12 @@ module srg_window
 
   assign other_load = other_found && (!other_valid || take_other);
 
+  // An overtaken result in the holding register moves on there, since take_head rules out a load.
+  logic other_overtaken;
+
+  assign other_overtaken = head_complete && other_valid && (other_kind != UPDATE_SWEEP) &&
+                           (other_bearer == track[0].bearer) && (other_run_hi == track[0].sn);
+
   always_comb begin
     find_taken = 4'd0;
     sweep_taken = 2'd0;
@@ -1257,14 +1350,19 @@ module srg_window
         other_entry <= {other_choice[1], find_index[other_choice[1:0]]};
         other_bearer <= {other_choice[1:0], find_bearer[other_choice[1:0]]};
         other_run_lo <= find_from[other_choice[1:0]];
-        other_run_hi <= find_result[other_choice[1:0]];
+        other_run_hi <= find_result_next[other_choice[1:0]];
+        other_open <= find_open_next[other_choice[1:0]];
       end else begin
         other_kind <= UPDATE_SWEEP;
         other_entry <= {other_choice[0], sweep_index[other_choice[0]]};
         other_bearer <= {other_choice[0], sweep_address[other_choice[0]]};
         other_run_lo <= 18'd0;
         other_run_hi <= 18'd0;
+        other_open <= 1'b0;
       end
+    end else if (other_overtaken) begin
+      other_run_hi <= track[0].run_hi;
+      other_open <= track[0].hi_open;
     end
   end
 
@@ -1296,7 +1394,7 @@ module srg_window
       op_set = 1'b1;
       op_seg_drop = 1'b0;
       op_hole = 1'b0;
-      op_hi_open = 1'b0;
+      op_hi_open = other_open;
       op_may_find = (other_kind == UPDATE_SWEEP);
       op_run_lo = other_run_lo;
       op_run_hi = other_run_hi;
@@ -1342,6 +1440,8 @@ module srg_window
     .find_from       (update_find_from),
     .find_to         (update_find_to),
     .find_rx_next    (update_find_rx_next),
+    .find_repeat     (update_find_repeat),
+    .find_finish     (update_find_finish),
     .expired         (update_expired),
     .segment_dropped (update_segment_dropped),
     .advance_done    (update_advance_done)

@@ -42,9 +42,11 @@ module srg_window_update (
   output logic [17:0]   find_from,
   output logic [17:0]   find_to,
   output logic [17:0]   find_rx_next,
+  output logic          find_repeat,         // the find continues a find result
+  output logic          find_finish,         // a find result leaves the pipeline
   output logic          expired,
   output logic          segment_dropped,
-  output logic          advance_done         // a find result for an advance is written
+  output logic          advance_done         // the final find result of an advance is written
 );
 
   localparam logic [1:0] KIND_DONE = 2'd0;
@@ -81,7 +83,6 @@ module srg_window_update (
   logic [17:0] s2_sn;
   logic [7:0]  s2_elapsed;
   logic [17:0] s2_trigger_sn;
-  logic [17:0] s2_highest_sn;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,7 +110,6 @@ module srg_window_update (
     s2_sn <= op_sn - rx_next;
     s2_elapsed <= tick - start_tick;
     s2_trigger_sn <= rx_next + {7'd0, trigger_offset};
-    s2_highest_sn <= rx_next + {7'd0, highest_offset};
   end
 
   // SECOND STAGE: WHICH POINTERS THE RUN MOVES
@@ -175,9 +175,9 @@ module srg_window_update (
   logic [17:0] s3_sn;
   logic [17:0] s3_high;
   logic [17:0] s3_trigger_sn;
-  logic [17:0] s3_highest_sn;
   logic        s3_advance;
   logic        s3_status_in_run;
+  logic        s3_status_forward;
   logic        s3_placed;
   logic        s3_discarded;
   logic        s3_expired;
@@ -208,9 +208,9 @@ module srg_window_update (
     s3_sn <= s2_sn;
     s3_high <= s2_high;
     s3_trigger_sn <= s2_trigger_sn;
-    s3_highest_sn <= s2_highest_sn;
     s3_advance <= advance;
     s3_status_in_run <= status_in_run;
+    s3_status_forward <= status_forward;
     s3_placed <= placed;
     s3_discarded <= discarded;
     s3_expired <= s2_is_sweep && s2_running && (s2_elapsed >= t_effective);
@@ -255,7 +255,10 @@ module srg_window_update (
   // dropped segment of another SN leaves a hole of its own and must not clear the flag.
   assign sn_ends_highest = (s3_highest_relative != 11'd0) && (s3_sn == {7'd0, s3_highest_relative - 11'd1});
   assign sn_ends_trigger = (s3_trigger_offset != 11'd0) && (s3_sn == {7'd0, s3_trigger_offset - 11'd1});
-  assign find_continue = (s3_advance || s3_status_in_run) && s3_hi_open && high_below_highest;
+  // A find result whose run an arrival carried to a piece end is not final either. An advance then
+  // stops at the piece end as an arrival would, and an expiry leaves RX_Highest_Status as it was.
+  assign find_continue = (s3_advance || s3_status_in_run || s3_status_forward) && s3_hi_open &&
+                         high_below_highest;
 
   logic        s4_valid;
   logic [1:0]  s4_kind;
@@ -267,7 +270,6 @@ module srg_window_update (
   logic [17:0] s4_run_hi;
   logic [62:0] s4_word;
   logic [17:0] s4_trigger_sn;
-  logic [17:0] s4_highest_sn;
   logic [17:0] s4_rx_next;
   logic [10:0] s4_highest;
   logic [10:0] s4_status;
@@ -299,7 +301,6 @@ module srg_window_update (
     s4_run_hi <= s3_run_hi;
     s4_word <= s3_word;
     s4_trigger_sn <= s3_trigger_sn;
-    s4_highest_sn <= s3_highest_sn;
     s4_expired <= s3_expired;
     if (s3_advance) begin
       s4_rx_next <= s3_run_hi;
@@ -384,7 +385,7 @@ module srg_window_update (
   // An empty range from the trigger to RX_Next_Highest needs no find.
   // The expiry is reported once RX_Highest_Status has moved, at the sweep or at the find result.
   assign sweep_direct = s4_expired && (s4_trigger_offset == s4_highest_offset);
-  assign expiry_final = sweep_direct || s4_is_expiry;
+  assign expiry_final = sweep_direct || (s4_is_expiry && !s4_find_continue);
 
   always_comb begin
     running_next = s4_running;
@@ -402,7 +403,9 @@ module srg_window_update (
         status_next = s4_highest_offset;
       end
     end else if (s4_is_expiry) begin
-      if (start_after_expiry) begin
+      if (s4_find_continue) begin
+        status_next = s4_word[39:29];
+      end else if (start_after_expiry) begin
         running_next = 1'b1;
         trigger_next = s4_highest;
         start_next = tick;
@@ -435,17 +438,19 @@ module srg_window_update (
   assign grant_valid = s4_valid && raise;
   assign grant_bearer = s4_bearer;
 
-  assign find_valid = s4_valid && (((s4_is_done || s4_is_advance) && s4_find_continue) ||
-                                   (s4_expired && !sweep_direct));
+  // Every find runs to the window end, so that one that meets an arrival of RX_Next_Highest passes it.
+  assign find_valid = s4_valid && ((!s4_is_sweep && s4_find_continue) || (s4_expired && !sweep_direct));
   assign find_bearer = s4_bearer;
-  assign find_expiry = s4_is_sweep;
+  assign find_expiry = s4_is_sweep || s4_is_expiry;
   assign find_from = s4_is_sweep ? s4_trigger_sn : s4_run_hi;
-  assign find_to = s4_is_sweep ? s4_highest_sn : {s4_rx_next[17:10] + 8'd1, s4_rx_next[9:0]};
+  assign find_to = {s4_rx_next[17:10] + 8'd1, s4_rx_next[9:0]};
   assign find_rx_next = s4_rx_next;
+  assign find_repeat = s4_is_advance || s4_is_expiry;
+  assign find_finish = s4_valid && (s4_is_advance || s4_is_expiry);
 
   assign expired = s4_valid && s4_expired;
   assign segment_dropped = s4_valid && s4_is_done && s4_seg_drop;
-  assign advance_done = s4_valid && s4_is_advance;
+  assign advance_done = s4_valid && s4_is_advance && !s4_find_continue;
 
   assign busy_valid = {s3_valid, s2_valid, op_valid};
   assign busy_entry = {s3_entry, s2_entry, op_entry};
