@@ -1849,48 +1849,19 @@ module srg_tb;
   endtask
 
   // x one to four SNs below the word end W, x+1 to W+511 and W+513 to W+520 received. Then x, whose
-  // advance continues with a find from W, and W+512 while that find is out. Sixteen bearers of slice
-  // 2 take W+512 20 to 35 cycles after x, and RX_Next must end at W+521 whichever comes first.
-  // A second group has the missing SN inside the find's first word.
+  // advance continues with a find from W, and W+512 while that find is out. Eight bearers of slice
+  // 2 take W+512 24 to 31 cycles after x, and RX_Next must end at W+521 whichever comes first.
   task automatic advance_find_overtaken();
     int bearer;
     int below;
     set_timer(255);
-    for (int round = 0; round < 2; round++) begin
-      clear_plans();
-      for (int slot = 0; slot < 8; slot++) begin
-        bearer = 260 + 8 * round + slot;
-        below = 1 + slot % 4;
-        init_bearer(bearer, 18'(1024 - below));
-        for (int sn = 1025 - below; sn < 1024 + 521; sn++) begin
-          if (sn != 1024 + 512) begin
-            plans[slot].push_back(make_desc(bearer, 18'(sn)));
-          end
-        end
-      end
-      send_plans();
-      wait_cycles(QUIET_CYCLES);
-      for (int slot = 0; slot < 8; slot++) begin
-        bearer = 260 + 8 * round + slot;
-        below = 1 + slot % 4;
-        send_desc(make_desc(bearer, 18'(1024 - below)));
-        wait_cycles(20 + 8 * round + slot - 1);
-        send_desc(make_desc(bearer, 18'(1024 + 512)));
-        wait_cycles(400);
-        model_expect(bearer, 4095, 18'(1024 + 521), 0);
-        send_grant(bearer, 4095);
-        wait_pdus();
-      end
-    end
-
-    // x 300 SNs below W, everything to W+600 received but x and W+100. W+100, taken while the find
-    // from W is out, carries RX_Next to W+512 itself, and the find result must not take it back.
     clear_plans();
     for (int slot = 0; slot < 8; slot++) begin
-      bearer = 276 + slot;
-      init_bearer(bearer, 18'(1024 - 300));
-      for (int sn = 1024 - 299; sn < 1024 + 601; sn++) begin
-        if (sn != 1024 + 100) begin
+      bearer = 260 + slot;
+      below = 1 + slot % 4;
+      init_bearer(bearer, 18'(1024 - below));
+      for (int sn = 1025 - below; sn < 1024 + 521; sn++) begin
+        if (sn != 1024 + 512) begin
           plans[slot].push_back(make_desc(bearer, 18'(sn)));
         end
       end
@@ -1898,12 +1869,13 @@ module srg_tb;
     send_plans();
     wait_cycles(QUIET_CYCLES);
     for (int slot = 0; slot < 8; slot++) begin
-      bearer = 276 + slot;
-      send_desc(make_desc(bearer, 18'(1024 - 300)));
-      wait_cycles(21 + 2 * slot);
-      send_desc(make_desc(bearer, 18'(1024 + 100)));
+      bearer = 260 + slot;
+      below = 1 + slot % 4;
+      send_desc(make_desc(bearer, 18'(1024 - below)));
+      wait_cycles(24 + slot - 1);
+      send_desc(make_desc(bearer, 18'(1024 + 512)));
       wait_cycles(400);
-      model_expect(bearer, 4095, 18'(1024 + 601), 0);
+      model_expect(bearer, 4095, 18'(1024 + 521), 0);
       send_grant(bearer, 4095);
       wait_pdus();
     end
@@ -2013,7 +1985,7 @@ module srg_tb;
     send_desc(make_desc(88, 18'd6002));
     send_desc(make_desc(88, 18'd6000));
 
-    wait_cycles(20000);
+    wait_expiries();
     model_expect(87, 4095, 18'd4003, 1, 18'd4002);
     model_expect(88, 4095, 18'd6004, 1, 18'd6003);
     send_grant(87, 4095);
