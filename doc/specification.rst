@@ -12,6 +12,8 @@ The RTL is frozen at commit 77027fa. A later change to it needs a reason from a 
 * The arrival rules of TS 38.322 sections 5.2.3.2.2 to 5.2.3.2.4 and 5.3.4. A PDU whose bytes were all received before is discarded, a dropped segment counts as placed, an expiry raises its request with its find result, a timer starts only once an advance is final, and a build does not read the word of a bearer whose advance waits for a find. The slice's ports keep their widths, and its arrival result gives the discard as ``set`` with ``seg_drop``. Reason: bench cases that failed on the frozen RTL. In the segments run, a segment of a received SN held the segment entry for good, a repeated SDU started the timer, polls on discarded PDUs waited, a bearer whose segments were dropped got no report, and a timer started at a word end. In the grants run, a grant just after an expiry's request, or during an advance's find, reported the state from before the expiry or a word end as ACK_SN.
 * The pass-through stages have no reset, so the bus carries every beat through a core reset. Reason: with the valid flops cleared by the core reset, the bench's resets run lost 76 of 677 beats over core resets of 12.5 and 40 ns.
 * The AHB-Lite slave's address-phase registers are cleared by ``hresetn`` itself rather than by its synchronizer, so an address phase in the first cycle after ``hresetn`` rises is taken and waits in its data phase. Reason: with ``ahb_hready`` from an interconnect, the resets run lost a write of ``T_REASSEMBLY`` at the first and at the second ``hclk`` edge after ``hresetn`` rose, and a counter read there returned 0.
+* A dropped segment of another SN keeps the hole bits 61 and 62 of the window word. Reason: in the segments run, t-Reassembly stopped with the dropped SDU at RX_Next missing bytes, so no expiry and no NACK came.
+* A find result takes the arrivals applied while its find was out, and every find runs to the window end. Reason: in the grants run, an advance whose find met the arrival of the next word's first missing SN left RX_Next and ACK_SN on that received SN. An expiry whose find met the arrival of RX_Next_Highest has the same cause.
 * The core takes no counter value while in reset. Reason: the reset cleared the core's held flag while the fabric's request was still up, so ``count_value`` reloaded from the cleared counters while the fabric could still capture it, and the resets run read 0 two and three ``hclk`` edges after ``rst_n`` fell.
 
 Function
@@ -118,7 +120,7 @@ t-Reassembly
 
 A tick is ``TICK_DIV + 1`` core cycles and the time base is an 8-bit tick count. Each bearer stores its running flag and start tick. A sweep reads every bearer's word in idle slots. A bank has 256 words and gets at least one slot in four, so a sweep takes at most 1,024 cycles while the grant-request queue has room. A check of a running timer may send a find, so it also waits for a place in its slice's find queue, and finds that keep that queue full stretch the sweep. The sweep checks a timer against the ``T_REASSEMBLY`` in force at that check, and a new ``TICK_DIV`` takes effect at the next tick. With ``TICK_DIV`` at least 2,047 a timer is seen expired within one tick of its expiry while the grant-request queue has room and the slice's find queue has a place. Expiry runs TS 38.322 section 5.2.3.2.4. A find gives the new RX_Highest_Status, the timer restarts if RX_Next_Highest is still above it (plus one), and the grant request is raised only then.
 
-Starting and stopping follow section 5.2.3.2.3, with the segment entry standing for the missing byte segments. A dropped segment counts as placed, and its SDU as having missing bytes, because the sender repeats its bytes only after a NACK. A discarded PDU runs no timer rule. While a find continues an advance, RX_Next stands at a word end, so the timer can stop there but starts only when the find result is written. Bits 61 and 62 of the window word keep whether the SDU just below RX_Next_Highest, and the one just below RX_Next_Status_Trigger, has such a hole. Only an arrival of the held SN can change the entry, so the arrival results keep both bits current. The stop rule uses the trigger's bit, and the start and restart rules use the other. A timer that has been running for 256 ticks or more cannot be told from a fresh one, which is why ``T_REASSEMBLY`` is limited to 255 ticks.
+Starting and stopping follow section 5.2.3.2.3, with the segment entry standing for the missing byte segments. A dropped segment counts as placed, and its SDU as having missing bytes, because the sender repeats its bytes only after a NACK. A discarded PDU runs no timer rule. While a find continues an advance, RX_Next stands at a word end, so the timer can stop there but starts only when the find result is written. Bits 61 and 62 of the window word keep whether the SDU just below RX_Next_Highest, and the one just below RX_Next_Status_Trigger, has such a hole. Only an arrival of an SDU's own SN changes that SDU, so each bit takes the hole of every placed arrival of its SN and keeps its value for any other arrival. A dropped segment of another SN leaves a hole of its own and does not clear either bit. The stop rule uses the trigger's bit, and the start and restart rules use the other. A timer that has been running for 256 ticks or more cannot be told from a fresh one, which is why ``T_REASSEMBLY`` is limited to 255 ticks.
 
 Poll
 ~~~~
@@ -161,10 +163,11 @@ Window state (``srg_window``):
 * Each bank keeps a table of eight words in flight. An accepted arrival pins an entry. Its result, a find result or a timer check passes through a four-stage read-modify-write pipeline and is written back. Reads merge with the table, so a later arrival of the same bearer sees the newest values.
 * The window SRAM address, enable and write pins pass a registered-select 2:1 mux after their registers: the descriptor register in an arrival's cycle, the port register otherwise. This takes ``pdu_valid`` off the long paths, and it is the one place where a macro input does not come straight from a register.
 * RX_Next and RX_Highest_Status move to a run's end when the run contains them, forward only. A run that ends below RX_Next is ignored.
-* An advance that reaches a piece end sends a find over ``[run_hi, RX_Next + 1024)`` when ``run_hi`` is below RX_Next_Highest. Expiry has two phases: the sweep stops the timer, counts the expiry and sends a find over ``[trigger, RX_Next_Highest)``; the find result moves RX_Highest_Status, restarts the timer when RX_Next_Highest is above RX_Highest_Status + 1, and raises the grant request. When that range is empty, the sweep does all of it.
+* An advance that reaches a piece end sends a find over ``[run_hi, RX_Next + 1024)`` when ``run_hi`` is below RX_Next_Highest. Expiry has two phases: the sweep stops the timer, counts the expiry and sends a find over ``[trigger, RX_Next + 1024)``; the find result moves RX_Highest_Status, restarts the timer when RX_Next_Highest is above RX_Highest_Status + 1, and raises the grant request. When that range is empty, the sweep does all of it.
 * A build does not take the window word of a bearer while a find that continues an advance of that bearer is out, since RX_Next and RX_Highest_Status may then stand at a word end. A read that overlaps such a find is repeated. The bearers of these finds are kept per slice, in the order in which the slice answers them.
 * The four slices share one set of request registers, each with its own ``req_valid``, which takes about 130 nets out of the south channel over the last slice. A request is loaded only for a slice that showed ``req_ready`` at the last edge with no transfer, so it transfers at the next edge and never holds the bus while another slice waits. Slices take turns in round robin, so the bus carries one request every two cycles.
-* A slice has one find in flight. Within a slice finds go first, but a build never waits behind more than one find.
+* Every find runs to ``RX_Next + 1024``, so it sees every arrival written before it reads the word. An arrival written after that read may be applied before the find result. A result is an SN that read missing, so the first stage of each arrival that completes an SDU compares its SN with the bearer's pending find results, and on a match moves the result to the end of the arrival's run. A run that ends at a piece end leaves the result open. An advance then stops at that piece end and continues with a find, as an arrival's advance does, and an expiry keeps RX_Highest_Status and its request back and finds again from there. This relies on the slice returning a find result eight cycles after the read of its last piece, while an arrival written after that read reaches the first update stage ten or more cycles after it.
+* A slice has one find from its launch until its result is written, and a find that continues a find result leaves from the same register without a place in the queue. Within a slice finds go first, but a build never waits behind more than one find.
 * ``pdu_ready`` is also low while the arrival tracker or a bank table is full.
 * Every input from a slice passes a plain register before any logic, and every output to a slice comes straight from a register, because slice 0 sits about 480 um from the east region. The verdict still reaches the slice in its cycle 3. An arrival result reaches the window table at edge 14 at the earliest for an arrival accepted at edge 0, so the third later descriptor of the same bearer is the first that can see its advance.
 * The window unit takes the core reset through one more register, so it enters and leaves reset one cycle after the rest of the core. During the reset sweep each bank takes an initialization write at most every second cycle.
