@@ -22,6 +22,15 @@ set_timing_derate -late 1.05
 # The SRAM macros have a typical view only, so they take a 10% derate
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+# The slices' timing views carry their own derates, since a setup or hold arc
+# holds clock and data delays inside the slice that no derate here reaches.
+# Their arcs are therefore not derated again. Flat timing links the slice
+# netlist instead of its view, and its cells keep the derates above.
+set slice_views [get_lib_cells -quiet */srg_slice]
+if {[llength $slice_views] > 0} {
+  set_timing_derate -cell_delay -early 1.0 $slice_views
+  set_timing_derate -cell_delay -late 1.0 $slice_views
+}
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

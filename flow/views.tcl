@@ -3,13 +3,15 @@ read_db $level_dir/final.odb
 source $platform_dir/setRC.tcl
 
 # VIEW CONSTRAINTS
-# The clock port's driving cell would be counted into every arc, and the
-# derates would be paid twice once the next level applies its own, so both
-# go. Case analysis goes too, so that the scan arcs are in the model.
+# The clock port's driving cell would be counted into every arc, so it goes.
+# The derates stay: a setup or hold arc of the model holds the level's own
+# clock and data delays, which no derate at the next level reaches, so the
+# next level derates the block's instances no further. Case analysis goes
+# too, so that the scan arcs are in the model.
 set flow_sdc [open $::env(FLOW_SDC)]
 set view_sdc [open $level_dir/final_view_$corner.sdc w]
 foreach line [split [read $flow_sdc] "\n"] {
-  if {![regexp {^\s*(set_driving_cell|set_timing_derate|set_case_analysis)} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_case_analysis)} $line]} {
     puts $view_sdc $line
   }
 }
