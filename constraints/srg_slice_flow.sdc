@@ -7,6 +7,10 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 10 [all_outputs]
+# The top's channel route loads a slice output with about 22 fF before its
+# first repeater, so the layout sizes the output drivers for 25 fF. Sign-off
+# keeps the specification's 10 fF.
+set_load 25 [get_ports -filter "direction == output" {rec_* arr_done_* req_ready cfg_init_ready}]
 
 # DERATES
 set_timing_derate -early 0.95
