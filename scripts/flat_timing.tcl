@@ -44,9 +44,85 @@ foreach slice $slice_instances {
   read_spef -path $slice $::env(SLICE_SPEF)
 }
 
+# PORT BUDGET REFERENCE
+# The port budgets count from the mean clock arrival over all registers,
+# the slices' included, and a register at that arrival stands for it. The
+# SDC's own search may take a slice register, which lies on another branch
+# of the tree from the root on: it then shares almost no clock path with a
+# port path's register, and the 5% derates on both latencies cost that path
+# about 24 ps at SS (run record 18). Here the reference is the top's
+# register nearest the mean over all registers, as sign-off takes one of
+# the top's registers at this level. Clock gates are no registers here.
+proc in_top {pin} {
+  expr {[lindex [split [get_full_name $pin] /] 0] ni $::slice_instances}
+}
+
+proc register_arrivals {clock} {
+  set head "($clock ^) r "
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      dict set arrivals $pin [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $arrivals
+}
+
+set reference_figures {}
+proc flat_reference {clock} {
+  set_propagated_clock [all_clocks]
+  set arrivals [register_arrivals $clock]
+  if {[dict size $arrivals] == 0} {
+    error "flat timing: $clock reaches no register"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set reference ""
+  set gap 0.0
+  dict for {pin time} $arrivals {
+    if {[in_top $pin] && ($reference eq "" || abs($time - $mean) < $gap)} {
+      set reference $pin
+      set gap [expr {abs($time - $mean)}]
+    }
+  }
+  if {$reference eq ""} {
+    error "flat timing: $clock reaches no register of the top"
+  }
+  lappend ::reference_figures [list $clock $mean [dict get $arrivals $reference] [get_full_name $reference]]
+  return [list -clock $clock -reference_pin $reference]
+}
+
 # CONSTRAINTS
+# The SDC is read with its reference search replaced by the one above. An
+# SDC that sources another of the project's is read as one text.
+proc sdc_text {file} {
+  set stream [open $file]
+  set lines {}
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced] && [file pathtype $sourced] eq "relative"} {
+      lappend lines [sdc_text $sourced]
+    } else {
+      lappend lines $line
+    }
+  }
+  close $stream
+  return [join $lines "\n"]
+}
+set sdc_text [sdc_text $::env(SDC)]
+if {[string first at_mean_arrival $sdc_text] < 0} {
+  error "flat timing: $::env(SDC) sets no port budget against the mean arrival"
+}
+set flat_sdc $output_prefix.sdc
+set sdc_copy [open $flat_sdc w]
+puts $sdc_copy [string map {at_mean_arrival flat_reference} $sdc_text]
+close $sdc_copy
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 
 # A SPEF that missed its level leaves tens of thousands of drivers without
@@ -91,6 +167,11 @@ proc failing_endpoints {side} {
 set figures [open $output_prefix.txt w]
 puts $figures "mode $check_mode"
 puts $figures "corner $check_corner"
+foreach entry $reference_figures {
+  lassign $entry clock mean arrival pin
+  puts $figures [format "reference %s %.1f %.1f %s" $clock $mean $arrival $pin]
+  puts [format "NOTE reference %s: mean arrival %.1f ps over all registers, %.1f ps at %s" $clock $mean $arrival $pin]
+}
 foreach {check side} {setup max hold min} {
   set wns [sta::worst_slack -$side]
   set tns [sta::total_negative_slack -$side]
