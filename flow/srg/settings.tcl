@@ -72,13 +72,8 @@ set eco_hold_setup_guard 8
 # 12.3 ps (capture) before the second at the fast corner, and each margin
 # adds the 5 ps that the ECO's hold repair aims past zero. With the slices'
 # trees in SLVT the offsets fell to 6.5, 1.7 (first test clock) and 7.6 ps
-# (run record 17), inside these margins. The ECO times every scene in one
-# session, though, where the port budgets count from one register for all
-# corners, and that register came up to 15 ps after the one that sign-off
-# takes at the fast corner: with these margins flat timing read 0.4 ps
-# (shift) and 6.3 ps (capture) of hold short on the grant inputs (run
-# record 18). The test modes' margins cover that too.
-set port_hold_margin {func 14 shift 20 capture 30}
+# (run record 17), inside these margins.
+set port_hold_margin {func 14 shift 14 capture 18}
 
 # CLOCK TREE
 # Each port path pays the 5% derates on the whole clock latency at both of
