@@ -5,6 +5,12 @@ design = "designs/srg.json"
 # The four shift clocks come from one tester at fixed offsets
 related_clocks = [["shift_clk0", "shift_clk1", "shift_clk2", "shift_clk3"]]
 
+# The slices' timing views are written with the slice's own 5% derates, because their setup and
+# hold arcs hold clock and data delays inside the slice that no derate at the top reaches. The top
+# therefore derates the slice instances no further (1.0), and flat timing of both levels checks the
+# result. The derate is not depth-based; this key is the only place for the reason.
+timing.depth_derates = "the slice instances take a derate of 1.0 because their timing views already carry the slice's own 5% derates, on their setup and hold arcs too; flat timing of both levels with 5% on every cell checks the split"
+
 [vars]
 variant = "func"
 
