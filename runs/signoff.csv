@@ -30,15 +30,15 @@ srg_slice-func,bench_lone_build_first_row_cycles,173
 srg_slice-func,bench_nack_ranges_per_cycle,4
 srg_slice-func,bench_peak_builds,4
 srg_slice-func,bench_r11_latency_cycles,42
-srg_slice-func,cell_area_um2,6697.02
+srg_slice-func,cell_area_um2,6685.99
 srg_slice-func,core_area_um2,17069.9
 srg_slice-func,die_area_um2,17815.9
 srg_slice-func,excepted_endpoints,8
 srg_slice-func,exceptions,5
-srg_slice-func,hold_slack_ns,0.010081
+srg_slice-func,hold_slack_ns,0.009597
 srg_slice-func,period_ns,0.709
-srg_slice-func,power_mw,79.7529
-srg_slice-func,setup_slack_ns,0.025325
-srg_slice-func,synth_cells,45850
+srg_slice-func,power_mw,79.7684
+srg_slice-func,setup_slack_ns,0.023538
+srg_slice-func,synth_cells,45657
 srg_slice-func,timed_endpoints,47575
-srg_slice-func,wire_length_um,446878
+srg_slice-func,wire_length_um,453076
