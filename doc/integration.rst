@@ -284,7 +284,7 @@ Each budget is the share of its clock period that the chip uses outside the bloc
 
 The mode SDCs set these budgets with ``at_mean_arrival``, a procedure of the sign-off installation that refers each budget to the register whose latency lies nearest the mean. A chip flow that reads the SDCs without it needs the same reference from the Liberty models' latency.
 
-Inside the block, sign-off applies 5% on-chip variation (0.95 early, 1.05 late) and a 10% derate on the SRAM macros. The Liberty models carry no derate, so the chip applies its own once.
+Inside the block, sign-off applies 5% on-chip variation (0.95 early, 1.05 late) and a 10% derate on the SRAM macros. The Liberty models carry these derates, on their setup and hold arcs too, because those arcs hold clock and data delays inside the block that no derate outside it reaches. The chip therefore gives the block's instance a derate of 1.0 and derates its own cells and nets as usual.
 
 Timing results
 ~~~~~~~~~~~~~~
@@ -369,7 +369,7 @@ Hand-off views
      - Obstructs M1 to M9 over the whole outline.
    * - Liberty, slow, fast and typical
      - views stage, on the final layout's extraction
-     - Timing models written from the flow's constraints without driving cell, derates or case analysis, so that the scan arcs are in them. They are written with no transition at the clock ports.
+     - Timing models written from the flow's constraints with their derates and without driving cell or case analysis, so that the scan arcs are in them. They are written with no transition at the clock ports.
    * - Verilog netlist
      - finish stage
      - The final netlist after the last ECO round. It instantiates ``srg_slice`` and the SRAM macros as cells. Simulation models of the three SRAMs are in the repository's ``macros/`` folder.

@@ -241,7 +241,7 @@ The die is long east-west, about 2.8:1, and its size follows from the regions be
 Clocks and test
 ---------------
 
-``core_clk`` enters at the middle of the south edge. The floorplan places the clock muxes of the four slices together beside the ``clk`` pin, and the core's mux 7 um east of the pin. The core's mux drives the top's own registers, which span the die (the pass-through stages along both channels, the window state and STATUS logic in the east region), so the middle of the die keeps the ends of both channels about equally far. All five muxes keep their places while the tree is built, so that the functional clock reaches each of them at once. Left free, the tree builder had kept the core's mux beside the pin on one placement and moved it to the north edge on another (run record 13). A slice's registers lie about 160 ps behind its clock pin at SS, more as the pin's slew grows (167 ps at 40 ps of slew), and the tree builder counts the slice's latest register (183 ps) in their place, so each slice gets delay cells (BUFx4f) right behind its mux, as many as bring its registers nearest the mean arrival of the core registers on the tree stage's estimate. The muxes, the delay cells and the slices' own trees are SLVT like the top's tree, so that their delay falls from SS to FF as the tree's does; with RVT muxes and delay cells trimmed to RVT and LVT, slices that met the mean at SS came up to 41 ps before it at FF. Routing moves each slice by some ps from the estimate, so the first ECO round adds or takes out delay cells beside the mux on the routed wires, and every round changes the threshold voltage of the delay cell nearest each mux, which keeps its wires. The tree's estimate misses most on its longest wires, which routed came up to 58 ps later than estimated; so the top's tree aims at 40 ps of slew, bounds the way between its cells and gives its upper levels a non-default rule (run record 13). Each level's own sign-off counts the port budgets from its own registers, while flat timing of the whole block counts them from all registers; both pass on the present build (README). ``fabric_clk`` serves only the west region, and its mux stands beside the ``hclk`` pin.
+``core_clk`` enters at the middle of the south edge. The floorplan places the clock muxes of the four slices together beside the ``clk`` pin, and the core's mux 7 um east of the pin. The core's mux drives the top's own registers, which span the die (the pass-through stages along both channels, the window state and STATUS logic in the east region), so the middle of the die keeps the ends of both channels about equally far. All five muxes keep their places while the tree is built, so that the functional clock reaches each of them at once. Left free, the tree builder had kept the core's mux beside the pin on one placement and moved it to the north edge on another (run record 13). A slice's registers lie about 160 ps behind its clock pin at SS, more as the pin's slew grows (167 ps at 40 ps of slew), and the tree builder counts the slice's latest register (183 ps) in their place, so each slice gets delay cells (BUFx4f) right behind its mux, as many as bring its registers nearest the mean arrival of the core registers on the tree stage's estimate. The muxes, the delay cells and the slices' own trees are SLVT like the top's tree, so that their delay falls from SS to FF as the tree's does; with RVT muxes and delay cells trimmed to RVT and LVT, slices that met the mean at SS came up to 41 ps before it at FF. Routing moves each slice by some ps from the estimate, so the first ECO round adds or takes out delay cells beside the mux on the routed wires, and every round changes the threshold voltage of the delay cell nearest each mux, which keeps its wires. The tree's estimate misses most on its longest wires, which routed came up to 58 ps later than estimated; so the top's tree aims at 40 ps of slew, bounds the way between its cells and gives its upper levels a non-default rule (run record 13). The slice's timing views carry its 5% derates, since their setup and hold arcs hold clock and data delays inside the slice that no derate at the top reaches, and the top gives the slice instances no derate of its own. Each level's own sign-off counts the port budgets from its own registers. Flat timing of the whole block counts them from the mean over all registers, with the top's register nearest that mean as the reference, so that a port path pays no derate on a slice's branch of the tree. The README says which of these ran on the present build. ``fabric_clk`` serves only the west region, and its mux stands beside the ``hclk`` pin.
 
 .. list-table:: Clock selection
    :header-rows: 1

@@ -486,3 +486,43 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      - 0
      - 0
      - 10,675 (routed)
+   * - :doc:`18_window_finds_and_level_budgets`
+     - srg
+     - scratch clone of d5d0536 with derated slice views
+     - GDS and views, flat timing
+     - +1.1 (flow), +0.2 (flat)
+     - 0
+     - -6.3 (flat, capture)
+     - 0
+     - 0
+     - 10,747 (routed)
+   * - :doc:`18_window_finds_and_level_budgets`
+     - srg
+     - the same, slice outputs sized for 25 fF, flat timing with the top's reference register
+     - GDS and views, flat timing
+     - +3.5 (flow), +7.4 (flat)
+     - 0
+     - +9.6 (flat)
+     - 0
+     - 0
+     - 10,699 (routed)
+   * - :doc:`18_window_finds_and_level_budgets`
+     - srg_slice
+     - 7b19dc2, empty build folder
+     - whole sign-off run, recorded (SIGNOFF PASS)
+     - +23.5 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 6,686 (routed)
+   * - :doc:`18_window_finds_and_level_budgets`
+     - srg
+     - b545e94, port hold margins of 20 and 30 ps
+     - GDS and views
+     - -13.6 (flow, grant inputs)
+     - -0.09
+     - +1.5 (flow)
+     - 0
+     - 0
+     - 10,812 (routed)
