@@ -52,17 +52,7 @@ set_output_delay {*}$core -min 0 [get_ports pdu_ready]
 # GRANTS AND GRANT REQUESTS
 set grant_inputs [get_ports {grant_valid grant_bearer* grant_bytes* grant_req_ready}]
 set grant_outputs [get_ports {grant_ready grant_req_valid grant_req_bearer*}]
-# Synthesis and placement time ideal clocks, which hide the 5% derates on
-# the tree's latency at both ends of a port path, about 40 ps at SS. The
-# grant inputs run through six levels of logic into the grant queue, and
-# on one build they came out of the ECO 13.6 ps short with that logic as
-# synthesized, so they keep 40 ps more until the tree is built.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set grant_guard 0
-} else {
-  set grant_guard 40
-}
-set_input_delay {*}$core -max [expr {0.50 * $core_period + $grant_guard}] $grant_inputs
+set_input_delay {*}$core -max [expr {0.50 * $core_period}] $grant_inputs
 set_input_delay {*}$core -min 0 $grant_inputs
 set_output_delay {*}$core -max [expr {0.50 * $core_period}] $grant_outputs
 set_output_delay {*}$core -min 0 $grant_outputs
