@@ -58,7 +58,7 @@ With the slice outputs resized, flat setup at SS failed on 15 output ports of th
 ECO port hold margins
 ---------------------
 
-The same scratch build read flat hold 0.4 ps (shift) and 6.3 ps (capture) short on the grant inputs with the old reference, while the ECO, which times every scene in one session with one reference register for all corners, saw every input path above its margin. Margins of 20 ps (shift) and 30 ps (capture) cleared that, but on the build of the repaired RTL the grant inputs then came out of the ECO 13.6 ps short of setup at SS, and the margins went back to 14 and 18 ps. The miss stayed at 13.9 ps without them: the grant logic as synthesized for the new RTL is six levels deep (OR4, AO21, AND2, AO33, OA332), and a 40.8 ps hold buffer at ``grant_bytes[8]`` placed before routing could not come out, since a port drives it. The flow's SDC now gives the grant inputs 40 ps more budget until the tree is built, for the derates on the tree's latency that ideal clocks hide in synthesis and placement.
+The same scratch build read flat hold 0.4 ps (shift) and 6.3 ps (capture) short on the grant inputs with the old reference, while the ECO, which times every scene in one session with one reference register for all corners, saw every input path above its margin. Margins of 20 ps (shift) and 30 ps (capture) cleared that, but on the build of the repaired RTL the grant inputs then came out of the ECO 13.6 ps short of setup at SS, and the margins went back to 14 and 18 ps. The miss stayed at 13.9 ps without them: the grant logic as synthesized for the new RTL is six levels deep (OR4, AO21, AND2, AO33, OA332), and a 40.8 ps hold buffer at ``grant_bytes[8]`` placed before routing could not come out, since a port drives it. A trial that gave the grant inputs 40 ps more budget until the tree is built (a666862), for the derates on the tree's latency that ideal clocks hide in synthesis and placement, changed the top's synthesis: after two ECO rounds setup was 3.9 ps short, but hold was 32.9 ps short in shift at FF on pass-through inputs and the router left 12 violations. It was taken back (521bc26), and the grant inputs' miss stands in signoff/pending.
 
 Hand-off read-back
 ------------------
@@ -77,4 +77,11 @@ The slice was built from a clean build folder on the flow of 7b19dc2 and signed 
 
 Its static drop at the loss burst is 0.389% (2.73 mV), and mutants are caught at 86.7% and 85%.
 
-The top was laid out again from its synthesis on the flow of a666862 (the grant inputs' guard). Its sign-off, the slice's shift-power variant, the read-back and the project's other checks on that layout are listed in the README's open items where they were not run to the end in this round.
+The top was laid out again from its synthesis on the flow of 85f2991. Its last ECO round reads:
+
+.. code-block:: text
+
+   setup_wns_slow_ns -0.0139 hold_wns_slow_ns 0.0231 setup_wns_fast_ns 0.1348 hold_wns_fast_ns 0.0096
+   hold_wns_shift_fast_ns 0.0022 hold_wns_capture_fast_ns 0.0015 setup_tns_ns -0.0869 router_violations 0
+
+The top's sign-off, the slice's shift-power variant, flat timing, the read-back and the layout targets were not run on this layout in this round. The top's lock, design, bench and coverage checks passed on the repaired RTL; its mutant check is listed in the README if it did not finish.

@@ -526,3 +526,23 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      - 0
      - 0
      - 10,812 (routed)
+   * - :doc:`18_window_finds_and_level_budgets`
+     - srg
+     - 85f2991, top from its placement in the build folder of 7b19dc2
+     - GDS and views (flow only)
+     - -13.9 (flow, grant inputs)
+     - -0.09
+     - +1.5 (flow)
+     - 0
+     - 0
+     -
+   * - :doc:`18_window_finds_and_level_budgets`
+     - srg
+     - a666862, 40 ps more on the grant inputs before the tree (taken back)
+     - second ECO round, stopped
+     - -3.9 (flow)
+     - -0.03
+     - -32.9 (flow, shift)
+     - 0
+     - 12
+     -
