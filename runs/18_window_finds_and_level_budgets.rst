@@ -84,4 +84,4 @@ The top was laid out again from its synthesis on the flow of 85f2991. Its last E
    setup_wns_slow_ns -0.0139 hold_wns_slow_ns 0.0231 setup_wns_fast_ns 0.1348 hold_wns_fast_ns 0.0096
    hold_wns_shift_fast_ns 0.0022 hold_wns_capture_fast_ns 0.0015 setup_tns_ns -0.0869 router_violations 0
 
-The top's sign-off, the slice's shift-power variant, flat timing, the read-back and the layout targets were not run on this layout in this round. The top's lock, design, bench and coverage checks passed on the repaired RTL; its mutant check is listed in the README if it did not finish.
+The top's sign-off, the slice's shift-power variant, flat timing, the read-back and the layout targets were not run on this layout in this round. The top's lock, design, bench, coverage and mutant checks passed on the repaired RTL in a CI run of 4680f98 (mutants 86.7% and 85%); that CI run had not reached its flow when this record was written.
