@@ -14,6 +14,19 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 read_test_modes
 
+# HARDENED BLOCKS' OUTPUT ARCS
+# Flat timing read the slice's clock-to-output arcs longer than its view:
+# 344.6 ps from slice 0's clock pin to rec_length[3] against the view's
+# 332.4 ps at SS, which left eight paths into the merge and the window
+# 4.7 ps short there while the view gave them 8.1 ps (run record 19). The
+# ECO therefore times the late arcs of hardened blocks 4% longer in mission
+# mode, so that it repairs the level's half of such paths for flat timing.
+# Sign-off's constraints take the views as they are.
+set block_masters [lsort -unique [lmap inst [hardened_blocks] {[$inst getMaster] getName}]]
+foreach master $block_masters {
+  set_timing_derate -cell_delay -late 1.04 [get_lib_cells */$master]
+}
+
 set block [ord::get_db_block]
 set top_layer [lindex [split $signal_layers -] 1]
 set_routing_layers -signal $signal_layers -clock M4-$top_layer
@@ -293,13 +306,30 @@ if {[llength $misses] > 0 || $clock_cells_changed > 0} {
     report_checks -path_delay max -slack_max $late_slack -group_path_count 1000 -endpoint_path_count 1 -format full
   }
   set late_holds {}
+  set port_holds {}
   foreach name [lsort -unique [regexp -all -inline {\mhold[0-9]+(?=/Y)} $late_paths]] {
-    # One that a port drives stays, or the logic behind it would hang on the port
-    if {[llength [[[[$block findInst $name] findITerm A] getNet] getBTerms]] == 0} {
+    set inst [$block findInst $name]
+    if {[llength [[[$inst findITerm A] getNet] getBTerms]] == 0} {
       lappend late_holds $name
+      continue
+    }
+    # One that a port drives comes out only where its one load is a buffer,
+    # the port's input buffer, which then takes the port itself; any other
+    # would leave the logic behind it hanging on the port. Such a buffer
+    # delays every path of the port: on grant_bytes[8] one of 40.8 ps stood
+    # ahead of the grant queue's six levels of reservation logic, and left
+    # it 13.9 ps short of setup at SS (run record 18).
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      lappend port_holds $name
     }
   }
-  puts "eco: [llength $late_holds] hold buffers on paths that miss setup taken out"
+  puts "eco: [llength $late_holds] hold buffers on paths that miss setup taken out, and [llength $port_holds] that a port drives"
 
   # REPAIR
   if {!$incremental} {
@@ -312,6 +342,18 @@ if {[llength $misses] > 0 || $clock_cells_changed > 0} {
 
   if {[llength $late_holds] > 0} {
     remove_buffers {*}[get_cells $late_holds]
+  }
+  foreach name $port_holds {
+    set port_net [get_full_name [get_nets -of_objects [get_pins $name/A]]]
+    set stem [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
+    set load [get_full_name [get_pins -of_objects [get_nets $stem] -filter "direction == input"]]
+    disconnect_pin $stem $load
+    disconnect_pin $stem $name/Y
+    disconnect_pin $port_net $name/A
+    delete_instance $name
+    delete_net $stem
+    connect_pin $port_net $load
+    puts "eco: $name taken out, $load on $port_net"
   }
   # The wires are extracted here, so hold repair may keep a smaller guard
   # of setup slack than before routing (eco_hold_setup_guard).
@@ -337,16 +379,70 @@ if {[llength $misses] > 0 || $clock_cells_changed > 0} {
   # kept, or else the slowest that leaves setup its margin. A fixed guard of
   # 15% of a pad's delay had refused BUFx2 on 22 ps of setup slack, and left
   # 0.7 ps of hold short in shift and capture.
+  #
+  # Where no pad fits, the register at the endpoint may take another size
+  # or threshold voltage of its scan flop: on grant_bytes[3] to the grant
+  # queue the reservation logic left no input pin with setup slack for a
+  # pad (27 ps, and a BUFx2 took 23 ps of it), while SDFHx4 in place of
+  # SDFHx1 gave the same flop 4.7 ps more hold at no cost to its setup
+  # (run record 19). A variant is kept only if it leaves the flop's own
+  # setup slack and the setup and hold slack of the paths that it launches
+  # at least at the margins, or no worse where they were below them.
+  proc size_register_for_hold {endpoint setup_margin hold_margin} {
+    set cell [get_cells -of_objects $endpoint]
+    set master [get_name [get_lib_cells -of_objects $cell]]
+    if {![regexp {^(SDFH)x[0-9]+_ASAP7_75t_(R|L|SL)$} $master -> kind]} {
+      return 0
+    }
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set floors [list \
+      [expr {min([get_property $endpoint slack_max], $setup_margin)}] \
+      [expr {min([get_property $output slack_max], $setup_margin)}] \
+      [expr {min([get_property $output slack_min], $hold_margin)}]]
+    set best $master
+    set best_hold [expr {[get_property $endpoint slack_min] + 0.5}]
+    foreach size {1 2 3 4} {
+      foreach vt {R L SL} {
+        set other ${kind}x${size}_ASAP7_75t_$vt
+        if {$other eq $master || [get_lib_cells -quiet */$other] eq ""} {
+          continue
+        }
+        replace_cell $cell $other
+        set hold [get_property $endpoint slack_min]
+        lassign $floors setup_floor launch_setup_floor launch_hold_floor
+        if {$hold > $best_hold && [get_property $endpoint slack_max] >= $setup_floor \
+              && [get_property $output slack_max] >= $launch_setup_floor && [get_property $output slack_min] >= $launch_hold_floor} {
+          set best $other
+          set best_hold $hold
+        }
+      }
+    }
+    replace_cell $cell $best
+    if {$best eq $master} {
+      return 0
+    }
+    puts "eco: [get_full_name $cell] sized from $master to $best, hold [format %.1f [get_property $endpoint slack_min]] ps"
+    return 1
+  }
   set pad_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
   set pad_hold_margin 2.0
   set pad_setup_margin $setup_margin
   set pads 0
+  set sized [dict create]
   unset_dont_use [get_lib_cells */HB*]
   for {set round 0} {$round < 3} {incr round} {
     set padded [dict create]
     foreach scene [sta::scenes] {
       set search_margin [expr {max($pad_hold_margin, [port_margin [$scene name]])}]
-      foreach path [find_timing_paths -path_delay min -scene [$scene name] -slack_max $search_margin -group_path_count 200 -endpoint_path_count 1] {
+      # The port paths are searched on their own too: among the 200 worst
+      # hold paths of a test mode's scene, those under the port margin were
+      # left out (capture: grant_bytes[3] to the grant queue kept 1.5 ps
+      # against 18 ps, and flat timing missed it by 7.1 ps; run record 18).
+      set paths [find_timing_paths -path_delay min -scene [$scene name] -slack_max $search_margin -group_path_count 200 -endpoint_path_count 1]
+      if {[port_margin [$scene name]] > $pad_hold_margin} {
+        lappend paths {*}[find_timing_paths -path_delay min -scene [$scene name] -from [all_inputs] -slack_max [port_margin [$scene name]] -group_path_count 200 -endpoint_path_count 1]
+      }
+      foreach path $paths {
         set endpoint [get_property $path endpoint]
         set hold_margin $pad_hold_margin
         if {[get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""} {
@@ -368,30 +464,35 @@ if {[llength $misses] > 0 || $clock_cells_changed > 0} {
             set best_slack $slack
           }
         }
-        if {$best eq "" || [dict exists $padded [get_full_name $best]]} {
-          continue
-        }
-        set pad [insert_buffer -load_pins $best -buffer_cell [lindex $pad_cells 0] -buffer_name hold_pad_$pads -net_name hold_pad_net_$pads]
-        set name [get_full_name $pad]
-        set kept {}
-        foreach cell $pad_cells {
-          replace_cell [get_cells $name] $cell
-          if {[get_property [get_pins $name/A] slack_max] < $pad_setup_margin} {
-            break
+        if {$best ne "" && ![dict exists $padded [get_full_name $best]]} {
+          set pad [insert_buffer -load_pins $best -buffer_cell [lindex $pad_cells 0] -buffer_name hold_pad_$pads -net_name hold_pad_net_$pads]
+          set name [get_full_name $pad]
+          set kept {}
+          foreach cell $pad_cells {
+            replace_cell [get_cells $name] $cell
+            if {[get_property [get_pins $name/A] slack_max] < $pad_setup_margin} {
+              break
+            }
+            set kept $cell
+            if {[get_property $endpoint slack_min] >= $hold_margin} {
+              break
+            }
           }
-          set kept $cell
-          if {[get_property $endpoint slack_min] >= $hold_margin} {
-            break
+          if {$kept eq ""} {
+            remove_buffers [get_cells $name]
+          } else {
+            replace_cell [get_cells $name] $kept
+            dict set padded [get_full_name $best] 1
+            puts "eco: $name ($kept) at [get_full_name $best], hold at [get_full_name $endpoint] [format %.1f [get_property $endpoint slack_min]] ps"
+            incr pads
           }
         }
-        if {$kept eq ""} {
-          remove_buffers [get_cells $name]
-          continue
+        if {[get_property $endpoint slack_min] < $hold_margin && ![dict exists $sized [get_full_name $endpoint]]} {
+          dict set sized [get_full_name $endpoint] 1
+          if {[size_register_for_hold $endpoint $pad_setup_margin $pad_hold_margin]} {
+            dict set padded [get_full_name $endpoint] 1
+          }
         }
-        replace_cell [get_cells $name] $kept
-        dict set padded [get_full_name $best] 1
-        puts "eco: $name ($kept) at [get_full_name $best], hold at [get_full_name $endpoint] [format %.1f [get_property $endpoint slack_min]] ps"
-        incr pads
       }
     }
     if {[dict size $padded] == 0} {
