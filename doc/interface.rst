@@ -149,7 +149,7 @@ Arrival descriptors
 
 ``pdu_ready`` is low in the three cycles after each accepted descriptor, so at most one descriptor is accepted every four cycles. It is also low while the core reset or the initialization sweep after it is in progress, while a bearer initialization is pending, while the top's table of arrivals in flight is full (which needs arrivals of one bank to wait on grant, find or sweep slots), and while the grant-request queue is full (the MAC taking no requests) once four descriptors wait behind it.
 
-An accepted descriptor is in the window when ``(SN - RX_Next) mod 2^18 < 1024``. RX_Next is the value that the window state holds when the descriptor's window word is read, two cycles after acceptance. An advance is in the window word once its arrival result, and the find that continues it past a 512-SN word end, have been applied. Until then later descriptors of the bearer are judged against the older RX_Next. Descriptors accepted while that find is out are taken after the advance, so RX_Next and RX_Highest_Status end at the first SN above them that is not complete. Builds read the same window word, so the RX_Next used is never older than that of a STATUS PDU already built, and only SNs that a peer following TS 38.322 cannot yet send are affected. A descriptor outside the window is counted (``CNT_OUT_OF_WINDOW``) and changes nothing else apart from its poll bit (see Poll), and so is a duplicate below RX_Next. A descriptor below RX_Next but inside the lagging window is a duplicate of a received SDU and changes nothing.
+An accepted descriptor is in the window when ``(SN - RX_Next) mod 2^18 < 1024``. RX_Next is the value that the window state holds when the descriptor's window word is read, two cycles after acceptance. An advance is in the window word once its arrival result, and the find that continues it past a 512-SN word end, have been applied. Until then later descriptors of the bearer are judged against the older RX_Next. Descriptors accepted while that find is out are taken after the advance, so RX_Next and RX_Highest_Status end at the first SN above them that is not complete. For t-Reassembly they count as received before the advance: the timer that the find result starts takes RX_Next_Highest as they leave it. Builds read the same window word, so the RX_Next used is never older than that of a STATUS PDU already built, and only SNs that a peer following TS 38.322 cannot yet send are affected. A descriptor outside the window is counted (``CNT_OUT_OF_WINDOW``) and changes nothing else apart from its poll bit (see Poll), and so is a duplicate below RX_Next. A descriptor below RX_Next but inside the lagging window is a duplicate of a received SDU and changes nothing.
 
 A descriptor in the window is handled as TS 38.322 section 5.2.3.2 says. A descriptor whose bytes were all received before is discarded and changes nothing. That is the case when its SN is complete, and for a segment whose range lies inside the range that the segment entry holds for its SN. Every other descriptor in the window is placed:
 
