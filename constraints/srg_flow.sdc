@@ -89,12 +89,15 @@ set_max_delay $test_budget -from [get_ports {scan_en scan_in*}]
 set_max_delay $test_budget -to [get_ports scan_out*]
 
 # RESETS
-# Both resets assert asynchronously and release through a two-flop synchronizer, so the
-# port only needs a bound of one period of its clock and has no hold requirement
+# rst_n asserts asynchronously and releases through a two-flop synchronizer alone, so its port
+# only needs a bound of one core period and has no hold requirement.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency $fabric_period -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+# hresetn is an AHB-Lite input. It rises synchronously to hclk, as AHB-Lite requires, and besides
+# the synchronizer the address-phase registers and the register of ahb_hreadyout take it as a
+# synchronous clear. So it takes the AHB-Lite input budget with hold checked on every path.
+set_input_delay {*}$fabric -max [expr {0.50 * $fabric_period}] [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # CORE AND FABRIC CROSSINGS
 # Requests and acknowledges cross through srg_sync and the data they qualify is held meanwhile.

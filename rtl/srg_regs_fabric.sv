@@ -112,7 +112,8 @@ module srg_regs_fabric (
 
   // The bus may address the block in the first cycle after hresetn rises, while the synchronized
   // reset is still low, so the flops that take the address phase are cleared by the port itself.
-  // Their inputs are idle while the bus leaves reset, so the port's release needs no synchronizer here.
+  // hresetn rises synchronously to hclk, as AHB-Lite requires, so its release meets their setup
+  // and hold like any other AHB-Lite input and needs no synchronizer here.
   always_ff @(posedge clk) begin
     if (!reset_in_n) begin
       phase_valid <= 1'b0;
@@ -299,10 +300,17 @@ module srg_regs_fabric (
   assign ahb_hrdata = read_enable ? read_value : '0;
 
   // RESPONSE
-  // HREADYOUT is high while hresetn is low, which the synchronous clear of ready reaches only at the
-  // next edge. It is low from the release of hresetn until the synchronized reset follows, so that
-  // a transfer taken in that time waits in its data phase until the registers leave reset.
-  assign ahb_hreadyout = !reset_in_n || (rst_n && ready);
+  // HREADYOUT is registered, so that no input reaches it within a cycle. It is high from the first
+  // edge with hresetn low. It is low from the first edge after the release of hresetn until the
+  // edge after the synchronized reset follows, so that a transfer taken in that time waits in its
+  // data phase until the registers leave reset. Otherwise it takes the value that ready takes.
+  logic hreadyout;
+
+  always_ff @(posedge clk) begin
+    hreadyout <= !reset_in_n || (rst_n && !(counter_start && core_running) && (ready || count_done));
+  end
+
+  assign ahb_hreadyout = hreadyout;
   assign ahb_hresp = 1'b0;
 
 endmodule

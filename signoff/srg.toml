@@ -60,9 +60,9 @@ reason = "scan flops are swapped in and stitched into chains after the floorplan
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_regs_fabric.phase_valid*", "u_regs_fabric.count_pending*", "u_regs_fabric.ready*"]
+to = ["u_regs_fabric.phase_valid*", "u_regs_fabric.count_pending*", "u_regs_fabric.ready*", "u_regs_fabric.hreadyout*"]
 modes = ["func"]
-reason = "the address-phase registers take hresetn as a synchronous clear, so that the first address phase after its release is taken; hresetn rises synchronously to hclk, as AHB-Lite requires, so the release meets their setup and hold like any other synchronous input, and hresetn is asserted asynchronously like the other resets"
+reason = "the address-phase registers and the register of ahb_hreadyout take hresetn as a synchronous clear, so that the first address phase after its release is taken; hresetn rises synchronously to hclk, as AHB-Lite requires, so the release meets their setup and hold like any other synchronous input, and hresetn is asserted asynchronously like the other resets"
 
 [[crossing]]
 scheme = "reset"
