@@ -104,7 +104,23 @@ if {$worst < $route_start_slack} {
 }
 
 # DETAILED ROUTE
+# A call that ends with violations leaves its wires, and a further call goes
+# on from them. Up to two further calls are made; what still remains stops
+# the stage at extraction, which refuses shorts.
+proc route_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set drc [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $drc]]
+  close $drc
+  return $count
+}
 detailed_route -output_drc $level_dir/route_drc.rpt -verbose 1
+for {set call 2} {$call <= 3 && [route_violations $level_dir/route_drc.rpt] > 0} {incr call} {
+  puts "route: [route_violations $level_dir/route_drc.rpt] violations left, detailed routing call $call"
+  detailed_route -output_drc $level_dir/route_drc.rpt -verbose 1
+}
 
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules, so this check is expected to
@@ -129,12 +145,7 @@ foreach corner {slow fast} {
   report_clock_latency -scenes $corner >> $report
 }
 
-set violations 0
-if {[file exists $level_dir/route_drc.rpt]} {
-  set drc [open $level_dir/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $drc]]
-  close $drc
-}
+set violations [route_violations $level_dir/route_drc.rpt]
 set wire_length 0.0
 set dbu [$block getDefUnits]
 foreach net [$block getNets] {
