@@ -157,8 +157,15 @@ if {[info exists balance_clock]} {
 # timed in place, to the first cell of its kind (a faster threshold voltage,
 # then a larger size) that leaves 5% of that. Sign-off read one such load
 # 2 ps over the limit where this session read it under (run record 17).
+# Where the strongest driver leaves a load over that, the net's wire is
+# taken out and routed again, with the wires over the slices kept to M7 as
+# in the route stage. The route stage had run one lane bit of lane 3 down
+# the channel beside slice 1 with 238 um of wire, 174 um of it on M5, to
+# 350 ps at its load behind an INVx13; routed again it came to 249 ps
+# (run record 19).
 # The cells' Liberty limit (ps)
 set held_slew_limit 320
+set held_reroutes {}
 
 # Loads of held nets within 5% of the limit, each with the limit judged
 proc held_slew_loads {} {
@@ -218,6 +225,9 @@ proc size_held_drivers {} {
     }
     puts [format "eco: held net %s: %s sized from %s to %s, slew %.1f ps" [get_full_name $net] [get_full_name $cell] \
       $master [get_name [get_lib_cells -of_objects $cell]] [get_property $pin slew_max]]
+    if {[get_property $pin slew_max] > 0.95 * $limit} {
+      lappend ::held_reroutes [get_full_name $net]
+    }
     incr sized
   }
   return $sized
@@ -424,7 +434,48 @@ if {[llength $misses] > 0 || $clock_cells_changed > 0} {
     puts "eco: [get_full_name $cell] sized from $master to $best, hold [format %.1f [get_property $endpoint slack_min]] ps"
     return 1
   }
+  # An RVT delay cell buys hold at the fast corner dearly at the slow one.
+  # On the pass-through inputs of lane 1, whose registers sit behind their
+  # clock gate on long tree wires and so come late at the fast corner, an
+  # HB4xp67 in RVT took 105 ps at SS for 34 ps at FF. Its LVT twin gave
+  # back 29 ps of setup for 6 ps of hold, and a BUFx2 pad in SLVT behind it
+  # bought 7 ps of hold for 14 ps of setup (run record 19). Where no pad
+  # fits and no register size helps, each RVT delay cell along the path
+  # that drives one load is tried in LVT with such a pad behind it, and the
+  # pair is kept where the endpoint gains hold and the pad keeps the setup
+  # margin; the search's later rounds can then pad the setup slack freed.
+  proc trade_delay_cell {path endpoint setup_margin name} {
+    set traded 0
+    set pins [lmap point [get_property $path points] {get_property $point pin}]
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      if {![regexp {^(HB[1-4]xp67)_ASAP7_75t_R$} $master -> kind]} {
+        continue
+      }
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      if {[llength $loads] != 1} {
+        continue
+      }
+      set hold [get_property $endpoint slack_min]
+      replace_cell $cell ${kind}_ASAP7_75t_L
+      set pad [insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_SL -buffer_name ${name}_$traded -net_name ${name}_net_$traded]
+      set pad_name [get_full_name $pad]
+      if {[get_property $endpoint slack_min] > $hold + 0.5 && [get_property [get_pins $pad_name/A] slack_max] >= $setup_margin} {
+        puts "eco: [get_full_name $cell] from $master to ${kind}_ASAP7_75t_L with $pad_name (BUFx2_ASAP7_75t_SL) behind it, hold at [get_full_name $endpoint] [format %.1f [get_property $endpoint slack_min]] ps"
+        incr traded
+      } else {
+        remove_buffers [get_cells $pad_name]
+        replace_cell $cell $master
+      }
+    }
+    return $traded
+  }
   set pad_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+  set trades 0
   set pad_hold_margin 2.0
   set pad_setup_margin $setup_margin
   set pads 0
@@ -493,6 +544,13 @@ if {[llength $misses] > 0 || $clock_cells_changed > 0} {
             dict set padded [get_full_name $endpoint] 1
           }
         }
+        if {[get_property $endpoint slack_min] < $hold_margin} {
+          set traded [trade_delay_cell $path $endpoint $pad_setup_margin hold_trade_pad_${round}_$trades]
+          if {$traded > 0} {
+            incr trades $traded
+            dict set padded [get_full_name $endpoint] 1
+          }
+        }
       }
     }
     if {[dict size $padded] == 0} {
@@ -500,7 +558,7 @@ if {[llength $misses] > 0 || $clock_cells_changed > 0} {
     }
   }
   set_dont_use [get_lib_cells */HB*]
-  puts "eco: $pads delay cells on hold misses that repair left"
+  puts "eco: $pads delay cells on hold misses that repair left, and $trades RVT delay cells traded for LVT with a pad"
 
   # Only new and resized cells may move; the rest are locked meanwhile and
   # given back their placed status after legalization.
@@ -551,6 +609,22 @@ if {[llength $misses] > 0 || $clock_cells_changed > 0} {
   }
   foreach name $drc_nets {
     dict set touched $name 1
+  }
+  foreach name $held_reroutes {
+    dict set touched $name 1
+  }
+  if {[llength $held_reroutes] > 0} {
+    puts "eco: [llength $held_reroutes] held nets over the slew limit routed again: [join $held_reroutes {, }]"
+  }
+  set crossing_nets {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "crossing_spacing"} {
+      lappend crossing_nets [$net getName]
+    }
+  }
+  if {[llength $crossing_nets] > 0} {
+    keep_net_layers [get_nets $crossing_nets] M7
   }
   set destroyed 0
   foreach name [dict keys $touched] {
