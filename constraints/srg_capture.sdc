@@ -72,8 +72,7 @@ set_output_delay {*}$capture -min 0 [get_ports scan_out*]
 # they bypass their synchronizers, so half a capture period bounds them and hold means nothing.
 set_max_delay -ignore_clock_latency [expr {0.50 * $capture_period}] -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
-# The resets also gate the four core readies and ahb_hreadyout at once. The tester applies
-# a reset with the clocks stopped and samples outputs only after the next capture pulse,
-# at least one shift period later, so these port-to-port paths carry no capture timing.
+# rst_n also gates the four core readies at once. The tester applies a reset with the
+# clocks stopped and samples outputs only after the next capture pulse, at least one shift
+# period later, so these port-to-port paths carry no capture timing.
 set_false_path -from [get_ports rst_n] -to [get_ports {pdu_ready grant_ready grant_req_valid status_valid}]
-set_false_path -from [get_ports hresetn] -to [get_ports ahb_hreadyout]

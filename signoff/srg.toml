@@ -19,6 +19,13 @@ synth = "build/srg/synth.v"
 def = "build/srg/final.def"
 gds = "build/srg/final.gds"
 
+# The fabric reset is an AHB-Lite input: it rises synchronously to hclk and the address-phase
+# registers take it as a synchronous clear, so in mission mode it keeps the AHB-Lite budget.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_pct = [0, 50]
+
 # MODES
 [[mode]]
 name = "func"
