@@ -1,7 +1,9 @@
 set top $::env(TOP)
 set slice $::env(SLICE)
 set top_views $::env(TOP_VIEWS)
-set slice_views $::env(SLICE_VIEWS)
+# The mode SDCs set slice_views (the slices' Liberty cells) when they are read, so the
+# folder of the slice's views has another name here.
+set slice_view_dir $::env(SLICE_VIEWS)
 set signoff_dir $::env(SIGNOFF_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $::env(ASAP7_LIB_DIR)
@@ -17,10 +19,10 @@ suppress_message STA 1212
 # INPUTS
 set corner_codes {slow SS fast FF typical TT}
 set top_files [list $top_views/$top.v $top_views/$top.lef]
-set slice_files [list $slice_views/$slice.lef]
+set slice_files [list $slice_view_dir/$slice.lef]
 foreach corner $corners {
   lappend top_files $top_views/${top}_$corner.lib $top_views/${top}_$corner.spef
-  lappend slice_files $slice_views/${slice}_$corner.lib
+  lappend slice_files $slice_view_dir/${slice}_$corner.lib
 }
 lappend top_files $top_views/${top}_$mode.sdc
 foreach corner $corners {
@@ -50,7 +52,7 @@ foreach vt {R L SL} {
 foreach macro $::env(MACROS) {
   read_lef $platform_dir/lef/$macro.lef
 }
-read_lef $slice_views/$slice.lef
+read_lef $slice_view_dir/$slice.lef
 
 # TIMING VIEWS
 # Each corner given is read into the session, and each scene names its own
@@ -67,7 +69,7 @@ foreach corner $corners {
   foreach macro $::env(MACROS) {
     lappend files $lib_dir/$macro.lib
   }
-  lappend files $slice_views/${slice}_$corner.lib
+  lappend files $slice_view_dir/${slice}_$corner.lib
   dict set corner_libs $corner $files
 }
 foreach file [lsort -unique [concat {*}[dict values $corner_libs]]] {
@@ -318,7 +320,7 @@ proc nominal_conditions {file} {
 foreach corner $corners {
   set code [dict get $corner_codes $corner]
   set expected [nominal_conditions $lib_dir/asap7sc7p5t_INVBUF_RVT_${code}_nldm_220122.lib.gz]
-  foreach file [list $top_views/${top}_$corner.lib $slice_views/${slice}_$corner.lib] {
+  foreach file [list $top_views/${top}_$corner.lib $slice_view_dir/${slice}_$corner.lib] {
     set conditions [nominal_conditions $file]
     result "conditions [file tail $file]" [expr {$conditions eq $expected}] \
       "[lindex $conditions 0] V [lindex $conditions 1] C, the $code cells [lindex $expected 0] V [lindex $expected 1] C"
