@@ -289,21 +289,21 @@ Inside the block, sign-off applies 5% on-chip variation (0.95 early, 1.05 late) 
 Timing results
 ~~~~~~~~~~~~~~
 
-.. list-table:: Worst slack on the build of e3f2c54 (run record 17)
+.. list-table:: Worst slack on the build of 0458756 (run record 19)
    :header-rows: 1
 
    * - Check
      - ``srg_slice``
      - ``srg``
    * - Setup, SS, mission mode (sign-off)
-     - +25.3 ps
-     - +6.4 ps
+     - +23.5 ps
+     - +7.4 ps
    * - Hold, FF, all modes (sign-off)
-     - +10.1 ps
-     - +9.9 ps
+     - +9.6 ps
+     - +9.2 ps
    * - Flat timing across the hierarchy
      -
-     - setup -8.4 ps at SS in mission mode on ``u_window.arr_sn`` to slice 0; hold at FF +10.0 ps in mission mode, +5.4 ps in shift and -1.0 ps in capture, on the grant inputs (see Errata)
+     - setup +7.2 ps at SS in mission mode; hold +9.2 ps at FF in every mode
 
 Power and IR drop
 -----------------
@@ -401,8 +401,8 @@ Errata
      - The SRAM timing views are typical only. Sign-off derates them by 10% in all modes and corners.
      - SRAM paths are not checked against a real slow or fast SRAM view.
    * - E4
-     - Flat timing across both levels misses setup at SS in mission mode by 8.4 ps from ``u_window.arr_sn`` to slice 0's arrival register, and hold at FF in capture by 1.0 ps on the grant inputs. Each level's own sign-off passes these paths (record 17).
-     - The path from the top to slice 0 lies inside the block, but timed flat it is 8.4 ps short at SS, so the block's setup there rests on the budgets between its levels. The chip must give ``grant_*`` 1 ps more hold in capture at FF.
+     - The top is not signed off on the build of 0458756: its die is 115,803 um2 against the outline goal of 115,700 um2, its VSS drop reads 1.8037% against 1.8% at the loss burst, and pass-through stage 2's tag registers lie 42.2 ps after the mean of the port registers at SS against 35.45 ps (run record 19).
+     - The block is 0.09% larger than planned, and its supply drop leaves no margin at the loss burst. The ports meet their budgets in sign-off's timing, which counts the tag registers' skew; the skew limit itself is not met.
    * - E5
      - A bearer has one segment entry. A segment of a second SDU while the entry is in use, or one that neither overlaps nor touches the stored range, is dropped and counted (``CNT_SEG_DROPPED``), and the sender repeats it after the NACK. A dropped segment still moves RX_Next_Highest and runs the t-Reassembly rules, so that NACK follows.
      - More retransmissions under heavy segmentation than a receiver that keeps all segments.

@@ -546,3 +546,53 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      - 0
      - 12
      -
+   * - :doc:`19_fabric_reset_budget_and_port_hold`
+     - srg_slice
+     - 8536d91, rebuilt from an empty folder (inputs of 7b19dc2)
+     - sign-off, SIGNOFF PASS
+     - +23.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 6,686 (routed)
+   * - :doc:`19_fabric_reset_budget_and_port_hold`
+     - srg
+     - 5fe8694, ECO rounds on the layout of record 18
+     - GDS and views (flow only)
+     - -1.3 (flow, slice arcs 4% late)
+     -
+     - +9.6 (flow)
+     - 0
+     - 0
+     -
+   * - :doc:`19_fabric_reset_budget_and_port_hold`
+     - srg
+     - fc65949, new layout for the fabric reset's budget
+     - GDS and views (flow only)
+     - +0.6 (flow)
+     - 0
+     - -4.1 (flow, shift and capture)
+     - 0
+     - 0
+     -
+   * - :doc:`19_fabric_reset_budget_and_port_hold`
+     - srg
+     - 0458756, delay-cell trades and held-net reroutes
+     - sign-off, SIGNOFF FAIL (goals, ir, clocks, sdc, exceptions)
+     - +7.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 10,925 (routed)
+   * - :doc:`19_fabric_reset_budget_and_port_hold`
+     - srg
+     - 0458756 with the east region held to the die goal (not kept)
+     - sign-off slack and electrical only
+     - -11.5 (flow); sign-off slack passed
+     - -0.02
+     - -11.6 (flat, capture)
+     - 0
+     - 0
+     -
