@@ -8,24 +8,29 @@ set die_height [expr {[$die yMax] / double($dbu)}]
 set strap_width 2.0
 
 # BUMP LATTICE
-# VDD and VSS bumps alternate every 25 um in x and in y, centred on the die,
-# so that each rail has its own 50 um lattice offset from the other by 25 um.
+# VDD and VSS bumps alternate every 25 um in x and in y, centred on the die
+# or shifted in x by bump_shift, so that each rail has its own 50 um lattice
+# offset from the other by 25 um.
 # A pad keeps half the lattice's gap between pads from the die edge, so that
 # the pads of two abutting blocks keep that gap too. Without it a 566.136 um
 # die took a 23rd column with its pads 0.068 um from the edges, which moved
 # every VDD bump 12.5 um and raised the top's VDD drop from 1.31% to 1.82%
 # (run record 17).
-proc lattice {length} {
+proc lattice {length {shift 0.0}} {
   set clearance [expr {($::bump_offset - $::bump_size) / 2}]
   set count [expr {int(floor(($length - $::bump_size - 2 * $clearance) / $::bump_offset)) + 1}]
-  set first [expr {($length - ($count - 1) * $::bump_offset) / 2}]
+  set first [expr {($length - ($count - 1) * $::bump_offset) / 2 + $shift}]
+  set last [expr {$first + ($count - 1) * $::bump_offset}]
+  if {$first - $::bump_size / 2 < $clearance || $last + $::bump_size / 2 > $length - $clearance} {
+    error "bump lattice shifted by $shift um leaves a pad within $clearance um of the die edge"
+  }
   set places [dict create VDD {} VSS {}]
   for {set index 0} {$index < $count} {incr index} {
     dict lappend places [expr {$index % 2 ? "VSS" : "VDD"}] [expr {$first + $index * $::bump_offset}]
   }
   return $places
 }
-set bump_columns [lattice $die_width]
+set bump_columns [lattice $die_width [expr {[info exists bump_shift] ? $bump_shift : 0.0}]]
 set bump_rows [lattice $die_height]
 
 define_pdn_grid -name core -voltage_domains CORE

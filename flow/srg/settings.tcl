@@ -2,7 +2,11 @@
 # Widths in x are multiples of 0.432 um, so that every slice stands on the
 # site grid and its M5 pins on the top's M5 tracks. Heights are whole rows.
 set channel 11.664
-set west_region 11.664
+# The west region holds the fabric registers and their synchronizer, some
+# 120 um2 of cells, so it is the strip that gives way when the east region
+# grows. At 11.664 um the die was 115,803 um2 against its goal of 115,700
+# (run record 19).
+set west_region 10.8
 set edge_channel 11.88
 # The east logic sends some 1,600 nets into the north and south channels. A
 # channel beside the east region lets them turn there on M3 to M6 rather than
@@ -23,6 +27,13 @@ set pin_layer_horizontal M4
 set bump_pitch 50.0
 set bump_offset 25.0
 set bump_size 16.0
+# The lattice stands 2.8 um west of the die's centre. Centred, slice 1's
+# middle lay 24.8 um from both of its VSS columns and read the worst VSS drop
+# (12.6 mV against 7.6 mV or less at the other slices), while slice 2's middle
+# lay 10.8 um from a VDD column and read the worst VDD drop (9.9 mV, run
+# record 19). The shift brings the first within 22.5 um of a VSS column and
+# leaves the second 13.2 um from a VDD column.
+set bump_shift -2.8
 
 # SCAN
 set scan_ports {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47}
