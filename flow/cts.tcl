@@ -50,6 +50,44 @@ if {[info exists ::env(CTS_BOUNDS)]} {
 if {[info exists clock_wire_limit]} {
   lappend tree_bounds -distance_between_buffers $clock_wire_limit
 }
+
+# SMALL GATED BRANCHES
+# A level may give each clock gate that drives no more than
+# clock_branch_registers registers its buffer before the tree is built, so
+# that the tree builder balances the branch with the buffer in it.
+if {[info exists clock_branch_registers]} {
+  set branch 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set registers 0
+    set other_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      } else {
+        incr other_loads
+      }
+    }
+    if {$other_loads > 0 || $registers == 0 || $registers > $clock_branch_registers} {
+      continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell BUFx4f_$clock_suffix \
+      -buffer_name clock_small_branch_$branch -net_name clock_small_branch_net_$branch
+    incr branch
+  }
+  puts "clock tree: $branch small gated branches given a buffer ahead of the tree"
+  detailed_placement
+}
+
 # The tree builder moves clock gates and muxes towards their loads, which
 # took the slices' muxes from beside the clk pin to under each slice, where
 # the trunks to them ran up to 42 ps later once routed than estimated. The
@@ -173,6 +211,91 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $branch unbuffered branches given a buffer"
 detailed_placement
+
+# FAR LOADS
+# Where rows lie too far apart, the tree builder can leave a clock gate or a
+# leaf buffer further than clock_wire_limit from the buffer that drives it.
+# On the top, one buffer in the west region fed both pass-through stages' tag
+# gates and the leaves of their valid registers, about 100 um north and south
+# of it, and once routed those registers came 37 to 97 ps after the mean at
+# SS (run record 20). Such a load joins the clock net of the nearest clock
+# gate within that limit, which the tree balanced for a gate and one level
+# of buffers below it.
+proc clock_driver {pin} {
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+if {[info exists clock_wire_limit]} {
+  set reach [expr {round($clock_wire_limit * $dbu)}]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      lappend candidates [list $inst [$inst findITerm CLK] gate]
+    } elseif {[regexp {^BUF} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend candidates [list $inst [$inst findITerm A] leaf]
+          break
+        }
+      }
+    }
+  }
+  set gate_pins {}
+  set far_loads {}
+  foreach entry $candidates {
+    lassign $entry inst pin kind
+    set driver [clock_driver $pin]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$pin getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far_loads [list $inst $pin $x $y]
+    } elseif {$kind eq "gate"} {
+      lappend gate_pins [list $pin $x $y]
+    }
+  }
+  set moved 0
+  foreach entry $far_loads {
+    lassign $entry inst pin x y
+    set root [clock_root [$pin getNet]]
+    set best {}
+    set best_distance {}
+    foreach gate $gate_pins {
+      lassign $gate gate_pin gate_x gate_y
+      set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+      if {$distance > $reach || ($best ne "" && $distance >= $best_distance)} {
+        continue
+      }
+      if {[clock_root [$gate_pin getNet]] ne $root} {
+        continue
+      }
+      set best $gate_pin
+      set best_distance $distance
+    }
+    if {$best eq ""} {
+      puts "clock tree: [$inst getName] has no clock gate within reach and stays"
+      continue
+    }
+    set net [$best getNet]
+    $pin disconnect
+    $pin connect $net
+    puts [format "clock tree: %s joins %s, %.1f um away" [$inst getName] [$net getName] [expr {$best_distance / double($dbu)}]]
+    incr moved
+  }
+  puts "clock tree: $moved far loads moved"
+}
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean register arrival once the tree exists.

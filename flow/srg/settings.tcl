@@ -102,6 +102,11 @@ set clock_vt SL
 # With 60 um the worst such miss fell to 24 ps and those registers to 40 ps
 # after the mean, though branches of up to 150 um remained (run record 13).
 set clock_wire_limit 60
+# Clock gates that drive this many registers or fewer get their buffer before
+# the tree is built, so that the tree builder counts it. Added after the
+# tree, it put pass-through stage 2's tag registers 16 ps later than the tree
+# had balanced them (run record 19).
+set clock_branch_registers 16
 
 # The upper half of the tree's levels take the tree builder's non-default
 # rule, wider and further apart. With it, flat hold at the fast corner came
