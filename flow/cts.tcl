@@ -55,6 +55,7 @@ if {[info exists clock_wire_limit]} {
 # A level may give each clock gate that drives no more than
 # clock_branch_registers registers its buffer before the tree is built, so
 # that the tree builder balances the branch with the buffer in it.
+set small_branch_gates {}
 if {[info exists clock_branch_registers]} {
   set branch 0
   foreach inst [$block getInsts] {
@@ -82,6 +83,7 @@ if {[info exists clock_branch_registers]} {
     }
     insert_buffer -net [$net getName] -buffer_cell BUFx4f_$clock_suffix \
       -buffer_name clock_small_branch_$branch -net_name clock_small_branch_net_$branch
+    lappend small_branch_gates [$inst getName]
     incr branch
   }
   puts "clock tree: $branch small gated branches given a buffer ahead of the tree"
@@ -219,8 +221,10 @@ detailed_placement
 # gates and the leaves of their valid registers, about 100 um north and south
 # of it, and once routed those registers came 37 to 97 ps after the mean at
 # SS (run record 20). Such a load joins the clock net of the nearest clock
-# gate within that limit, which the tree balanced for a gate and one level
-# of buffers below it.
+# gate that has a tree of its own, within twice that limit, since the tree
+# balanced that net for a gate and one level of buffers below it. A gate of a
+# small branch is no such target: stage 2's lane 0 gate, joined to its tag
+# gate's net, came 39 ps after the mean at SS in sign-off.
 proc clock_driver {pin} {
   set net [$pin getNet]
   if {$net eq "NULL"} {
@@ -262,7 +266,7 @@ if {[info exists clock_wire_limit]} {
     lassign [$driver getAvgXY] found driver_x driver_y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
       lappend far_loads [list $inst $pin $x $y]
-    } elseif {$kind eq "gate"} {
+    } elseif {$kind eq "gate" && [$inst getName] ni $small_branch_gates} {
       lappend gate_pins [list $pin $x $y]
     }
   }
@@ -275,7 +279,7 @@ if {[info exists clock_wire_limit]} {
     foreach gate $gate_pins {
       lassign $gate gate_pin gate_x gate_y
       set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
-      if {$distance > $reach || ($best ne "" && $distance >= $best_distance)} {
+      if {$distance > 2 * $reach || ($best ne "" && $distance >= $best_distance)} {
         continue
       }
       if {[clock_root [$gate_pin getNet]] ne $root} {

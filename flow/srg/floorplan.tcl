@@ -424,3 +424,21 @@ foreach row [$block getRows] {
     odb::dbRow_create $block ${name}_east $site $east_first $y $orient HORIZONTAL $east_sites $pitch
   }
 }
+
+# EDGE ROWS
+# Along the north and south edges the grid finds no room for the via stack
+# from an M5 strap to the outer rail where the pass-through pins stand beside
+# the strap, so that rail was fed only where a stack fitted. On the layout of
+# 70c0058 the south rail had none from 286 um to the channel mouth, and the
+# input buffers there read 22.8 mV of VSS drop (3.25%). The outer rows west
+# of the mouths are cut, so no cell sits on those rails.
+set die_top [expr {round($die_height * $dbu)}]
+set edge_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {([$box yMin] == 0 || [$box yMax] == $die_top) && [$box xMax] <= $mouth_x0} {
+    odb::dbRow_destroy $row
+    incr edge_rows
+  }
+}
+puts "edge rows cut: $edge_rows"
