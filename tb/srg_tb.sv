@@ -1062,6 +1062,26 @@ module srg_tb;
     end
   end
 
+  // FABRIC RESET MONITOR
+  // AHB-Lite Protocol Specification, Reset: hresetn is asserted asynchronously, and during reset
+  // every slave keeps HREADYOUT high. So ahb_hreadyout must be high 0.1 ns after hresetn falls,
+  // which is before the next hclk edge at every fall that the bench makes, and at each hclk edge
+  // while hresetn stays low.
+  always @(negedge hresetn) begin
+    if (monitor_on && !test_mode) begin
+      #(0.1);
+      if (!hresetn && ahb_hreadyout !== 1'b1) begin
+        fail("ahb_hreadyout low 0.1 ns after hresetn fell");
+      end
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (monitor_on && !test_mode && !hresetn && ahb_hreadyout !== 1'b1) begin
+      fail("ahb_hreadyout low at an hclk edge with hresetn low");
+    end
+  end
+
   // RESETS
   // Asserted at a drive point, so no transfer can meet the edge that follows.
   task automatic core_reset(real length_ns = 0.0, bit offer = 0);
@@ -1100,14 +1120,15 @@ module srg_tb;
     pt_hold_off = 6;
   endtask
 
-  task automatic fabric_reset(real length_ns = 0.0);
+  // The fall comes offset_ns after the next hclk edge, a quarter period unless given.
+  task automatic fabric_reset(real length_ns = 0.0, real offset_ns = HCLK_NS / 4.0);
     real hold;
     hold = length_ns > 0.0 ? length_ns : FABRIC_RESET_NS;
     if (hold < 8.0 * period_ns) begin
       hold = 8.0 * period_ns;
     end
     @(posedge hclk);
-    #(HCLK_NS / 4.0);
+    #(offset_ns);
     hresetn = 1'b0;
     fabric_reset_count++;
     ahb_hsel = 1'b0;
@@ -2412,6 +2433,65 @@ module srg_tb;
     set_timer(2);
   endtask
 
+  // FABRIC RESET WHILE AHB_HREADYOUT IS LOW
+  // hresetn falls 0.5 ns after an hclk edge at the three points where ahb_hreadyout is low: while
+  // a counter read waits in its data phase for the count from the core, and in the first and in
+  // the second cycle after a release. The fabric reset monitor checks ahb_hreadyout at each fall;
+  // this case fails if a fall did not meet ahb_hreadyout low, so that it cannot pass unexercised.
+  task automatic fabric_reset_meets_wait();
+    logic [31:0] data;
+    bit aborted;
+    bit waiting;
+    for (int k = 0; k < 3; k++) begin
+      if (k == 0) begin
+        fork
+          ahb_transfer(0, REG_CNT_ACCEPTED, '0, 3'd2, data, aborted);
+          begin
+            wait (ahb_data_phase);
+            @(posedge hclk);
+            #(0.5);
+            waiting = ahb_hreadyout === 1'b0;
+            hresetn = 1'b0;
+            fabric_reset_count++;
+            ahb_hsel = 1'b0;
+            ahb_htrans = 2'b00;
+            ahb_data_phase = 0;
+            #(FABRIC_RESET_NS);
+            @(posedge hclk);
+            #(HCLK_NS / 4.0);
+            hresetn = 1'b1;
+            ahb_aligned = 1;
+            model.t_reassembly = 16;
+            model.tick_div = 2047;
+          end
+        join
+      end else begin
+        fabric_reset();
+        ahb_aligned = 0;
+        if (k == 2) begin
+          @(posedge hclk);
+        end
+        fork
+          fabric_reset(0.0, 0.5);
+          begin
+            @(posedge hclk);
+            #(0.4);
+            waiting = ahb_hreadyout === 1'b0;
+          end
+        join
+      end
+      $display("RESETS hresetn falls 0.5 ns after an hclk edge %s: ahb_hreadyout was %s before the fall",
+               k == 0 ? "in a counter read's data phase" : (k == 1 ? "in the first cycle after a release"
+                                                            : "in the second cycle after a release"),
+               waiting ? "low" : "not low");
+      if (!waiting) begin
+        fail("a fabric reset case did not meet ahb_hreadyout low");
+      end
+    end
+    ahb_expect(REG_T_REASSEMBLY, 32'h10);
+    set_timer(2);
+  endtask
+
   // COUNTER READ MEETING A CORE RESET
   // The fabric cannot see the core in reset before the second hclk edge after rst_n falls, so a
   // read that ends by the third edge was answered from the core's value and must return the count.
@@ -2472,6 +2552,7 @@ module srg_tb;
     bit aborted;
 
     pass_through_resets();
+    fabric_reset_meets_wait();
     first_access_after_fabric_reset();
     counter_read_core_reset();
 
