@@ -87,8 +87,10 @@ set_false_path -to [get_ports scan_out*]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # hresetn is an AHB-Lite input. It rises synchronously to hclk, as AHB-Lite requires, and besides
-# the synchronizer the address-phase registers and the register of ahb_hreadyout take it as a
-# synchronous clear. So it takes the AHB-Lite input budget with hold checked on every path.
+# the synchronizer the address-phase registers take it as a synchronous clear and the register of
+# ahb_hreadyout as an asynchronous set. So it takes the AHB-Lite input budget, with hold checked on
+# every path and the set's release checked for recovery and removal. The fall of hresetn sets
+# ahb_hreadyout without an hclk edge, as AHB-Lite allows the assertion of reset to be.
 set_input_delay {*}$fabric -max [expr {0.50 * $fabric_period}] [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 

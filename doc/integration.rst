@@ -162,7 +162,7 @@ The tester must keep these rules:
 4. Give one capture pulse on ``test_clk0`` and stop all test clocks again for at least one shift period.
 5. Raise ``scan_en`` and unload while loading the next pattern.
 
-``scan_en``, ``rst_n`` and ``hresetn`` change only while all test clocks are stopped. In test mode both reset synchronizers are bypassed to their ports, the four core readies follow a reset at once and ``ahb_hreadyout`` at the next ``test_clk0`` pulse, so the tester samples outputs only after the next capture pulse. In mission mode the chip holds ``test_mode``, ``scan_en`` and all scan inputs low. The test clocks and scan outputs carry nothing then and are not timed.
+``scan_en``, ``rst_n`` and ``hresetn`` change only while all test clocks are stopped. In test mode both reset synchronizers are bypassed to their ports, the four core readies and ``ahb_hreadyout`` follow a reset at once, and the tester samples outputs only after the next capture pulse. In mission mode the chip holds ``test_mode``, ``scan_en`` and all scan inputs low. The test clocks and scan outputs carry nothing then and are not timed.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -216,12 +216,12 @@ Resets
      - ``pdu_ready``, ``grant_ready``, ``grant_req_valid`` and ``status_valid`` fall as soon as ``rst_n`` falls, since the port itself gates them. After release the block initializes every bearer and keeps the readies low until that is done (``STATE`` bit 0). Fabric registers keep their values.
    * - ``hresetn`` alone
      - 10 ns (4 ``hclk`` cycles), with ``clk`` running
-     - ``ahb_hreadyout`` is high from the first ``hclk`` edge with ``hresetn`` low, so the block must not be addressed then. It may be addressed from the first ``hclk`` edge after ``hresetn`` rises, and a transfer in the first two ``hclk`` cycles waits in its data phase with ``ahb_hreadyout`` low until the third edge after the release. The core keeps its state.
+     - ``ahb_hreadyout`` is high from the fall of ``hresetn`` and for as long as it stays low, so the block must not be addressed then. It may be addressed from the first ``hclk`` edge after ``hresetn`` rises, and a transfer in the first two ``hclk`` cycles waits in its data phase with ``ahb_hreadyout`` low until the third edge after the release. The core keeps its state.
    * - both
      - the longer of the two
      - as both of the above
 
-``rst_n`` must be free of glitches, because it gates the four core handshakes without a register. In mission mode ``rst_n`` is bounded at one ``clk`` period from the port, with no hold requirement. ``hresetn`` is an AHB-Lite input and takes that interface's budget, 50% of the ``hclk`` period with a minimum delay of 0, with hold checked, because the address-phase registers and the register of ``ahb_hreadyout`` take it as a synchronous clear. In the test modes they follow the tester's rules above.
+``rst_n`` must be free of glitches, because it gates the four core handshakes without a register. In mission mode ``rst_n`` is bounded at one ``clk`` period from the port, with no hold requirement. ``hresetn`` is an AHB-Lite input and takes that interface's budget, 50% of the ``hclk`` period with a minimum delay of 0, with hold checked, because the address-phase registers take it as a synchronous clear and the register of ``ahb_hreadyout`` as an asynchronous set, whose release is checked for recovery and removal. Its fall sets ``ahb_hreadyout`` high without an ``hclk`` edge, as AHB-Lite allows the assertion of reset to be asynchronous. In the test modes they follow the tester's rules above.
 
 Port budgets
 ------------

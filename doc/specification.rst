@@ -12,7 +12,7 @@ The RTL is frozen at commit 77027fa. A later change to it needs a reason from a 
 * The arrival rules of TS 38.322 sections 5.2.3.2.2 to 5.2.3.2.4 and 5.3.4. A PDU whose bytes were all received before is discarded, a dropped segment counts as placed, an expiry raises its request with its find result, a timer starts only once an advance is final, and a build does not read the word of a bearer whose advance waits for a find. The slice's ports keep their widths, and its arrival result gives the discard as ``set`` with ``seg_drop``. Reason: bench cases that failed on the frozen RTL. In the segments run, a segment of a received SN held the segment entry for good, a repeated SDU started the timer, polls on discarded PDUs waited, a bearer whose segments were dropped got no report, and a timer started at a word end. In the grants run, a grant just after an expiry's request, or during an advance's find, reported the state from before the expiry or a word end as ACK_SN.
 * The pass-through stages have no reset, so the bus carries every beat through a core reset. Reason: with the valid flops cleared by the core reset, the bench's resets run lost 76 of 677 beats over core resets of 12.5 and 40 ns.
 * The AHB-Lite slave's address-phase registers are cleared by ``hresetn`` itself rather than by its synchronizer, so an address phase in the first cycle after ``hresetn`` rises is taken and waits in its data phase. Reason: with ``ahb_hready`` from an interconnect, the resets run lost a write of ``T_REASSEMBLY`` at the first and at the second ``hclk`` edge after ``hresetn`` rose, and a counter read there returned 0.
-* ``ahb_hreadyout`` comes from a register that ``hresetn`` sets synchronously, rather than from gates that ``hresetn`` reached within the cycle. Reason: with ``hresetn`` timed as the AHB-Lite input that it is, 50% of the ``hclk`` period in and ``ahb_hreadyout``'s 50% out, the path through those gates had no time left.
+* ``ahb_hreadyout`` comes from a register that ``hresetn`` sets asynchronously, rather than from gates that ``hresetn`` reached within the cycle, and the set is released synchronously to ``hclk``. Reason: with ``hresetn`` timed as the AHB-Lite input that it is, 50% of the ``hclk`` period in and ``ahb_hreadyout``'s 50% out, the path through those gates had no time left; and AHB-Lite requires HREADYOUT high during reset, which a register that ``hresetn`` cleared synchronously left low up to the next ``hclk`` edge after ``hresetn`` fell.
 * A dropped segment of another SN keeps the hole bits 61 and 62 of the window word. Reason: in the segments run, t-Reassembly stopped with the dropped SDU at RX_Next missing bytes, so no expiry and no NACK came.
 * A find result takes the arrivals applied while its find was out, and every find runs to the window end. Reason: in the grants run, an advance whose find met the arrival of the next word's first missing SN left RX_Next and ACK_SN on that received SN. An expiry whose find met the arrival of RX_Next_Highest has the same cause.
 * The core takes no counter value while in reset. Reason: the reset cleared the core's held flag while the fabric's request was still up, so ``count_value`` reloaded from the cleared counters while the fabric could still capture it, and the resets run read 0 two and three ``hclk`` edges after ``rst_n`` fell.
@@ -202,7 +202,7 @@ The AHB-Lite slave and the register file run on ``fabric_clk``. Values for the c
 Resets
 ------
 
-``rst_n`` and ``hresetn`` are asserted asynchronously and released through a two-flop synchronizer in their own domain. All other registers use synchronous resets, and the AHB-Lite slave's address-phase registers and the register of ``ahb_hreadyout`` take ``hresetn`` itself, so that they can take an address phase before the synchronizer releases. ``hresetn`` rises synchronously to ``hclk``, as AHB-Lite requires, so their release needs no synchronizer: it meets their setup and hold like any other AHB-Lite input, within that interface's budget. In test mode the synchronizers are bypassed to the reset ports.
+``rst_n`` and ``hresetn`` are asserted asynchronously and released through a two-flop synchronizer in their own domain. All other registers use synchronous resets, except the register of ``ahb_hreadyout``, which ``hresetn`` sets asynchronously, so that ``ahb_hreadyout`` is high from the fall of ``hresetn`` and for as long as it stays low, as AHB-Lite requires. The AHB-Lite slave's address-phase registers take ``hresetn`` itself as a synchronous clear, and the register of ``ahb_hreadyout`` takes it as its set, so that they can take an address phase before the synchronizer releases. ``hresetn`` rises synchronously to ``hclk``, as AHB-Lite requires, so their release needs no synchronizer: it meets their setup and hold, or the set's recovery and removal, like any other AHB-Lite input, within that interface's budget. In test mode the synchronizers are bypassed to the reset ports.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +214,7 @@ Resets
      - Clears the core logic, the counters and every transfer in flight in the core. ``pdu_ready``, ``grant_ready``, ``status_valid`` and ``grant_req_valid`` fall as soon as ``rst_n`` falls. The initialization sweep runs again, and the readies stay low until it is done. The fabric registers keep their values and are copied to the core again as soon as the fabric sees the core out of reset. A pending ``INIT_CMD`` is cancelled. The pass-through bus has no reset and carries every beat through, two cycles after it entered.
      - 12.5 ns (5 ``hclk`` cycles, about 18 ``clk`` cycles), with both clocks running
    * - ``hresetn`` alone
-     - Returns the fabric registers to their reset values and copies them to the core. The block must not be addressed while ``hresetn`` is low, because ``ahb_hreadyout`` is high from the first ``hclk`` edge then. It may be addressed from the first ``hclk`` edge after ``hresetn`` rises. A transfer taken before the synchronizer releases (two ``hclk`` edges) waits in its data phase, with ``ahb_hreadyout`` low, until the fabric logic has left reset. ``ahb_hreadyout`` comes from a register, so that no input reaches it within a cycle. The core keeps its state, and a command that the core has already taken runs to completion.
+     - Returns the fabric registers to their reset values and copies them to the core. The block must not be addressed while ``hresetn`` is low, because ``ahb_hreadyout`` is high from the fall of ``hresetn`` and for as long as it stays low. It may be addressed from the first ``hclk`` edge after ``hresetn`` rises. A transfer taken before the synchronizer releases (two ``hclk`` edges) waits in its data phase, with ``ahb_hreadyout`` low, until the fabric logic has left reset. ``ahb_hreadyout`` comes from a register, so that no clocked input reaches it within a cycle; ``hresetn`` sets that register asynchronously. The core keeps its state, and a command that the core has already taken runs to completion.
      - 10 ns (4 ``hclk`` cycles), with ``clk`` running
    * - both
      - As both of the above

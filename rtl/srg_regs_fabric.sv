@@ -300,14 +300,21 @@ module srg_regs_fabric (
   assign ahb_hrdata = read_enable ? read_value : '0;
 
   // RESPONSE
-  // HREADYOUT is registered, so that no input reaches it within a cycle. It is high from the first
-  // edge with hresetn low. It is low from the first edge after the release of hresetn until the
-  // edge after the synchronized reset follows, so that a transfer taken in that time waits in its
-  // data phase until the registers leave reset. Otherwise it takes the value that ready takes.
+  // HREADYOUT is registered, so that no clocked input reaches it within a cycle. hresetn sets the
+  // register asynchronously, as it clears the fabric reset synchronizer, so that ahb_hreadyout is
+  // high from the fall of hresetn and for as long as it stays low, as AHB-Lite requires during
+  // reset. hresetn releases the set synchronously to hclk. ahb_hreadyout is low from the first
+  // edge after the release until the edge after the synchronized reset follows, so that a
+  // transfer taken in that time waits in its data phase until the registers leave reset.
+  // Otherwise it takes the value that ready takes.
   logic hreadyout;
 
-  always_ff @(posedge clk) begin
-    hreadyout <= !reset_in_n || (rst_n && !(counter_start && core_running) && (ready || count_done));
+  always_ff @(posedge clk or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      hreadyout <= 1'b1;
+    end else begin
+      hreadyout <= rst_n && !(counter_start && core_running) && (ready || count_done);
+    end
   end
 
   assign ahb_hreadyout = hreadyout;

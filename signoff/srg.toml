@@ -19,8 +19,9 @@ synth = "build/srg/synth.v"
 def = "build/srg/final.def"
 gds = "build/srg/final.gds"
 
-# The fabric reset is an AHB-Lite input: it rises synchronously to hclk and the address-phase
-# registers take it as a synchronous clear, so in mission mode it keeps the AHB-Lite budget.
+# The fabric reset is an AHB-Lite input: it rises synchronously to hclk, the address-phase
+# registers take it as a synchronous clear and the register of ahb_hreadyout as an asynchronous
+# set, so in mission mode it keeps the AHB-Lite budget.
 [[timing.port]]
 name = ["hresetn"]
 modes = ["func"]
@@ -69,7 +70,7 @@ scheme = "other"
 from = ["hresetn"]
 to = ["u_regs_fabric.phase_valid*", "u_regs_fabric.count_pending*", "u_regs_fabric.ready*", "u_regs_fabric.hreadyout*"]
 modes = ["func"]
-reason = "the address-phase registers and the register of ahb_hreadyout take hresetn as a synchronous clear, so that the first address phase after its release is taken; hresetn rises synchronously to hclk, as AHB-Lite requires, so the release meets their setup and hold like any other synchronous input, and hresetn is asserted asynchronously like the other resets"
+reason = "the address-phase registers take hresetn as a synchronous clear and the register of ahb_hreadyout as an asynchronous set, so that the first address phase after its release is taken and ahb_hreadyout is high while hresetn is low; hresetn rises synchronously to hclk, as AHB-Lite requires, so the release meets their setup and hold, or the set's recovery and removal, like any other synchronous input, and hresetn is asserted asynchronously like the other resets"
 
 [[crossing]]
 scheme = "reset"
