@@ -23,7 +23,8 @@ set_thread_count $::env(THREADS)
 
 # CELL CHOICE
 # Only flops with a scan twin (DFFHQNx1 to x3 become SDFHx1 to x3 after the floorplan).
-# DFFASRHQNx1 stays free for the reset synchronizers, which are the only asynchronous registers.
+# DFFASRHQNx1 stays free for the reset synchronizers and the register of ahb_hreadyout, the only
+# asynchronous registers.
 # ICGx1 is barred from inference but kept where the clock gate wrapper instantiates it.
 set_dont_use [concat $::env(DONT_USE) $::env(SYNTH_DONT_USE)]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
