@@ -596,3 +596,43 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      - 0
      - 0
      -
+   * - :doc:`20_die_goal_bumps_and_port_skew`
+     - srg_slice
+     - 7b19dc2 inputs, rebuilt on 70c0058
+     - sign-off, SIGNOFF PASS
+     - +23.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 6,686 (routed)
+   * - :doc:`20_die_goal_bumps_and_port_skew`
+     - srg
+     - be8fe61 with a 60 um bound on sink clusters (not kept)
+     - GDS and views (flow only)
+     - -1.5 (flow)
+     - 0
+     - +9.8 (flow)
+     -
+     - 0
+     -
+   * - :doc:`20_die_goal_bumps_and_port_skew`
+     - srg
+     - 70c0058, west region, bump lattice, small gated branches, far clock loads
+     - sign-off, SIGNOFF FAIL (ir, clocks)
+     - +6.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 10,783 (routed)
+   * - :doc:`20_die_goal_bumps_and_port_skew`
+     - srg
+     - c8ced6b, outer rows cut, far loads onto gates with trees of their own
+     - sign-off, SIGNOFF FAIL (clocks: the pending row matched nothing); the second run's result was not read
+     - +8.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 10,824 (routed)
