@@ -224,7 +224,11 @@ detailed_placement
 # gate that has a tree of its own, within twice that limit, since the tree
 # balanced that net for a gate and one level of buffers below it. A gate of a
 # small branch is no such target: stage 2's lane 0 gate, joined to its tag
-# gate's net, came 39 ps after the mean at SS in sign-off.
+# gate's net, came 39 ps after the mean at SS in sign-off. The net's driver
+# must lie within clock_wire_limit of the load too: stage 2's lane 4 gate,
+# joined to the net of lane 5's gate 21 um away, hung 67 um from that net's
+# driver, whose net then spanned 111 um, and lane 4's registers came up to
+# 47 ps after the mean at SS in sign-off (run record 21).
 proc clock_driver {pin} {
   set net [$pin getNet]
   if {$net eq "NULL"} {
@@ -283,6 +287,14 @@ if {[info exists clock_wire_limit]} {
         continue
       }
       if {[clock_root [$gate_pin getNet]] ne $root} {
+        continue
+      }
+      set gate_driver [clock_driver $gate_pin]
+      if {$gate_driver eq ""} {
+        continue
+      }
+      lassign [$gate_driver getAvgXY] found gate_driver_x gate_driver_y
+      if {abs($gate_driver_x - $x) + abs($gate_driver_y - $y) > $reach} {
         continue
       }
       set best $gate_pin
