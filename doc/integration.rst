@@ -16,8 +16,8 @@ Outline and pins
      - Area
      - Limit
    * - ``srg``
-     - 566.136 x 203.85 um
-     - 115,407 um2
+     - 566.838 x 203.85 um
+     - 115,550 um2
      - 115,700 um2
    * - ``srg_slice``
      - 98.928 x 180.09 um
@@ -69,9 +69,9 @@ The block has one supply pair, ``VDD`` and ``VSS``. The grid is layered as follo
 * M7: 0.544 um straps at a 5.4 um pitch over the whole die, which land on each slice's M6 power pins.
 * M1 to M6: rails and straps of the top's channels and regions, and the slices' own grids.
 
-Bumps sit on M9 at a 50 um pitch for each rail. The ``VSS`` lattice is offset from the ``VDD`` lattice by 25 um in x and in y, and the combined lattice is centred on the die, with every pad at least 4.5 um inside the die edge. Sign-off feeds each rail at these bump positions, and the drop figures below hold only for bumps placed there.
+Bumps sit on M9 at a 50 um pitch for each rail. The ``VSS`` lattice is offset from the ``VDD`` lattice by 25 um in x and in y, and the combined lattice stands 2.8 um west of the die's centre, so that no slice's middle lies midway between two columns of one rail, with every pad at least 4.5 um inside the die edge. Sign-off feeds each rail at these bump positions, and the drop figures below hold only for bumps placed there.
 
-.. list-table:: Bump centres on the 566.136 x 203.85 um outline
+.. list-table:: Bump centres on the 566.838 x 203.85 um outline
    :header-rows: 1
 
    * - Rail
@@ -79,11 +79,11 @@ Bumps sit on M9 at a 50 um pitch for each rail. The ``VSS`` lattice is offset fr
      - y (um)
      - Bumps
    * - ``VDD``
-     - 20.568 + 50 i, i = 0 to 10
+     - 18.119 + 50 i, i = 0 to 10
      - 14.425 + 50 j, j = 0 to 3
      - 44
    * - ``VSS``
-     - 45.568 + 50 i, i = 0 to 10
+     - 43.119 + 50 i, i = 0 to 10
      - 39.425 + 50 j, j = 0 to 3
      - 44
 
@@ -289,7 +289,7 @@ Inside the block, sign-off applies 5% on-chip variation (0.95 early, 1.05 late) 
 Timing results
 ~~~~~~~~~~~~~~
 
-.. list-table:: Worst slack on the build of 0458756 (run record 19)
+.. list-table:: Worst slack on the build of e813ad3 (run record 21)
    :header-rows: 1
 
    * - Check
@@ -297,13 +297,13 @@ Timing results
      - ``srg``
    * - Setup, SS, mission mode (sign-off)
      - +23.5 ps
-     - +7.4 ps
+     - +2.6 ps
    * - Hold, FF, all modes (sign-off)
      - +9.6 ps
-     - +9.2 ps
+     - +9.1 ps
    * - Flat timing across the hierarchy
      -
-     - setup +7.2 ps at SS in mission mode; hold +9.2 ps at FF in every mode
+     - setup +1.9 ps at SS in mission mode; hold +9.1 ps at FF in every mode
 
 Power and IR drop
 -----------------
@@ -318,9 +318,9 @@ Power is taken by sign-off at the typical corner, on the final netlist with extr
      - ``srg`` with its four slices
      - Run
    * - Loss burst
-     - 79.75 mW
-     - 390.4 mW
-     - record 17
+     - 79.77 mW
+     - 391.4 mW
+     - record 21
    * - Shift
      - 15.8 mW
      - 81.4 mW
@@ -338,17 +338,17 @@ The static drop limit is 3% of the supply per rail at 1.25 times each load, so 2
      - ``srg`` (limit 1.8%)
      - Run
    * - Loss burst
-     - 0.439% ``VDD``, 0.420% ``VSS``
-     - 1.515% ``VDD`` (10.6 mV), 1.793% ``VSS`` (12.6 mV)
-     - record 17
+     - 0.389% ``VDD``, 0.389% ``VSS``
+     - 1.486% ``VDD`` (10.4 mV), 1.758% ``VSS`` (12.3 mV)
+     - record 21
    * - Shift
-     - 0.084% ``VDD``, 0.083% ``VSS``
-     - 0.391% ``VDD``, 0.357% ``VSS``
-     - record 17
+     - 0.073% ``VDD``, 0.078% ``VSS``
+     - 0.295% ``VDD``, 0.378% ``VSS``
+     - record 21
 
-The worst drop from a bump to a slice cell is therefore at most about 1.79% + 0.44% = 2.23% at the loss burst, against 2.4%.
+The worst drop from a bump to a slice cell is therefore at most about 1.76% + 0.39% = 2.15% at the loss burst, against 2.4%.
 
-Every power and drop figure is an estimate on a typical-only SRAM model, and it overstates the SRAMs. Sign-off adds each SRAM instance's estimate from the power configuration (3 mW for each 256x64 and 128x64 and 6 mW for the 64x256 output buffer at the loss burst, 0.2 mW for each in shift) to the power that the macro's Liberty view already gives for the same activity. The Liberty view gives about 3.8 mW for an active SRAM at 1.41 GHz (record 11), so an active 256x64 counts about 6.8 mW where the specification's estimate alone is 3 mW. In the top's figures each slice counts its own sign-off power, 79.75 mW at the loss burst and 15.8 mW in shift. The SRAM timing views are typical only, which is why their cells take the 10% derate.
+Every power and drop figure is an estimate on a typical-only SRAM model, and it overstates the SRAMs. Sign-off adds each SRAM instance's estimate from the power configuration (3 mW for each 256x64 and 128x64 and 6 mW for the 64x256 output buffer at the loss burst, 0.2 mW for each in shift) to the power that the macro's Liberty view already gives for the same activity. The Liberty view gives about 3.8 mW for an active SRAM at 1.41 GHz (record 11), so an active 256x64 counts about 6.8 mW where the specification's estimate alone is 3 mW. In the top's figures each slice counts its own sign-off power, 79.77 mW at the loss burst and 15.8 mW in shift. The SRAM timing views are typical only, which is why their cells take the 10% derate.
 
 Hand-off views
 --------------
@@ -401,8 +401,8 @@ Errata
      - The SRAM timing views are typical only. Sign-off derates them by 10% in all modes and corners.
      - SRAM paths are not checked against a real slow or fast SRAM view.
    * - E4
-     - The top is not signed off on the build of 0458756: its die is 115,803 um2 against the outline goal of 115,700 um2, its VSS drop reads 1.8037% against 1.8% at the loss burst, and pass-through stage 2's tag registers lie 42.2 ps after the mean of the port registers at SS against 35.45 ps (run record 19).
-     - The block is 0.09% larger than planned, and its supply drop leaves no margin at the loss burst. The ports meet their budgets in sign-off's timing, which counts the tag registers' skew; the skew limit itself is not met.
+     - The top is not signed off on the build of e813ad3: one register of pass-through stage 2 (``lane_data[33]`` of lane 6) lies 36.2 ps after the mean of the port registers at SS against 35.45 ps, and the D pin of lane 1's ``lane_data[7]`` in stage 2 reads 0.3258 ns of slew at SS against the Liberty limit of 0.32 ns (run record 21).
+     - The ports meet their budgets in sign-off's timing, which counts that register's clock arrival; the skew limit itself is not met. That one pass-through bit switches slower than the cell's limit at SS, and its setup and hold are met in sign-off's timing at that slew.
    * - E5
      - A bearer has one segment entry. A segment of a second SDU while the entry is in use, or one that neither overlaps nor touches the stored range, is dropped and counted (``CNT_SEG_DROPPED``), and the sender repeats it after the NACK. A dropped segment still moves RX_Next_Highest and runs the t-Reassembly rules, so that NACK follows.
      - More retransmissions under heavy segmentation than a receiver that keeps all segments.
@@ -413,4 +413,4 @@ Errata
      - The three SPEF files are one extraction, since the kit has one set of rules.
      - Corner-specific wire resistance and capacitance are not represented.
 
-Figures in these notes come from the build of e3f2c54 (run record 17) unless a row names another record. Both levels passed sign-off there (SIGNOFF PASS).
+Figures in these notes come from the build of e813ad3 (run record 21) unless a row names another record. The slice passed sign-off and its release run there (SIGNOFF PASS); the top failed sign-off on the two misses of erratum E4 and passed every other check.

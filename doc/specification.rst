@@ -227,14 +227,14 @@ A fabric read of a counter while the fabric sees the core in reset completes at 
 Floorplan
 ---------
 
-The die is long east-west, about 2.8:1, and its size follows from the regions below. Four slices stand in one row, west to east in bearer order, with 11.664 um channels between them and between the last slice and the east region, and 11.88 um channels along the north and south edges. The east region holds the descriptor, grant and STATUS logic, the two window SRAMs, the output buffer, the merge, the packer and the core half of the register block. An 11.664 um west region holds the AHB slave with the fabric registers, and the fabric reset synchronizer.
+The die is long east-west, about 2.8:1, and its size follows from the regions below. Four slices stand in one row, west to east in bearer order, with 11.664 um channels between them and between the last slice and the east region, and 11.88 um channels along the north and south edges. The east region holds the descriptor, grant and STATUS logic, the two window SRAMs, the output buffer, the merge, the packer and the core half of the register block. A 10.8 um west region holds the AHB slave with the fabric registers, and the fabric reset synchronizer, some 120 um2 of cells.
 
 * Slice: the eight bitmap SRAMs (16.72 x 42 um each) stand in two columns of four, along the west edge (mirrored) and the east edge, with their pins facing the cascade in the middle. The segment SRAM sits near the south edge beside the arrival logic. Four macros and their gaps set the height at 180.09 um.
 * Slice width: the routed cell area is the synthesized area plus scan, the clock tree, repair and the ECO rounds, 1.151 times on the slice of run record 13 (6,583 um2 for 5,718 um2), and the flow keeps 1.15. The rows must hold that at 63% utilization beside the macros. The macros stand against the core edges, so each takes its 1.08 um halo only inside the core, and a row is lost over a macro's whole width once the halo reaches into it. These rows come to 6,629 um2, which gives a slice 98.928 um wide, a multiple of 0.432 um so that its M5 pins land on the top's tracks, and 17,816 um2 of area. Counting full halos all round had given 101.952 um and a routed utilization of 60.0% (run record 13). The plan's first estimate of 132 um assumed 9,100 um2 of cells. Utilization is measured on the routed layout (review finding R10).
-* East region: sized from the area of its logic at 45% utilization, 112.104 um wide for the 7,617 um2 of synthesized cells in its group, the gates that join it by their neighbours included.
-* Die: 11.664 + 4 x 98.928 + 4 x 11.664 + 112.104 = 566.136 um wide, and 180.09 + 2 x 11.88 = 203.85 um high, 115,407 um2.
+* East region: sized from the area of its logic at 45% utilization, 113.670 um wide for the 7,739.9 um2 of synthesized cells in its group, the gates that join it by their neighbours included.
+* Die: 10.8 + 4 x 98.928 + 4 x 11.664 + 113.670 = 566.838 um wide, and 180.09 + 2 x 11.88 = 203.85 um high, 115,550 um2. With an 11.664 um west region the die was 115,803 um2, over its goal (run record 19).
 * Slice pins sit on the north edge (records) and the south edge (arrivals, requests, clock, test), since the west and east edges hold macros. The slice routes M1 to M6 with its pins on M5.
-* East-west wiring runs only in the channels, on M2, M4 and M6. Over a slice the top has only M7, which runs north-south. The north and south channels along the last slice, and both ends of the east channel, hold no rows, so the buses that funnel there, and the last slice's own pins, keep their layers. Global routing reserves 10% of M2, 25% of M3 and 5% of M4 to M7 at the top, and 35%, 25% and 15% in the slice.
+* East-west wiring runs only in the channels, on M2, M4 and M6. Over a slice the top has only M7, which runs north-south. The north and south channels along the last slice, and both ends of the east channel, hold no rows, so the buses that funnel there, and the last slice's own pins, keep their layers. West of those mouths the outermost row along the north and south edges is cut too: beside the pass-through pins the grid finds no room for the via stack from an M5 strap to that row's outer rail, and cells on a rail fed only at a few stacks read up to 3.25% of VSS drop (run record 20). Global routing reserves 10% of M2, 25% of M3 and 5% of M4 to M7 at the top, and 35%, 25% and 15% in the slice.
 * Pass-through: each bit's input pin on the south edge faces its output pin on the north edge, from the west region to the last slice. Stage 1 sits in the south channel and stage 2 in the north channel, so the cycle between them crosses a slice on M7. Each stage is held in one region per lane of 64 bits, over that lane's pins, because with the whole channel open the placer moved stage 2 flops up to 170 um sideways and their wires then ran along the north channel. The wires over the slices are left unbuffered, because repair otherwise sent them into the channels and back; where such a wire's far end is over the slew limit on the routed layout, the ECO makes its driver stronger in place. They keep to M7 with twice its spacing, since most of their load was coupling to the wires beside them, and their far ends reached 0.36 ns of slew with the normal spacing.
 * The core reset synchronizer stands in a 20 um region in the middle of the south channel, beside the clock pin, so its reset reaches both ends of the die within a cycle.
 * ``rst_n`` enters on the south edge under the east region, beside the four east handshakes that it gates within the cycle. From the west edge, the wire across the die alone took about 460 ps of the 354 ps that the port budgets leave (placed timing of the top). Its way back to the synchronizer is bounded by a whole period.
@@ -242,7 +242,7 @@ The die is long east-west, about 2.8:1, and its size follows from the regions be
 Clocks and test
 ---------------
 
-``core_clk`` enters at the middle of the south edge. The floorplan places the clock muxes of the four slices together beside the ``clk`` pin, and the core's mux 7 um east of the pin. The core's mux drives the top's own registers, which span the die (the pass-through stages along both channels, the window state and STATUS logic in the east region), so the middle of the die keeps the ends of both channels about equally far. All five muxes keep their places while the tree is built, so that the functional clock reaches each of them at once. Left free, the tree builder had kept the core's mux beside the pin on one placement and moved it to the north edge on another (run record 13). A slice's registers lie about 160 ps behind its clock pin at SS, more as the pin's slew grows (167 ps at 40 ps of slew), and the tree builder counts the slice's latest register (183 ps) in their place, so each slice gets delay cells (BUFx4f) right behind its mux, as many as bring its registers nearest the mean arrival of the core registers on the tree stage's estimate. The muxes, the delay cells and the slices' own trees are SLVT like the top's tree, so that their delay falls from SS to FF as the tree's does; with RVT muxes and delay cells trimmed to RVT and LVT, slices that met the mean at SS came up to 41 ps before it at FF. Routing moves each slice by some ps from the estimate, so the first ECO round adds or takes out delay cells beside the mux on the routed wires, and every round changes the threshold voltage of the delay cell nearest each mux, which keeps its wires. The tree's estimate misses most on its longest wires, which routed came up to 58 ps later than estimated; so the top's tree aims at 40 ps of slew, bounds the way between its cells and gives its upper levels a non-default rule (run record 13). The slice's timing views carry its 5% derates, since their setup and hold arcs hold clock and data delays inside the slice that no derate at the top reaches, and the top gives the slice instances no derate of its own. Each level's own sign-off counts the port budgets from its own registers. Flat timing of the whole block counts them from the mean over all registers, with the top's register nearest that mean as the reference, so that a port path pays no derate on a slice's branch of the tree. The README says which of these ran on the present build. ``fabric_clk`` serves only the west region, and its mux stands beside the ``hclk`` pin.
+``core_clk`` enters at the middle of the south edge. The floorplan places the clock muxes of the four slices together beside the ``clk`` pin, and the core's mux 7 um east of the pin. The core's mux drives the top's own registers, which span the die (the pass-through stages along both channels, the window state and STATUS logic in the east region), so the middle of the die keeps the ends of both channels about equally far. All five muxes keep their places while the tree is built, so that the functional clock reaches each of them at once. Left free, the tree builder had kept the core's mux beside the pin on one placement and moved it to the north edge on another (run record 13). A slice's registers lie about 160 ps behind its clock pin at SS, more as the pin's slew grows (167 ps at 40 ps of slew), and the tree builder counts the slice's latest register (183 ps) in their place, so each slice gets delay cells (BUFx4f) right behind its mux, as many as bring its registers nearest the mean arrival of the core registers on the tree stage's estimate. The muxes, the delay cells and the slices' own trees are SLVT like the top's tree, so that their delay falls from SS to FF as the tree's does; with RVT muxes and delay cells trimmed to RVT and LVT, slices that met the mean at SS came up to 41 ps before it at FF. Routing moves each slice by some ps from the estimate, so the first ECO round adds or takes out delay cells beside the mux on the routed wires, and every round changes the threshold voltage of the delay cell nearest each mux, which keeps its wires. The tree's estimate misses most on its longest wires, which routed came up to 58 ps later than estimated; so the top's tree aims at 40 ps of slew, bounds the way between its cells and gives its upper levels a non-default rule (run record 13). Clock gates that drive 16 registers or fewer get their buffer before the tree is built, so that the tree builder balances the branch with it, and a gate or leaf buffer that the builder leaves further than that bound from its driver joins the clock net of the nearest clock gate with a tree of its own, within twice that bound, whose branch the builder balanced for a gate and one level below it, where that net's driver also lies within the bound of the load (run records 20 and 21); otherwise it stays where the builder put it. The slice's timing views carry its 5% derates, since their setup and hold arcs hold clock and data delays inside the slice that no derate at the top reaches, and the top gives the slice instances no derate of its own. Each level's own sign-off counts the port budgets from its own registers. Flat timing of the whole block counts them from the mean over all registers, with the top's register nearest that mean as the reference, so that a port path pays no derate on a slice's branch of the tree. The README says which of these ran on the present build. ``fabric_clk`` serves only the west region, and its mux stands beside the ``hclk`` pin.
 
 .. list-table:: Clock selection
    :header-rows: 1
@@ -283,7 +283,7 @@ The phase at the flops must lie within 125 ps (10%) of k x 1.25 ns at every corn
 Power
 -----
 
-M8 and M9 carry power only, with wide straps. Bumps sit on M9 at a 50 um pitch for each rail, and the VDD and VSS arrays are offset by 25 um. The combined array is centred on the die, with each pad at least half the gap between pads (4.5 um) inside the die edge, so that the pads of abutting blocks keep that gap too. The top's M7 straps land on each slice's M6 power pins. Slice grids use M1/M2 rails and M5/M6 straps, and M5 crosses the SRAMs' M4 power pins. In the slice the M5 straps are centred between the two macro columns, so that the SRAM clock buffers at the row ends sit near a strap, a strap pair stands just inside the rows on both sides of the segment SRAM, and that SRAM has M5 straps of its own at half the pitch. With the first grid the slice's drop was 0.664% against its 0.6% share, and it is 0.423% on the release build's recorded sign-off run (an estimate, as the end of this section explains). The top's M6 straps keep 0.25 um clear of the slices' edges.
+M8 and M9 carry power only, with wide straps. Bumps sit on M9 at a 50 um pitch for each rail, and the VDD and VSS arrays are offset by 25 um. The combined array stands 2.8 um west of the die's centre, with each pad at least half the gap between pads (4.5 um) inside the die edge, so that the pads of abutting blocks keep that gap too. The slices repeat every 110.592 um, so no lattice puts every slice near a column of both rails. Centred, slice 1's middle lay midway between its two VSS columns and read the top's worst VSS drop, 1.80% against 1.23% or less at the other slices, while its VDD drop was the lowest (run record 19). On the present die (566.838 um) the shifted lattice leaves slice 1's middle 22.3 um from a VSS column, 2.5 um nearer than the centred lattice of run record 19 did, and no slice's middle but slice 3's further than 13.3 um from a VDD column; slice 3's VDD drop had been the lowest of the other three. On the layout of run record 21 the worst points are slice 1 on VSS (1.76%) and slice 3 on VDD (1.49%). The top's M7 straps land on each slice's M6 power pins. Slice grids use M1/M2 rails and M5/M6 straps, and M5 crosses the SRAMs' M4 power pins. In the slice the M5 straps are centred between the two macro columns, so that the SRAM clock buffers at the row ends sit near a strap, a strap pair stands just inside the rows on both sides of the segment SRAM, and that SRAM has M5 straps of its own at half the pitch. With the first grid the slice's drop was 0.664% against its 0.6% share, and it is 0.423% on the release build's recorded sign-off run (an estimate, as the end of this section explains). The top's M6 straps keep 0.25 um clear of the slices' edges.
 
 The static drop limit is 3% at 1.25 times the load, so 2.4% at the simulated load. The drops of the two levels add, and we share the budget as 1.8% for the top (bumps to slice pins and top cells) and 0.6% for a slice (slice pins to cells). The top gets the larger share because its M8 and M9 can be widened (review finding R9). Each level is analyzed at two loads:
 

@@ -636,3 +636,33 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      - 0
      - 0
      - 10,824 (routed)
+   * - :doc:`21_hreadyout_in_reset`
+     - srg_slice
+     - 7b19dc2 inputs, rebuilt on 8343128 and e813ad3
+     - sign-off and release run, SIGNOFF PASS
+     - +23.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 6,686 (routed)
+   * - :doc:`21_hreadyout_in_reset`
+     - srg
+     - 8343128, ``ahb_hreadyout`` set by ``hresetn``
+     - sign-off, SIGNOFF FAIL (clocks: port-register skew 46.8 ps)
+     - +4.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 10,810 (routed)
+   * - :doc:`21_hreadyout_in_reset`
+     - srg
+     - e813ad3, far clock loads only within reach of the net's driver
+     - sign-off, SIGNOFF FAIL (clocks: port-register skew 36.2 ps; electrical: one pin at 0.3258 ns of slew)
+     - +2.6
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 10,877 (routed)

@@ -8,19 +8,19 @@ srg-func,bench_lone_build_first_row_cycles,173
 srg-func,bench_nack_ranges_per_cycle,4
 srg-func,bench_peak_builds,4
 srg-func,bench_r11_latency_cycles,42
-srg-func,cell_area_um2,10823.5
-srg-func,core_area_um2,115627
-srg-func,die_area_um2,115627
-srg-func,excepted_endpoints,3358
+srg-func,cell_area_um2,10876.8
+srg-func,core_area_um2,115550
+srg-func,die_area_um2,115550
+srg-func,excepted_endpoints,3360
 srg-func,exceptions,19
-srg-func,hold_slack_ns,0.009152
+srg-func,hold_slack_ns,0.009119
 srg-func,max_delays_ns,4.627
 srg-func,period_ns,0.709
-srg-func,power_mw,390.596
-srg-func,setup_slack_ns,0.008491
-srg-func,synth_cells,55173
-srg-func,timed_endpoints,103081
-srg-func,wire_length_um,885880
+srg-func,power_mw,391.398
+srg-func,setup_slack_ns,0.002553
+srg-func,synth_cells,54966
+srg-func,timed_endpoints,103079
+srg-func,wire_length_um,887259
 srg_slice-func,bench_burst_end_ns,10089
 srg_slice-func,bench_burst_start_ns,7778
 srg_slice-func,bench_cycles,15890
