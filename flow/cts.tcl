@@ -271,7 +271,7 @@ if {[info exists clock_wire_limit]} {
     if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
       lappend far_loads [list $inst $pin $x $y]
     } elseif {$kind eq "gate" && [$inst getName] ni $small_branch_gates} {
-      lappend gate_pins [list $pin $x $y]
+      lappend gate_pins [list $pin $x $y $driver_x $driver_y]
     }
   }
   set moved 0
@@ -281,7 +281,7 @@ if {[info exists clock_wire_limit]} {
     set best {}
     set best_distance {}
     foreach gate $gate_pins {
-      lassign $gate gate_pin gate_x gate_y
+      lassign $gate gate_pin gate_x gate_y gate_driver_x gate_driver_y
       set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
       if {$distance > 2 * $reach || ($best ne "" && $distance >= $best_distance)} {
         continue
@@ -289,11 +289,6 @@ if {[info exists clock_wire_limit]} {
       if {[clock_root [$gate_pin getNet]] ne $root} {
         continue
       }
-      set gate_driver [clock_driver $gate_pin]
-      if {$gate_driver eq ""} {
-        continue
-      }
-      lassign [$gate_driver getAvgXY] found gate_driver_x gate_driver_y
       if {abs($gate_driver_x - $x) + abs($gate_driver_y - $y) > $reach} {
         continue
       }
