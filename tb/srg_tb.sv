@@ -1502,6 +1502,45 @@ module srg_tb;
     set_timer(2);
   endtask
 
+  // A DESCRIPTOR JUDGED AGAINST THE RX_NEXT BEFORE AN ADVANCE
+  // On each slice RX_Next is B with B[8:0] from 2 to 471, B+1022 and B+1 to B+k are received and
+  // t-Reassembly takes RX_Highest_Status to B+1023. Then B, whose advance takes RX_Next to B+k+1,
+  // and B+1023 next, which the slice judges against the older RX_Next B. B+1023 lies in the third
+  // piece of that window, in the word of B just below it, where the bits of B to B+k hold the lap
+  // below. Its run must stop at B+1024, the end of that window, so RX_Highest_Status moves to
+  // B+1024 and B+1024 to B+k+1024 stay missing.
+  task automatic window_end_behind_advance();
+    int bearers [4];
+    logic [17:0] base [4];
+    int received [4];
+    bearers = '{24, 152, 280, 408};
+    foreach (bearers[i]) begin
+      base[i] = 18'($urandom);
+      base[i][8:0] = 9'(2 + $urandom % 470);
+      received[i] = 1 + int'($urandom % 20);
+      init_bearer(bearers[i], base[i]);
+      send_desc(make_desc(bearers[i], base[i] + 18'd1022));
+      send_sns(bearers[i], base[i] + 18'd1, received[i]);
+    end
+    wait_expiries();
+    foreach (bearers[i]) begin
+      if (model.rx_highest_status[bearers[i]] != base[i] + 18'd1023) begin
+        fail($sformatf("bearer %0d: the case needs RX_Highest_Status %0d before the advance, the model has %0d",
+                       bearers[i], base[i] + 18'd1023, model.rx_highest_status[bearers[i]]));
+      end
+    end
+    foreach (bearers[i]) begin
+      send_desc(make_desc(bearers[i], base[i]));
+      send_desc(make_desc(bearers[i], base[i] + 18'd1023));
+    end
+    wait_expiries();
+    foreach (bearers[i]) begin
+      model_expect(bearers[i], 4095, base[i] + 18'd1024, 4, base[i] + 18'(received[i] + 1), 255);
+      send_grant(bearers[i], 4095);
+    end
+    wait_pdus();
+  endtask
+
   // WINDOWS
   task automatic run_windows();
     int bearers [5];
@@ -1654,6 +1693,7 @@ module srg_tb;
     send_grant(41, 7);
     wait_pdus();
 
+    window_end_behind_advance();
     crowd_expiries();
     crowd_advances();
   endtask
