@@ -666,3 +666,23 @@ One row for each run that decided something. Slack is at the slow corner (setup)
      - 0
      - 0
      - 10,877 (routed)
+   * - :doc:`22_window_end_behind_advance`
+     - srg_slice
+     - 8975404, bench case of a descriptor judged against the RX_Next before an advance
+     - sign-off's function checks (lock, design, bench, mutants, coverage): all pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`22_window_end_behind_advance`
+     - srg
+     - 8975404, the same bench
+     - sign-off's function checks (lock, design, bench, mutants, coverage): all pass
+     -
+     -
+     -
+     -
+     -
+     -
