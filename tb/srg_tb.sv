@@ -1508,11 +1508,15 @@ module srg_tb;
   // and B+1023 next, which the slice judges against the older RX_Next B. B+1023 lies in the third
   // piece of that window, in the word of B just below it, where the bits of B to B+k hold the lap
   // below. Its run must stop at B+1024, the end of that window, so RX_Highest_Status moves to
-  // B+1024 and B+1024 to B+k+1024 stay missing.
+  // B+1024 and B+1024 to B+k+1024 stay missing. The slice's result for B leaves it eight cycles
+  // after B enters it, and B+1023, taken up to six cycles after B, is still judged against B.
+  localparam int BEHIND_CYCLES = 6;
+
   task automatic window_end_behind_advance();
     int bearers [4];
     logic [17:0] base [4];
     int received [4];
+    longint accepted;
     bearers = '{24, 152, 280, 408};
     foreach (bearers[i]) begin
       base[i] = 18'($urandom);
@@ -1531,7 +1535,12 @@ module srg_tb;
     end
     foreach (bearers[i]) begin
       send_desc(make_desc(bearers[i], base[i]));
+      accepted = last_accept_cycle;
       send_desc(make_desc(bearers[i], base[i] + 18'd1023));
+      if (last_accept_cycle - accepted > BEHIND_CYCLES) begin
+        fail($sformatf("bearer %0d: SN %0d accepted %0d cycles after SN %0d; the case needs it within %0d",
+                       bearers[i], base[i] + 18'd1023, last_accept_cycle - accepted, base[i], BEHIND_CYCLES));
+      end
     end
     wait_expiries();
     foreach (bearers[i]) begin
