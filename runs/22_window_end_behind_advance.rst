@@ -11,9 +11,11 @@ With the fault, an arrival whose position in the word of RX_Next lies between ha
 The bench case
 --------------
 
-The windows run has a case on one bearer of each slice (bearers 24, 152, 280 and 408, 8975404). RX_Next is B, with B[8:0] drawn from 2 to 471. B+1022 and B+1 to B+k (k from 1 to 20) are received, and t-Reassembly expires, which takes RX_Highest_Status to B+1023. Then B and B+1023 are sent back to back. B's advance takes RX_Next to B+k+1, and the slice judges B+1023 against B. Its run must stop at B+1024, so RX_Highest_Status moves to B+1024. After the next expiry a grant's STATUS PDU is checked against the model, and a hand-worked expectation holds the model to ACK_SN B+1024 with four NACK entries, the first from B+k+1 over 255 SNs.
+The windows run has a case on one bearer of each slice (bearers 24, 152, 280 and 408, 8975404). RX_Next is B, with B[8:0] drawn from 2 to 471. B+1022 and B+1 to B+k (k from 1 to 20) are received, and t-Reassembly expires, which takes RX_Highest_Status to B+1023. Then B is sent, and B+1023 as soon as the design takes it. B's advance takes RX_Next to B+k+1, and the slice judges B+1023 against B. Its run must stop at B+1024, so RX_Highest_Status moves to B+1024. After the next expiry a grant's STATUS PDU is checked against the model, and a hand-worked expectation holds the model to ACK_SN B+1024 with four NACK entries, the first from B+k+1 over 255 SNs.
 
-The bench was built with Verilator 5.046 (``--binary --timing``) in scratch copies of the tree, with the fault written into ``rtl/srg_slice_arrival.sv`` of one copy and ``STAGES`` set to 1 in ``rtl/srg_slice.sv`` of two more:
+The case fails unless B+1023 is accepted within six cycles of B (f62bb91), so that it cannot pass without reaching the state it is for. On the design B+1023 is taken four cycles after B, and a probe in a scratch copy of the bench saw B's arrival result leave slice 0 eight cycles after B entered it.
+
+The bench was built with Verilator 5.046 (``--binary --timing``) in scratch copies of the tree, with the fault written into ``rtl/srg_slice_arrival.sv``, ``STAGES`` set to 1 in ``rtl/srg_slice.sv``, or a wait put between the two descriptors, as each row says:
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +38,17 @@ The bench was built with Verilator 5.046 (``--binary --timing``) in scratch copi
    * - as committed, STAGES 1
      - 8975404
      - BENCH PASS
+   * - faulted, STAGES 4, B+1023 six cycles after B
+     - f62bb91
+     - BENCH FAIL, on all four bearers (PDU lengths)
+   * - as committed, STAGES 4, B+1023 seven cycles after B
+     - f62bb91
+     - BENCH FAIL, on all four bearers ("accepted 7 cycles after ...; the case needs it within 6")
+   * - as committed, STAGES 4
+     - f62bb91 with the bound at four cycles and the probe
+     - BENCH PASS
 
-The faulted design's STATUS PDU is longer than the model's, since its RX_Highest_Status runs on past B+1024 over SNs that were never received:
+The faulted design's STATUS PDU is four bytes longer than the model's, which is one more NACK entry, as the reading above expects of an RX_Highest_Status carried past B+1024 over SNs that were never received; the PDUs' bytes were not decoded here:
 
 .. code-block:: text
 
@@ -63,6 +74,6 @@ Sign-off's function checks on 8975404
               lines 99.6%, branches 99.6%; mutants 86.7% of 30, 90% of 20 in control logic
               note: the runs took 51 s in all; over 40 s makes gatesim and mutants slow
 
-Both runs end in SIGNOFF PARTIAL, as every ``--only`` run does. The top's run took 26 minutes and the slice's 18. The bench's twelve runs take 48 to 51 s together in sign-off's bench check, over the 40 s that the sign-off command advises; run one after another in one thread each with the bench's own Verilator build, the twelve runs took 43.4 s before the case and 43.7 s with it on this machine, where single runs vary by up to a second between sittings. The slice's control-logic figure reads 90% against 85% in run record 21; which mutant of the draw the bench now catches was not traced.
+Both runs end in SIGNOFF PARTIAL, as every ``--only`` run does. The top's run took 26 minutes and the slice's 18. CI on f62bb91, which adds the six-cycle bound (``bash .ci/run`` from a fresh clone with an empty HOME; it passed in 96 minutes), ran the same checks one level after the other with 8 threads each, and every one passed with the same mutant and coverage figures; there its bench's runs took 53 s (top) and 54 s (slice) in all. The bench's twelve runs take 48 to 54 s together in sign-off's bench check, over the 40 s that the sign-off command advises; run one after another in one thread each with the bench's own Verilator build, the twelve runs took 43.4 s before the case and 43.7 s with it on this machine, where single runs vary by up to a second between sittings. The slice's control-logic figure reads 90% against 85% in run record 21; which mutant of the draw the bench now catches was not traced.
 
 The survivors that the runs list are answered by no test of this record: at the top four of the 30 (a clock mux's test-mode select, a loop bound of the window unit's advance table, a constant bit of the find unit's chunk index, the join's advance) and three of the 20 in control logic; at the slice four of the 30 and two of the 20.
