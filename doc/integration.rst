@@ -130,7 +130,7 @@ The four test clocks enter at the south end of the west edge and run to the cloc
 Test
 ----
 
-Full scan uses the kit's scan flops. Reset and crossing synchronizers stay off the chains. ``test_mode`` is static for a whole test session and selects the clocks below. ``scan_en`` selects between shift and capture.
+Full scan uses the kit's scan flops. Reset and crossing synchronizers, and the register of ``ahb_hreadyout``, which ``hresetn`` sets and for which the kit has no scan flop, stay off the chains. ``test_mode`` is static for a whole test session and selects the clocks below. ``scan_en`` selects between shift and capture.
 
 .. list-table:: Clock of each part
    :header-rows: 1

@@ -274,7 +274,7 @@ The test sequence is:
 4. Capture: one pulse on the test clocks (only ``test_clk0`` is used), then stop for at least one shift period.
 5. Raise ``scan_en`` and unload while loading the next pattern.
 
-Full scan uses ASAP7 scan flops, which have only QN and no asynchronous reset. Each slice has eight chains and the top sixteen, each with its own ``scan_in`` and ``scan_out`` port on the west edge. No chain crosses a phase: every chain lies in one slice or in the top. Chains are balanced within each slice and hold at most 1,000 flops. Reset synchronizer and crossing synchronizer flops stay off the chains. Clock gates take ``scan_en`` on their test enable.
+Full scan uses ASAP7 scan flops, which have only QN and no asynchronous reset. Each slice has eight chains and the top sixteen, each with its own ``scan_in`` and ``scan_out`` port on the west edge. No chain crosses a phase: every chain lies in one slice or in the top. Chains are balanced within each slice and hold at most 1,000 flops. Reset synchronizer and crossing synchronizer flops, and the register of ``ahb_hreadyout``, which ``hresetn`` sets and for which the kit has no scan flop, stay off the chains. Clock gates take ``scan_en`` on their test enable.
 
 At the top, each slice's eight scan inputs pass a register on that slice's clock before they enter the slice, so seen from the ports a slice chain is one flop longer. The tester's scan input budgets count from the mean arrival of the registers that take them, and a slice's own registers cannot be seen at the top. Without these registers the top's first sign-off run missed hold in shift by up to 1.07 ns.
 
